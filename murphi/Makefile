@@ -1,0 +1,55 @@
+# ============================================================================
+# Makefile
+# Protocol models: build with rumur and check
+# ============================================================================
+
+BUILD   ?= ../build/murphi
+THREADS ?= 2
+CFLAGS  := -O2 -mcx16
+
+# Models that must pass, and variants with one rule removed that must fail
+PASSING := messages messages_no_abort replay_pipeline
+FAILING := messages_no_reserve replay_no_forward replay_no_clear replay_no_same_cycle
+
+all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(PASSING))) $(addprefix $(BUILD)/,$(addsuffix .fail,$(FAILING)))
+
+$(BUILD):
+	mkdir -p $@
+
+# Variants
+$(BUILD)/messages.m: messages.m | $(BUILD)
+	cp $< $@
+$(BUILD)/messages_no_abort.m: messages.m | $(BUILD)
+	sed 's/ABORT       : true/ABORT       : false/' $< > $@
+$(BUILD)/messages_no_reserve.m: messages.m | $(BUILD)
+	sed 's/RESERVE     : true/RESERVE     : false/; s/ABORT       : true/ABORT       : false/' $< > $@
+$(BUILD)/replay_pipeline.m: replay_pipeline.m | $(BUILD)
+	cp $< $@
+$(BUILD)/replay_no_forward.m: replay_pipeline.m | $(BUILD)
+	sed 's/FORWARD  : true/FORWARD  : false/' $< > $@
+$(BUILD)/replay_no_clear.m: replay_pipeline.m | $(BUILD)
+	sed 's/CLEARED  : true/CLEARED  : false/' $< > $@
+$(BUILD)/replay_no_same_cycle.m: replay_pipeline.m | $(BUILD)
+	sed 's/if l = 1 & stage_a\[0\].valid & next_b\[0\].insert/if false \& next_b[0].insert/' $< > $@
+
+# Verifiers
+$(BUILD)/%.exe: $(BUILD)/%.m
+	rumur --output $(BUILD)/$*.c $<
+	cc $(CFLAGS) -o $@ $(BUILD)/$*.c -lpthread
+
+# A model passes only on the verifier's own words within five minutes.
+$(BUILD)/%.pass: $(BUILD)/%.exe
+	timeout 300 $< --threads $(THREADS) > $(BUILD)/$*.log 2>&1 || (tail -30 $(BUILD)/$*.log; exit 1)
+	grep -q 'No error found' $(BUILD)/$*.log
+	grep 'states,' $(BUILD)/$*.log > $@
+
+# A variant must end in an error trace, never in a time-out or a crash.
+$(BUILD)/%.fail: $(BUILD)/%.exe
+	timeout 300 $< --threads $(THREADS) > $(BUILD)/$*.log 2>&1; test $$? -ne 124
+	grep -q 'error trace for the error' $(BUILD)/$*.log
+	grep -A2 'error trace for the error' $(BUILD)/$*.log | tail -1 > $@
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: all clean
