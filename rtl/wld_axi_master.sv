@@ -1,0 +1,432 @@
+// ============================================================================
+// wld_axi_master.sv
+// Shared-buffer AXI4 master for spill and read clients
+// ============================================================================
+
+module wld_axi_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         abort_active,
+  output logic         master_quiet,
+
+  // Spill write client
+  input  logic         spill_aw_valid,
+  output logic         spill_aw_ready,
+  input  logic [31:0]  spill_aw_addr,
+  input  logic [7:0]   spill_aw_len,
+  input  logic         spill_w_valid,
+  output logic         spill_w_ready,
+  input  logic [127:0] spill_w_data,
+  input  logic [15:0]  spill_w_strb,
+  output logic         spill_b_valid,
+  output logic         spill_b_error,
+  output logic [1:0]   spill_b_resp,
+
+  // Far-copy read client
+  input  logic         far_ar_valid,
+  output logic         far_ar_ready,
+  input  logic [31:0]  far_ar_addr,
+  input  logic [7:0]   far_ar_len,
+  output logic         far_r_valid,
+  output logic [127:0] far_r_data,
+  output logic         far_r_last,
+  output logic         far_r_error,
+  output logic [1:0]   far_r_resp,
+
+  // Side-row read client
+  input  logic         side_ar_valid,
+  output logic         side_ar_ready,
+  input  logic [31:0]  side_ar_addr,
+  input  logic [7:0]   side_ar_len,
+  output logic         side_r_valid,
+  output logic [127:0] side_r_data,
+  output logic         side_r_last,
+  output logic         side_r_error,
+  output logic [1:0]   side_r_resp,
+
+  // AXI4 port
+  output logic [31:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [127:0] m_axi_wdata,
+  output logic [15:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  input  logic [1:0]   m_axi_bresp,
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  output logic [31:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  input  logic [127:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready
+);
+
+  localparam int         BURST_DEPTH    = 4;
+  localparam int         TAG_DEPTH      = 32;
+  localparam int         WRITES_LIMIT   = 63;
+  localparam logic [2:0] SIZE_16_BYTES  = 3'b100;
+  localparam logic [1:0] BURST_INCR     = 2'b01;
+  localparam logic       TAG_FAR        = 1'b0;
+  localparam logic       TAG_SIDE       = 1'b1;
+
+  assign m_axi_awsize  = SIZE_16_BYTES;
+  assign m_axi_awburst = BURST_INCR;
+  assign m_axi_arsize  = SIZE_16_BYTES;
+  assign m_axi_arburst = BURST_INCR;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  logic master_clock;
+  logic clock_enable;
+  logic activity;
+
+  // The enable is on during reset, so the gated registers see their reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= activity;
+    end
+  end
+
+  wld_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (master_clock)
+  );
+
+  // ==========================================================================
+  // Write address
+  // ==========================================================================
+
+  logic        aw_skid_valid;
+  logic [31:0] aw_skid_addr;
+  logic [7:0]  aw_skid_len;
+  logic        aw_take;
+  logic        aw_out_free;
+  logic [5:0]  writes_outstanding;
+  logic [2:0]  burst_count;
+  logic        burst_space;
+
+  assign burst_space    = burst_count != 3'(BURST_DEPTH) && writes_outstanding != 6'(WRITES_LIMIT);
+  assign spill_aw_ready = clock_enable && !aw_skid_valid && burst_space;
+  assign aw_take        = spill_aw_valid && spill_aw_ready;
+  assign aw_out_free    = !m_axi_awvalid || m_axi_awready;
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      if (aw_out_free) begin
+        m_axi_awvalid <= aw_skid_valid || aw_take;
+      end
+      if (aw_out_free) begin
+        aw_skid_valid <= 1'b0;
+      end else if (aw_take) begin
+        aw_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (aw_out_free && aw_skid_valid) begin
+      m_axi_awaddr <= aw_skid_addr;
+      m_axi_awlen  <= aw_skid_len;
+    end else if (aw_out_free && aw_take) begin
+      m_axi_awaddr <= spill_aw_addr;
+      m_axi_awlen  <= spill_aw_len;
+    end
+    if (aw_take && !aw_out_free) begin
+      aw_skid_addr <= spill_aw_addr;
+      aw_skid_len  <= spill_aw_len;
+    end
+  end
+
+  // ==========================================================================
+  // Write data
+  // ==========================================================================
+
+  logic [7:0]   burst_length [BURST_DEPTH];
+  logic [1:0]   burst_write_pointer;
+  logic [1:0]   burst_read_pointer;
+  logic         w_active;
+  logic [7:0]   w_left;
+  logic         w_push;
+  logic         w_load;
+  logic         w_out_free;
+  logic         w_skid_valid;
+  logic [127:0] w_skid_data;
+  logic [15:0]  w_skid_strb;
+  logic         w_skid_last;
+  logic [127:0] w_push_data;
+  logic [15:0]  w_push_strb;
+  logic         w_push_last;
+
+  // In an abort the master owns the W channel. It completes every burst
+  // already accepted with null beats and sinks whatever the client still
+  // sends, so the port never waits on a draining client.
+  assign spill_w_ready = clock_enable && (abort_active || (w_active && !w_skid_valid));
+  assign w_push        = w_active && !w_skid_valid && (abort_active || spill_w_valid);
+  assign w_push_data   = abort_active ? 128'd0 : spill_w_data;
+  assign w_push_strb   = abort_active ? 16'd0 : spill_w_strb;
+  assign w_push_last   = w_left == 8'd0;
+  assign w_load        = (!w_active || (w_push && w_push_last)) && burst_count != 3'd0;
+  assign w_out_free    = !m_axi_wvalid || m_axi_wready;
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      burst_write_pointer <= 2'd0;
+      burst_read_pointer  <= 2'd0;
+      burst_count         <= 3'd0;
+      w_active            <= 1'b0;
+    end else begin
+      if (aw_take) begin
+        burst_write_pointer <= burst_write_pointer + 2'd1;
+      end
+      if (w_load) begin
+        burst_read_pointer <= burst_read_pointer + 2'd1;
+      end
+      burst_count <= burst_count + {2'd0, aw_take} - {2'd0, w_load};
+
+      if (w_load) begin
+        w_active <= 1'b1;
+      end else if (w_push && w_push_last) begin
+        w_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (aw_take) begin
+      burst_length[burst_write_pointer] <= spill_aw_len;
+    end
+    if (w_load) begin
+      w_left <= burst_length[burst_read_pointer];
+    end else if (w_push) begin
+      w_left <= w_left - 8'd1;
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+      w_skid_valid <= 1'b0;
+    end else begin
+      if (w_out_free) begin
+        m_axi_wvalid <= w_skid_valid || w_push;
+      end
+      if (w_out_free) begin
+        w_skid_valid <= 1'b0;
+      end else if (w_push) begin
+        w_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (w_out_free && w_skid_valid) begin
+      m_axi_wdata <= w_skid_data;
+      m_axi_wstrb <= w_skid_strb;
+      m_axi_wlast <= w_skid_last;
+    end else if (w_out_free && w_push) begin
+      m_axi_wdata <= w_push_data;
+      m_axi_wstrb <= w_push_strb;
+      m_axi_wlast <= w_push_last;
+    end
+    if (w_push && !w_out_free) begin
+      w_skid_data <= w_push_data;
+      w_skid_strb <= w_push_strb;
+      w_skid_last <= w_push_last;
+    end
+  end
+
+  // ==========================================================================
+  // Write response
+  // ==========================================================================
+
+  logic       b_valid;
+  logic [1:0] b_resp;
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      m_axi_bready       <= 1'b0;
+      b_valid            <= 1'b0;
+      writes_outstanding <= 6'd0;
+    end else begin
+      m_axi_bready       <= 1'b1;
+      b_valid            <= m_axi_bvalid && m_axi_bready;
+      writes_outstanding <= writes_outstanding + {5'd0, aw_take} - {5'd0, b_valid};
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (m_axi_bvalid) begin
+      b_resp <= m_axi_bresp;
+    end
+  end
+
+  assign spill_b_valid = b_valid;
+  assign spill_b_resp  = b_resp;
+  assign spill_b_error = b_resp[1];
+
+  // ==========================================================================
+  // Read address, round robin between the read clients
+  // ==========================================================================
+
+  logic        ar_skid_valid;
+  logic [31:0] ar_skid_addr;
+  logic [7:0]  ar_skid_len;
+  logic        ar_space;
+  logic        grant_far;
+  logic        grant_side;
+  logic        last_grant_side;
+  logic        ar_take;
+  logic [31:0] ar_take_addr;
+  logic [7:0]  ar_take_len;
+  logic        ar_out_free;
+  logic [5:0]  tag_count;
+
+  assign ar_space      = clock_enable && !ar_skid_valid && tag_count != 6'(TAG_DEPTH);
+  assign grant_far     = far_ar_valid && (!side_ar_valid || last_grant_side);
+  assign grant_side    = side_ar_valid && !grant_far;
+  assign far_ar_ready  = ar_space && grant_far;
+  assign side_ar_ready = ar_space && grant_side;
+  assign ar_take       = ar_space && (far_ar_valid || side_ar_valid);
+  assign ar_take_addr  = grant_side ? side_ar_addr : far_ar_addr;
+  assign ar_take_len   = grant_side ? side_ar_len : far_ar_len;
+  assign ar_out_free   = !m_axi_arvalid || m_axi_arready;
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      m_axi_arvalid   <= 1'b0;
+      ar_skid_valid   <= 1'b0;
+      last_grant_side <= 1'b0;
+    end else begin
+      if (ar_out_free) begin
+        m_axi_arvalid <= ar_skid_valid || ar_take;
+      end
+      if (ar_out_free) begin
+        ar_skid_valid <= 1'b0;
+      end else if (ar_take) begin
+        ar_skid_valid <= 1'b1;
+      end
+      if (ar_take) begin
+        last_grant_side <= grant_side;
+      end
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (ar_out_free && ar_skid_valid) begin
+      m_axi_araddr <= ar_skid_addr;
+      m_axi_arlen  <= ar_skid_len;
+    end else if (ar_out_free && ar_take) begin
+      m_axi_araddr <= ar_take_addr;
+      m_axi_arlen  <= ar_take_len;
+    end
+    if (ar_take && !ar_out_free) begin
+      ar_skid_addr <= ar_take_addr;
+      ar_skid_len  <= ar_take_len;
+    end
+  end
+
+  // ==========================================================================
+  // Read data routing
+  // ==========================================================================
+
+  logic [TAG_DEPTH-1:0] tags;
+  logic [4:0]           tag_write_pointer;
+  logic [4:0]           tag_read_pointer;
+  logic                 r_valid;
+  logic [127:0]         r_data;
+  logic [1:0]           r_resp;
+  logic                 r_last;
+  logic                 r_pop;
+  logic                 r_routed_far;
+  logic                 r_routed_side;
+  logic [127:0]         r_routed_data;
+  logic [1:0]           r_routed_resp;
+  logic                 r_routed_last;
+
+  // Clients reserve space before they ask, so RREADY never waits
+  assign r_pop = r_valid && r_last;
+
+  always_ff @(posedge master_clock) begin
+    if (!rst_n) begin
+      m_axi_rready      <= 1'b0;
+      r_valid           <= 1'b0;
+      tag_write_pointer <= 5'd0;
+      tag_read_pointer  <= 5'd0;
+      tag_count         <= 6'd0;
+      r_routed_far      <= 1'b0;
+      r_routed_side     <= 1'b0;
+    end else begin
+      m_axi_rready  <= 1'b1;
+      r_valid       <= m_axi_rvalid && m_axi_rready;
+      r_routed_far  <= r_valid && tags[tag_read_pointer] == TAG_FAR;
+      r_routed_side <= r_valid && tags[tag_read_pointer] == TAG_SIDE;
+      if (ar_take) begin
+        tag_write_pointer <= tag_write_pointer + 5'd1;
+      end
+      if (r_pop) begin
+        tag_read_pointer <= tag_read_pointer + 5'd1;
+      end
+      tag_count <= tag_count + {5'd0, ar_take} - {5'd0, r_pop};
+    end
+  end
+
+  always_ff @(posedge master_clock) begin
+    if (ar_take) begin
+      tags[tag_write_pointer] <= grant_side;
+    end
+    if (m_axi_rvalid) begin
+      r_data <= m_axi_rdata;
+      r_resp <= m_axi_rresp;
+      r_last <= m_axi_rlast;
+    end
+    if (r_valid) begin
+      r_routed_data <= r_data;
+      r_routed_resp <= r_resp;
+      r_routed_last <= r_last;
+    end
+  end
+
+  assign far_r_valid  = r_routed_far;
+  assign far_r_data   = r_routed_data;
+  assign far_r_last   = r_routed_last;
+  assign far_r_resp   = r_routed_resp;
+  assign far_r_error  = r_routed_resp[1];
+  assign side_r_valid = r_routed_side;
+  assign side_r_data  = r_routed_data;
+  assign side_r_last  = r_routed_last;
+  assign side_r_resp  = r_routed_resp;
+  assign side_r_error = r_routed_resp[1];
+
+  // ==========================================================================
+  // Quiet and activity
+  // ==========================================================================
+
+  assign master_quiet = !m_axi_awvalid && !aw_skid_valid && burst_count == 3'd0 && !w_active
+                     && !m_axi_wvalid && !w_skid_valid && writes_outstanding == 6'd0 && !b_valid
+                     && !m_axi_arvalid && !ar_skid_valid && tag_count == 6'd0 && !r_valid;
+
+  assign activity = !master_quiet || spill_aw_valid || spill_w_valid || far_ar_valid || side_ar_valid
+                 || r_routed_far || r_routed_side;
+
+endmodule

@@ -1,0 +1,327 @@
+// ============================================================================
+// wld_lane.sv
+// Reconstruction lane, one image row at a time
+// ============================================================================
+
+module wld_lane
+  import wld_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               abort_active,
+
+  // Image settings, of which the lane uses a part
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  image_cfg_t         image_cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               image_cfg_valid,
+  input  logic               image_done,
+
+  // Residuals from the window
+  input  logic               residual_valid,
+  output logic               residual_ready,
+  input  logic [31:0]        residual_pixel,
+  input  logic               residual_row_last,
+
+  // Side entries
+  input  logic               predictor_entry_valid,
+  input  logic [15:0]        predictor_entry_modes,
+  output logic               predictor_entry_pop,
+  input  logic               cross_entry_valid,
+  input  logic [95:0]        cross_entry_elements,
+  output logic               cross_entry_pop,
+
+  // Palette port
+  output logic               palette_request,
+  output logic [7:0]         palette_index,
+  input  logic               palette_grant,
+  input  logic               palette_response,
+  input  logic [31:0]        palette_color,
+
+  // Previous-row memory
+  output logic               prev_read_request,
+  output logic [7:0]         prev_read_address,
+  input  logic               prev_read_grant,
+  input  logic               prev_read_response,
+  input  logic [255:0]       prev_read_data,
+  output logic               prev_write_request,
+  output logic [7:0]         prev_write_address,
+  output logic [255:0]       prev_write_data,
+  output logic               prev_write_row_last,
+  input  logic               prev_write_grant,
+
+  // Pixels to the pixel output
+  output logic               pixel_valid,
+  input  logic               pixel_ready,
+  output logic [31:0]        pixel_argb,
+  output logic [13:0]        pixel_row,
+  output logic               pixel_row_last,
+  output logic               pixel_image_first,
+
+  output logic               lane_busy
+);
+
+  localparam int UNIT_PREDICTOR = 0;
+  localparam int UNIT_CROSS     = 1;
+  localparam int UNIT_GREEN     = 2;
+  localparam int UNIT_INDEX     = 3;
+
+  // ==========================================================================
+  // Image settings and clock gate (ungated clock)
+  // ==========================================================================
+
+  logic        active;
+  logic        start;
+  logic        gate_enable;
+  logic        gated_clock;
+  logic [2:0]  transform_count;
+  logic [1:0]  type_at [4];
+  logic [1:0]  position_of [4];
+  logic [3:0]  present;
+  logic [8:0]  predictor_words;
+  logic [3:0]  predictor_bits;
+  logic [3:0]  cross_bits;
+  logic [1:0]  bundle_bits;
+  logic [11:0] width_minus_one;
+  logic [13:0] height_minus_one;
+
+  // Transform order, last read applied first
+  logic [1:0]  type_at_next [4];
+  logic [1:0]  position_of_next [4];
+  logic [3:0]  present_next;
+  logic [8:0]  predictor_last_word;
+
+  always_comb begin
+    present_next = '0;
+    for (int t = 0; t < 4; t++) begin
+      position_of_next[t] = '0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      type_at_next[p] = '0;
+      if (p < int'(image_cfg.transform_count)) begin
+        type_at_next[p] = image_cfg.transform_types[2*(int'(image_cfg.transform_count) - 1 - p) +: 2];
+        present_next[type_at_next[p]]     = 1'b1;
+        position_of_next[type_at_next[p]] = 2'(p);
+      end
+    end
+
+    // Before the color-indexing transform in the chain means packed width
+    if (present_next[UNIT_INDEX] && (position_of_next[UNIT_PREDICTOR] < position_of_next[UNIT_INDEX])) begin
+      predictor_last_word = image_cfg.coded_width_minus_one[11:3];
+    end else begin
+      predictor_last_word = image_cfg.width_minus_one[11:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (image_cfg_valid) begin
+      transform_count <= image_cfg.transform_count;
+      type_at         <= type_at_next;
+      position_of     <= position_of_next;
+      present         <= present_next;
+      predictor_words <= predictor_last_word + 9'd1;
+      predictor_bits  <= image_cfg.predictor_bits;
+      cross_bits      <= image_cfg.cross_bits;
+      bundle_bits     <= image_cfg.bundle_bits;
+      width_minus_one <= image_cfg.width_minus_one;
+      height_minus_one <= image_cfg.height_minus_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      start       <= 1'b0;
+      gate_enable <= 1'b1;
+    end else begin
+      start       <= image_cfg_valid;
+      gate_enable <= image_cfg_valid || active || abort_active;
+      if (image_cfg_valid) begin
+        active <= 1'b1;
+      end else if (image_done || abort_active) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  wld_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // ==========================================================================
+  // Transform chain
+  // ==========================================================================
+
+  logic        unit_in_valid [4];
+  logic        unit_in_ready [4];
+  logic [32:0] unit_in_data [4];
+  logic        unit_out_valid [4];
+  logic        unit_out_ready [4];
+  logic [32:0] unit_out_data [4];
+  logic        unit_busy [4];
+
+  logic        source_valid [4];
+  logic [32:0] source_data [4];
+  logic        chain_valid;
+  logic [32:0] chain_data;
+  logic        chain_ready;
+  logic        flush;
+
+  assign flush = abort_active;
+
+  always_comb begin
+    source_valid[0] = residual_valid && active && !start && !abort_active;
+    source_data[0]  = {residual_row_last, residual_pixel};
+    for (int p = 1; p < 4; p++) begin
+      source_valid[p] = unit_out_valid[type_at[p-1]];
+      source_data[p]  = unit_out_data[type_at[p-1]];
+    end
+
+    for (int t = 0; t < 4; t++) begin
+      unit_in_valid[t]  = present[t] && source_valid[position_of[t]];
+      unit_in_data[t]   = source_data[position_of[t]];
+      unit_out_ready[t] = 1'b0;
+      if (present[t]) begin
+        if (3'(position_of[t]) == transform_count - 3'd1) begin
+          unit_out_ready[t] = chain_ready;
+        end else begin
+          unit_out_ready[t] = unit_in_ready[type_at[position_of[t] + 2'd1]];
+        end
+      end
+    end
+
+    if (transform_count == '0) begin
+      chain_valid    = source_valid[0];
+      chain_data     = source_data[0];
+      residual_ready = chain_ready;
+    end else begin
+      chain_valid    = unit_out_valid[type_at[transform_count[1:0] - 2'd1]];
+      chain_data     = unit_out_data[type_at[transform_count[1:0] - 2'd1]];
+      residual_ready = unit_in_ready[type_at[0]];
+    end
+
+    // Residuals of an aborted image are taken and dropped
+    if (abort_active) begin
+      residual_ready = 1'b1;
+    end else if (!active || start) begin
+      residual_ready = 1'b0;
+    end
+  end
+
+  wld_ln_predictor u_predictor (
+    .clk            (gated_clock),
+    .rst_n          (rst_n),
+    .flush          (flush),
+    .start          (start),
+    .enable         (present[UNIT_PREDICTOR] && active),
+    .first_row      (14'(LANE)),
+    .height_minus_one (height_minus_one),
+    .row_words      (predictor_words),
+    .block_bits     (predictor_bits),
+    .in_valid       (unit_in_valid[UNIT_PREDICTOR]),
+    .in_ready       (unit_in_ready[UNIT_PREDICTOR]),
+    .in_data        (unit_in_data[UNIT_PREDICTOR]),
+    .out_valid      (unit_out_valid[UNIT_PREDICTOR]),
+    .out_ready      (unit_out_ready[UNIT_PREDICTOR]),
+    .out_data       (unit_out_data[UNIT_PREDICTOR]),
+    .entry_valid    (predictor_entry_valid),
+    .entry_modes    (predictor_entry_modes),
+    .entry_pop      (predictor_entry_pop),
+    .read_request   (prev_read_request),
+    .read_address   (prev_read_address),
+    .read_grant     (prev_read_grant),
+    .read_response  (prev_read_response),
+    .read_data      (prev_read_data),
+    .write_request  (prev_write_request),
+    .write_address  (prev_write_address),
+    .write_data     (prev_write_data),
+    .write_row_last (prev_write_row_last),
+    .write_grant    (prev_write_grant),
+    .busy           (unit_busy[UNIT_PREDICTOR])
+  );
+
+  wld_ln_cross_color u_cross_color (
+    .clk            (gated_clock),
+    .rst_n          (rst_n),
+    .flush          (flush || start),
+    .block_bits     (cross_bits),
+    .in_valid       (unit_in_valid[UNIT_CROSS]),
+    .in_ready       (unit_in_ready[UNIT_CROSS]),
+    .in_data        (unit_in_data[UNIT_CROSS]),
+    .out_valid      (unit_out_valid[UNIT_CROSS]),
+    .out_ready      (unit_out_ready[UNIT_CROSS]),
+    .out_data       (unit_out_data[UNIT_CROSS]),
+    .entry_valid    (cross_entry_valid),
+    .entry_elements (cross_entry_elements),
+    .entry_pop      (cross_entry_pop),
+    .busy           (unit_busy[UNIT_CROSS])
+  );
+
+  wld_ln_subtract_green u_subtract_green (
+    .clk       (gated_clock),
+    .rst_n     (rst_n),
+    .flush     (flush || start),
+    .in_valid  (unit_in_valid[UNIT_GREEN]),
+    .in_ready  (unit_in_ready[UNIT_GREEN]),
+    .in_data   (unit_in_data[UNIT_GREEN]),
+    .out_valid (unit_out_valid[UNIT_GREEN]),
+    .out_ready (unit_out_ready[UNIT_GREEN]),
+    .out_data  (unit_out_data[UNIT_GREEN]),
+    .busy      (unit_busy[UNIT_GREEN])
+  );
+
+  wld_ln_color_index u_color_index (
+    .clk              (gated_clock),
+    .rst_n            (rst_n),
+    .flush            (flush || start),
+    .bundle_bits      (bundle_bits),
+    .width_minus_one  (width_minus_one),
+    .in_valid         (unit_in_valid[UNIT_INDEX]),
+    .in_ready         (unit_in_ready[UNIT_INDEX]),
+    .in_green         (unit_in_data[UNIT_INDEX][15:8]),
+    .out_valid        (unit_out_valid[UNIT_INDEX]),
+    .out_ready        (unit_out_ready[UNIT_INDEX]),
+    .out_data         (unit_out_data[UNIT_INDEX]),
+    .palette_request  (palette_request),
+    .palette_index    (palette_index),
+    .palette_grant    (palette_grant),
+    .palette_response (palette_response),
+    .palette_color    (palette_color),
+    .busy             (unit_busy[UNIT_INDEX])
+  );
+
+  // ==========================================================================
+  // Output row tags
+  // ==========================================================================
+
+  logic [13:0] output_row;
+  logic        row_first;
+
+  assign pixel_valid       = chain_valid && !abort_active;
+  assign chain_ready       = pixel_ready && !abort_active;
+  assign pixel_argb        = chain_data[31:0];
+  assign pixel_row_last    = chain_data[32];
+  assign pixel_row         = output_row;
+  assign pixel_image_first = row_first && (output_row == '0);
+
+  always_ff @(posedge gated_clock) begin
+    if (!rst_n || start) begin
+      output_row <= 14'(LANE);
+      row_first  <= 1'b1;
+    end else if (pixel_valid && pixel_ready) begin
+      row_first <= chain_data[32];
+      if (chain_data[32]) begin
+        output_row <= output_row + 14'(LANES);
+      end
+    end
+  end
+
+  assign lane_busy = unit_busy[0] || unit_busy[1] || unit_busy[2] || unit_busy[3];
+
+endmodule

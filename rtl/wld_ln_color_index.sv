@@ -1,0 +1,158 @@
+// ============================================================================
+// wld_ln_color_index.sv
+// Palette lookup and pixel unbundling of one lane
+// ============================================================================
+
+module wld_ln_color_index (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  input  logic [1:0]  bundle_bits,
+  input  logic [11:0] width_minus_one,
+
+  // Packed pixels in, full-width pixels out, {row_last, ARGB}
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [7:0]  in_green,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [32:0] out_data,
+
+  // Palette port of the side rows
+  output logic        palette_request,
+  output logic [7:0]  palette_index,
+  input  logic        palette_grant,
+  input  logic        palette_response,
+  input  logic [31:0] palette_color,
+
+  output logic        busy
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // ==========================================================================
+  // Unbundling
+  // ==========================================================================
+
+  logic        have_packed;
+  logic [7:0]  packed_green;
+  logic [2:0]  sub_pixel;
+  logic [11:0] column;
+  logic        request_last;
+  logic [2:0]  tag_count;
+  logic [2:0]  color_count;
+  logic        request_free;
+  logic        credit;
+  logic        issue;
+  logic        row_end;
+  logic        packed_end;
+  logic [2:0]  sub_pixel_last;
+  logic [7:0]  index_mask;
+  logic [7:0]  shifted_green;
+
+  assign sub_pixel_last = 3'((4'd1 << bundle_bits) - 4'd1);
+
+  always_comb begin
+    case (bundle_bits)
+      2'd1:    index_mask = 8'h0f;
+      2'd2:    index_mask = 8'h03;
+      2'd3:    index_mask = 8'h01;
+      default: index_mask = 8'hff;
+    endcase
+  end
+
+  assign shifted_green  = packed_green >> (sub_pixel << (2'd3 - bundle_bits));
+
+  assign request_free = !palette_request || palette_grant;
+  assign credit       = (tag_count + {2'b00, palette_request}) < 3'(FIFO_DEPTH);
+  assign issue        = have_packed && request_free && credit;
+  assign row_end      = (column == width_minus_one);
+  assign packed_end   = row_end || (sub_pixel == sub_pixel_last);
+  assign in_ready     = !have_packed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      have_packed     <= 1'b0;
+      sub_pixel       <= '0;
+      column          <= '0;
+      palette_request <= 1'b0;
+    end else begin
+      if (in_valid && in_ready) begin
+        have_packed <= 1'b1;
+        sub_pixel   <= '0;
+      end else if (issue) begin
+        sub_pixel <= sub_pixel + 3'd1;
+        if (packed_end) begin
+          have_packed <= 1'b0;
+        end
+      end
+
+      if (issue) begin
+        column <= row_end ? 12'd0 : column + 12'd1;
+      end
+
+      if (issue) begin
+        palette_request <= 1'b1;
+      end else if (palette_grant) begin
+        palette_request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      packed_green <= in_green;
+    end
+    if (issue) begin
+      palette_index <= shifted_green & index_mask;
+      request_last  <= row_end;
+    end
+  end
+
+  // ==========================================================================
+  // Tags at grant, colors at response, both in order
+  // ==========================================================================
+
+  // A response that arrives after a flush has no tag and is dropped
+  logic        tag_valid;
+  logic        tag_last;
+  logic        color_valid;
+  logic [31:0] color;
+
+  assign out_valid = tag_valid && color_valid;
+  assign out_data  = {tag_last, color};
+
+  wld_ln_fifo #(
+    .WIDTH (1),
+    .DEPTH (FIFO_DEPTH)
+  ) u_tag_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush),
+    .push       (palette_request && palette_grant),
+    .push_data  (request_last),
+    .pop        (out_valid && out_ready),
+    .head_valid (tag_valid),
+    .head_data  (tag_last),
+    .count      (tag_count)
+  );
+
+  wld_ln_fifo #(
+    .WIDTH (32),
+    .DEPTH (FIFO_DEPTH)
+  ) u_color_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush),
+    .push       (palette_response && (color_count < tag_count)),
+    .push_data  (palette_color),
+    .pop        (out_valid && out_ready),
+    .head_valid (color_valid),
+    .head_data  (color),
+    .count      (color_count)
+  );
+
+  assign busy = have_packed || palette_request || tag_valid || (color_count != '0);
+
+endmodule

@@ -1,0 +1,277 @@
+// ============================================================================
+// wld_pixel_out.sv
+// Beat assembly and tagging of lane pixels
+// ============================================================================
+
+module wld_pixel_out
+  import wld_pkg::image_cfg_t;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    abort_active,
+
+  // Image settings
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  image_cfg_t              image_cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    image_cfg_valid,
+
+  // Lane pixels
+  input  logic [LANES-1:0]        pixel_valid,
+  output logic [LANES-1:0]        pixel_ready,
+  input  logic [LANES-1:0][31:0]  pixel_argb,
+  input  logic [LANES-1:0][13:0]  pixel_row,
+  input  logic [LANES-1:0]        pixel_row_last,
+  input  logic [LANES-1:0]        pixel_image_first,
+
+  // Unit state
+  input  logic [LANES-1:0]        lane_busy,
+  input  logic                    side_quiet,
+
+  // Pixel stream
+  output logic [127:0]            px_tdata,
+  output logic [15:0]             px_tkeep,
+  output logic [1:0]              px_tid,
+  output logic [14:0]             px_tuser,
+  output logic                    px_tlast,
+  output logic                    px_tvalid,
+  input  logic                    px_tready,
+
+  output logic                    image_done,
+  output logic                    lanes_idle,
+  output logic                    lanes_quiet
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // ==========================================================================
+  // Image state and clock gate (ungated clock)
+  // ==========================================================================
+
+  logic        active;
+  logic        gate_enable;
+  logic        gated_clock;
+  logic        output_valid;
+  logic [13:0] height_minus_one;
+  logic [13:0] rows_sent;
+  logic        row_accepted;
+
+  assign row_accepted = px_tvalid && px_tready && px_tlast;
+
+  always_ff @(posedge clk) begin
+    if (image_cfg_valid) begin
+      height_minus_one <= image_cfg.height_minus_one;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      image_done  <= 1'b0;
+      rows_sent   <= '0;
+      gate_enable <= 1'b1;
+    end else begin
+      image_done  <= 1'b0;
+      gate_enable <= image_cfg_valid || active || abort_active || output_valid;
+      if (image_cfg_valid) begin
+        active    <= 1'b1;
+        rows_sent <= '0;
+      end else if (abort_active) begin
+        active <= 1'b0;
+      end else if (row_accepted && active) begin
+        if (rows_sent == height_minus_one) begin
+          active     <= 1'b0;
+          image_done <= 1'b1;
+        end
+        rows_sent <= rows_sent + 14'd1;
+      end
+    end
+  end
+
+  wld_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // ==========================================================================
+  // Beat assembly, one per lane
+  // ==========================================================================
+
+  logic [LANES-1:0]        beat_valid;
+  logic [LANES-1:0][127:0] beat_data;
+  logic [LANES-1:0][2:0]   beat_pixels;
+  logic [LANES-1:0][13:0]  beat_row;
+  logic [LANES-1:0]        beat_first;
+  logic [LANES-1:0]        beat_last;
+  logic [LANES-1:0]        beat_take;
+
+  for (genvar k = 0; k < LANES; k++) begin : gen_assembly
+    logic [31:0] held [3];
+    logic [1:0]  held_count;
+    logic [13:0] held_row;
+    logic        held_first;
+    logic        completes;
+    logic        accept;
+
+    assign completes      = (held_count == 2'd3) || pixel_row_last[k];
+    assign pixel_ready[k] = !abort_active && (!completes || !beat_valid[k] || beat_take[k]);
+    assign accept         = pixel_valid[k] && pixel_ready[k];
+
+    always_ff @(posedge gated_clock) begin
+      if (!rst_n || abort_active) begin
+        held_count    <= '0;
+        beat_valid[k] <= 1'b0;
+      end else begin
+        if (beat_take[k]) begin
+          beat_valid[k] <= 1'b0;
+        end
+        if (accept && completes) begin
+          held_count    <= '0;
+          beat_valid[k] <= 1'b1;
+        end else if (accept) begin
+          held_count <= held_count + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clock) begin
+      if (accept && (held_count == 2'd0)) begin
+        held_row   <= pixel_row[k];
+        held_first <= pixel_image_first[k];
+      end
+      if (accept && !completes) begin
+        held[held_count] <= pixel_argb[k];
+      end
+      if (accept && completes) begin
+        beat_data[k]   <= {pixel_argb[k], held[2], held[1], held[0]};
+        beat_pixels[k] <= {1'b0, held_count} + 3'd1;
+        beat_row[k]    <= (held_count == 2'd0) ? pixel_row[k] : held_row;
+        beat_first[k]  <= (held_count == 2'd0) ? pixel_image_first[k] : held_first;
+        beat_last[k]   <= pixel_row_last[k];
+        if (held_count != 2'd3) begin
+          beat_data[k][32*held_count +: 32] <= pixel_argb[k];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane arbitration and output register with skid
+  // ==========================================================================
+
+  logic [LANE_BITS-1:0] first_lane;
+  logic [LANE_BITS-1:0] chosen;
+  logic                 choose_any;
+  logic                 skid_valid;
+  logic                 take;
+  logic                 output_free;
+
+  always_comb begin
+    choose_any = 1'b0;
+    chosen     = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      logic [LANE_BITS-1:0] k;
+      k = first_lane + LANE_BITS'(i);
+      if (beat_valid[k]) begin
+        choose_any = 1'b1;
+        chosen     = k;
+      end
+    end
+    take      = choose_any && !skid_valid && !abort_active;
+    beat_take = '0;
+    if (take) begin
+      beat_take[chosen] = 1'b1;
+    end
+  end
+
+  assign output_free = !output_valid || px_tready;
+
+  logic [127:0] chosen_data;
+  logic [15:0]  chosen_keep;
+  logic [1:0]   chosen_lane;
+  logic [14:0]  chosen_user;
+  logic         chosen_last;
+
+  always_comb begin
+    chosen_data = beat_data[chosen];
+    chosen_lane = 2'(chosen);
+    chosen_user = {beat_first[chosen], beat_row[chosen]};
+    chosen_last = beat_last[chosen];
+    case (beat_pixels[chosen])
+      3'd1:    chosen_keep = 16'h000f;
+      3'd2:    chosen_keep = 16'h00ff;
+      3'd3:    chosen_keep = 16'h0fff;
+      default: chosen_keep = 16'hffff;
+    endcase
+  end
+
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic [1:0]   skid_lane;
+  logic [14:0]  skid_user;
+  logic         skid_last;
+
+  always_ff @(posedge gated_clock) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      skid_valid   <= 1'b0;
+    end else begin
+      if (output_free) begin
+        output_valid <= skid_valid || take;
+        skid_valid   <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
+      if (abort_active) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Abort keeps a beat already offered on the port until it is taken
+  always_ff @(posedge gated_clock) begin
+    if (output_free && skid_valid) begin
+      px_tdata <= skid_data;
+      px_tkeep <= skid_keep;
+      px_tid   <= skid_lane;
+      px_tuser <= skid_user;
+      px_tlast <= skid_last;
+    end else if (output_free && take) begin
+      px_tdata <= chosen_data;
+      px_tkeep <= chosen_keep;
+      px_tid   <= chosen_lane;
+      px_tuser <= chosen_user;
+      px_tlast <= chosen_last;
+    end
+    if (!output_free && take) begin
+      skid_data <= chosen_data;
+      skid_keep <= chosen_keep;
+      skid_lane <= chosen_lane;
+      skid_user <= chosen_user;
+      skid_last <= chosen_last;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!rst_n) begin
+      first_lane <= '0;
+    end else if (take) begin
+      first_lane <= chosen + 1'b1;
+    end
+  end
+
+  assign px_tvalid = output_valid && rst_n;
+
+  // ==========================================================================
+  // Idle and quiet
+  // ==========================================================================
+
+  assign lanes_idle  = !active && (lane_busy == '0);
+  assign lanes_quiet = lanes_idle && side_quiet && !output_valid && !skid_valid && (beat_valid == '0);
+
+endmodule

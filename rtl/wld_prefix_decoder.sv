@@ -1,0 +1,519 @@
+// ============================================================================
+// wld_prefix_decoder.sv
+// Bit window and two-cycle prefix-code lookup loop
+// ============================================================================
+
+module wld_prefix_decoder
+  import wld_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Bit words
+  input  logic             bs_word_valid,
+  output logic             bs_word_ready,
+  input  logic [63:0]      bs_word_data,
+  input  logic [7:0]       bs_word_keep,
+  input  logic             bs_word_last,
+
+  // Image control from the table loader
+  input  logic             image_start,
+  input  logic             decode_start,
+  input  logic             tables_ready,
+  input  logic             decode_stop,
+  input  logic             drain_enable,
+  output logic             bs_open,
+
+  // Group and position state from the token builder
+  input  logic [4:0][10:0] group_base,
+  input  logic [4:0][3:0]  group_bits,
+  input  logic             group_valid,
+  input  logic [10:0]      next_green_base,
+  input  logic [3:0]       next_green_bits,
+  input  logic             next_green_valid,
+  input  logic             cross_next,
+  input  logic             last_pixel,
+  input  logic             copy_in_current,
+  input  logic             copy_in_next,
+  input  logic             copy_ends_image,
+  input  logic             builder_settled,
+  input  logic             token_room,
+
+  // Decoded symbols
+  output logic             symbol_valid,
+  output logic [2:0]       symbol_code,
+  output logic [1:0]       symbol_class,
+  output logic [19:0]      symbol_value,
+  output logic [17:0]      symbol_extra,
+  output logic             decode_error,
+  output logic [3:0]       decode_error_code,
+
+  // Group directory reads
+  input  logic             directory_read_valid,
+  input  logic             directory_read_bank,
+  input  logic [10:0]      directory_read_address,
+  output logic             directory_read_accept,
+  output logic             directory_data_valid,
+  output logic [30:0]      directory_data,
+
+  // Pool writes from the table loader
+  input  logic             pool_write_valid,
+  output logic             pool_write_ready,
+  input  logic             pool_write_bank,
+  input  logic [10:0]      pool_write_address,
+  input  logic [38:0]      pool_write_data
+);
+
+  // ==========================================================================
+  // Codes and loop states
+  // ==========================================================================
+
+  localparam logic [2:0] CODE_GREEN    = 3'd0;
+  localparam logic [2:0] CODE_RED      = 3'd1;
+  localparam logic [2:0] CODE_BLUE     = 3'd2;
+  localparam logic [2:0] CODE_ALPHA    = 3'd3;
+  localparam logic [2:0] CODE_DISTANCE = 3'd4;
+
+  typedef enum logic [1:0] {
+    LOOP_IDLE,
+    LOOP_WAIT,
+    LOOP_FIRST,
+    LOOP_SECOND
+  } loop_state_t;
+
+  loop_state_t loop_state;
+  logic [2:0]  code;
+  logic [3:0]  root_bits_now;
+  logic [38:0] root_entry;
+  logic        second_level;
+
+  // ==========================================================================
+  // Bit buffer
+  // ==========================================================================
+
+  logic [2:0][63:0] words;
+  logic [1:0]       word_count;
+  logic [5:0]       position;
+  logic             stream_ended;
+  logic [5:0]       tail_missing;
+
+  logic [127:0]     view_source;
+  logic [40:0]      view;
+  logic signed [9:0] available;
+  logic             available_74;
+  logic             available_41;
+
+  assign view_source = {(word_count >= 2'd2) ? words[1] : 64'd0,
+                        (word_count >= 2'd1) ? words[0] : 64'd0};
+  assign view        = 41'(view_source >> position);
+
+  assign available    = $signed({2'b00, word_count, 6'd0}) - $signed({4'd0, position})
+                      - $signed({4'd0, stream_ended ? tail_missing : 6'd0});
+  // A symbol takes at most 33 bits and the next lookup needs 41 in view, so
+  // the loop runs on only while 74 bits are buffered or the stream has ended.
+  // Otherwise it waits and forms the root address again from the window.
+  // Bits past the last present byte read as zero.
+  assign available_74 = available >= 10'sd74;
+  assign available_41 = available >= 10'sd41;
+
+  // ==========================================================================
+  // Pool banks
+  // ==========================================================================
+
+  logic        bank0_enable;
+  logic        bank0_write;
+  logic [10:0] bank0_address;
+  logic [38:0] bank0_write_data;
+  logic [38:0] bank0_read_data;
+  logic        bank1_enable;
+  logic        bank1_write;
+  logic [10:0] bank1_address;
+  logic [38:0] bank1_write_data;
+  logic [38:0] bank1_read_data;
+
+  wld_sram_2048x39 u_pool_bank0 (
+    .clk          (clk),
+    .enable       (bank0_enable),
+    .write_enable (bank0_write),
+    .address      (bank0_address),
+    .write_data   (bank0_write_data),
+    .read_data    (bank0_read_data)
+  );
+
+  wld_sram_2048x39 u_pool_bank1 (
+    .clk          (clk),
+    .enable       (bank1_enable),
+    .write_enable (bank1_write),
+    .address      (bank1_address),
+    .write_data   (bank1_write_data),
+    .read_data    (bank1_read_data)
+  );
+
+  // ==========================================================================
+  // First cycle, root entry and second-level address
+  // ==========================================================================
+
+  logic [6:0]  second_index;
+  logic [10:0] second_address;
+
+  assign second_index   = 7'(view >> root_bits_now);
+  assign second_address = bank0_read_data[10:0] + {4'd0, second_index & bank0_read_data[26:20]};
+
+  // ==========================================================================
+  // Second cycle, entry, length, shift and next root address
+  // ==========================================================================
+
+  logic [38:0] entry;
+  logic [1:0]  entry_kind;
+  logic [3:0]  entry_length;
+  logic [1:0]  entry_class;
+  logic [4:0]  entry_extra_count;
+  logic [5:0]  entry_shift;
+  logic [7:0]  window_next;
+  logic [17:0] extra_mask;
+  logic [17:0] extra_value;
+
+  assign entry             = second_level ? bank1_read_data : root_entry;
+  assign entry_kind        = entry[38:37];
+  assign entry_length      = entry[36:33];
+  assign entry_class       = entry[32:31];
+  assign entry_extra_count = entry[30:26];
+  assign entry_shift       = entry[25:20];
+  assign window_next       = 8'(view >> entry_shift);
+  assign extra_mask        = 18'((19'd1 << entry_extra_count) - 19'd1);
+  assign extra_value       = 18'(view >> entry_length) & extra_mask;
+
+  // Candidates for the next code
+  logic [10:0] next_pixel_base;
+  logic [3:0]  next_pixel_bits;
+  logic        next_pixel_ready;
+  logic [10:0] after_copy_base;
+  logic [3:0]  after_copy_bits;
+  logic        after_copy_ready;
+
+  assign next_pixel_base  = cross_next ? next_green_base : group_base[0];
+  assign next_pixel_bits  = cross_next ? next_green_bits : group_bits[0];
+  assign next_pixel_ready = !cross_next || next_green_valid;
+  assign after_copy_base  = copy_in_current ? group_base[0] : next_green_base;
+  assign after_copy_bits  = copy_in_current ? group_bits[0] : next_green_bits;
+  assign after_copy_ready = copy_in_current || (copy_in_next && next_green_valid);
+
+  logic [10:0] candidate_base;
+  logic [3:0]  candidate_bits;
+  logic        candidate_ready;
+  logic [2:0]  candidate_code;
+  logic        class_error;
+  logic        pixel_complete;
+
+  always_comb begin
+    candidate_base  = group_base[0];
+    candidate_bits  = group_bits[0];
+    candidate_ready = 1'b1;
+    candidate_code  = CODE_GREEN;
+    class_error     = 1'b0;
+    pixel_complete  = 1'b0;
+    case (code)
+      CODE_GREEN: begin
+        case (entry_class)
+          CLASS_VALUE: begin
+            candidate_base = group_base[1];
+            candidate_bits = group_bits[1];
+            candidate_code = CODE_RED;
+          end
+          CLASS_PREFIX: begin
+            candidate_base = group_base[4];
+            candidate_bits = group_bits[4];
+            candidate_code = CODE_DISTANCE;
+          end
+          CLASS_CACHE: begin
+            candidate_base  = next_pixel_base;
+            candidate_bits  = next_pixel_bits;
+            candidate_ready = next_pixel_ready;
+            pixel_complete  = 1'b1;
+          end
+          default: begin
+            class_error = 1'b1;
+          end
+        endcase
+      end
+      CODE_RED: begin
+        candidate_base = group_base[2];
+        candidate_bits = group_bits[2];
+        candidate_code = CODE_BLUE;
+        class_error    = entry_class != CLASS_VALUE;
+      end
+      CODE_BLUE: begin
+        candidate_base = group_base[3];
+        candidate_bits = group_bits[3];
+        candidate_code = CODE_ALPHA;
+        class_error    = entry_class != CLASS_VALUE;
+      end
+      CODE_ALPHA: begin
+        candidate_base  = next_pixel_base;
+        candidate_bits  = next_pixel_bits;
+        candidate_ready = next_pixel_ready;
+        class_error     = entry_class != CLASS_VALUE;
+        pixel_complete  = 1'b1;
+      end
+      default: begin
+        candidate_base  = after_copy_base;
+        candidate_bits  = after_copy_bits;
+        candidate_ready = after_copy_ready;
+        class_error     = entry_class != CLASS_PREFIX;
+      end
+    endcase
+  end
+
+  logic [7:0]  candidate_mask;
+  logic [10:0] loop_address;
+
+  assign candidate_mask = 8'((9'd1 << candidate_bits) - 9'd1);
+  assign loop_address   = candidate_base + {3'd0, window_next & candidate_mask};
+
+  // Commit decisions
+  logic commit;
+  logic invalid_code;
+  logic truncated;
+  logic image_end;
+  logic loop_go;
+
+  assign commit       = (loop_state == LOOP_SECOND) && !decode_stop;
+  assign invalid_code = (entry_kind != ENTRY_LEAF) || class_error;
+  assign truncated    = stream_ended && ($signed({4'd0, entry_shift}) > available);
+  assign image_end    = (pixel_complete && last_pixel) || ((code == CODE_DISTANCE) && copy_ends_image);
+  assign loop_go      = commit && !invalid_code && !truncated && !image_end && candidate_ready
+                      && (available_74 || stream_ended) && token_room;
+
+  // ==========================================================================
+  // Restart from the wait state
+  // ==========================================================================
+
+  logic [10:0] wait_base;
+  logic [3:0]  wait_bits;
+  logic [7:0]  wait_mask;
+  logic [10:0] wait_address;
+  logic        wait_go;
+
+  assign wait_base    = group_base[code];
+  assign wait_bits    = group_bits[code];
+  assign wait_mask    = 8'((9'd1 << wait_bits) - 9'd1);
+  assign wait_address = wait_base + {3'd0, view[7:0] & wait_mask};
+  assign wait_go      = (loop_state == LOOP_WAIT) && !decode_stop && tables_ready && builder_settled
+                      && !symbol_valid && group_valid && (available_41 || stream_ended) && token_room;
+
+  // ==========================================================================
+  // Bank port sharing
+  // ==========================================================================
+
+  // Bank 0 serves the loop at the edge that ends the second cycle, bank 1 at
+  // the edge that ends the first. The other edge of each bank is free for
+  // directory reads, which win over table writes.
+  logic bank0_free;
+  logic bank1_free;
+  logic directory0;
+  logic directory1;
+  logic write0;
+  logic write1;
+  logic [10:0] bank0_other_address;
+  logic [10:0] bank1_other_address;
+
+  assign bank0_free = (loop_state != LOOP_SECOND) && !wait_go;
+  assign bank1_free = loop_state != LOOP_FIRST;
+  assign directory0 = bank0_free && directory_read_valid && !directory_read_bank;
+  assign directory1 = bank1_free && directory_read_valid && directory_read_bank;
+  assign write0     = bank0_free && !directory0 && pool_write_valid && !pool_write_bank;
+  assign write1     = bank1_free && !directory1 && pool_write_valid && pool_write_bank;
+
+  assign directory_read_accept = directory0 || directory1;
+  assign pool_write_ready      = pool_write_bank ? (bank1_free && !directory1) : (bank0_free && !directory0);
+
+  always_comb begin
+    bank0_other_address = pool_write_address;
+    if (wait_go) begin
+      bank0_other_address = wait_address;
+    end else if (directory0) begin
+      bank0_other_address = directory_read_address;
+    end
+  end
+
+  assign bank0_enable     = (loop_state == LOOP_SECOND) || wait_go || directory0 || write0;
+  assign bank0_write      = write0;
+  assign bank0_address    = (loop_state == LOOP_SECOND) ? loop_address : bank0_other_address;
+  assign bank0_write_data = pool_write_data;
+
+  assign bank1_other_address = directory1 ? directory_read_address : pool_write_address;
+  assign bank1_enable        = (loop_state == LOOP_FIRST) || directory1 || write1;
+  assign bank1_write         = write1;
+  assign bank1_address       = (loop_state == LOOP_FIRST) ? second_address : bank1_other_address;
+  assign bank1_write_data    = pool_write_data;
+
+  logic directory_bank_q;
+
+  assign directory_data = directory_bank_q ? bank1_read_data[30:0] : bank0_read_data[30:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      directory_data_valid <= 1'b0;
+    end else begin
+      directory_data_valid <= directory_read_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (directory_read_accept) begin
+      directory_bank_q <= directory_read_bank;
+    end
+  end
+
+  // ==========================================================================
+  // Loop state
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_state <= LOOP_IDLE;
+    end else if (decode_stop) begin
+      loop_state <= LOOP_IDLE;
+    end else begin
+      case (loop_state)
+        LOOP_IDLE: begin
+          if (decode_start) begin
+            loop_state <= LOOP_WAIT;
+          end
+        end
+        LOOP_WAIT: begin
+          if (wait_go) begin
+            loop_state <= LOOP_FIRST;
+          end
+        end
+        LOOP_FIRST: begin
+          loop_state <= LOOP_SECOND;
+        end
+        default: begin
+          if (invalid_code || truncated || image_end) begin
+            loop_state <= LOOP_IDLE;
+          end else if (loop_go) begin
+            loop_state <= LOOP_FIRST;
+          end else begin
+            loop_state <= LOOP_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code <= CODE_GREEN;
+    end else if (decode_start) begin
+      code <= CODE_GREEN;
+    end else if (commit) begin
+      code <= candidate_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_go) begin
+      root_bits_now <= candidate_bits;
+    end else if (wait_go) begin
+      root_bits_now <= wait_bits;
+    end
+    if (loop_state == LOOP_FIRST) begin
+      root_entry   <= bank0_read_data;
+      second_level <= bank0_read_data[38:37] == ENTRY_LINK;
+    end
+  end
+
+  // ==========================================================================
+  // Symbol output and errors
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_valid <= 1'b0;
+      decode_error <= 1'b0;
+    end else begin
+      symbol_valid <= commit && !invalid_code && !truncated;
+      decode_error <= commit && (invalid_code || truncated);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      symbol_code       <= code;
+      symbol_class      <= entry_class;
+      symbol_value      <= entry[19:0];
+      symbol_extra      <= extra_value;
+      decode_error_code <= invalid_code ? ERROR_INVALID_CODE : ERROR_TRUNCATED;
+    end
+  end
+
+  // ==========================================================================
+  // Word intake and consumption
+  // ==========================================================================
+
+  logic        accept_word;
+  logic        keep_word;
+  logic [6:0]  position_sum;
+  logic        drop_word;
+  logic [1:0]  count_after_drop;
+  logic [63:0] keep_mask;
+  logic [3:0]  keep_bytes;
+
+  assign bs_word_ready    = bs_open && (drain_enable || (word_count != 2'd3));
+  assign accept_word      = bs_word_valid && bs_word_ready;
+  assign keep_word        = accept_word && !drain_enable;
+  assign position_sum     = {1'b0, position} + {1'b0, entry_shift};
+  assign drop_word        = commit && position_sum[6];
+  assign count_after_drop = word_count - {1'b0, drop_word};
+
+  always_comb begin
+    keep_bytes = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      keep_mask[8*index +: 8] = {8{bs_word_keep[index]}};
+      keep_bytes              = keep_bytes + {3'd0, bs_word_keep[index]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bs_open      <= 1'b0;
+      word_count   <= 2'd0;
+      position     <= 6'd0;
+      stream_ended <= 1'b0;
+    end else if (image_start) begin
+      bs_open      <= 1'b1;
+      word_count   <= 2'd0;
+      position     <= 6'd0;
+      stream_ended <= 1'b0;
+    end else if (drain_enable) begin
+      word_count <= 2'd0;
+      position   <= 6'd0;
+      if (accept_word && bs_word_last) begin
+        bs_open      <= 1'b0;
+        stream_ended <= 1'b1;
+      end
+    end else begin
+      word_count <= count_after_drop + {1'b0, keep_word};
+      if (commit) begin
+        position <= position_sum[5:0];
+      end
+      if (accept_word && bs_word_last) begin
+        bs_open      <= 1'b0;
+        stream_ended <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_word) begin
+      words[0] <= words[1];
+      words[1] <= words[2];
+    end
+    if (keep_word) begin
+      words[count_after_drop] <= bs_word_data & keep_mask;
+      tail_missing            <= bs_word_last ? 6'(7'd64 - {keep_bytes, 3'd0}) : 6'd0;
+    end
+  end
+
+endmodule

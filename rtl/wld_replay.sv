@@ -1,0 +1,1689 @@
+// ============================================================================
+// wld_replay.sv
+// Token expansion into residual pixels
+// ============================================================================
+
+module wld_replay
+  import wld_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  abort_active,
+  input  logic [31:0]           cfg_spill_base,
+  input  logic [19:0]           cfg_spill_pitch,
+  output logic                  pass2_quiet,
+  output logic                  pass2_error,
+  output logic [3:0]            pass2_error_code,
+  output logic [1:0]            pass2_error_resp,
+
+  input  logic                  lookahead_valid,
+  output logic                  lookahead_ready,
+  input  logic [33:0]           lookahead_data,
+  input  logic                  token_buffer_empty,
+  output logic                  flush,
+
+  output image_cfg_t            image_cfg,
+  output logic                  image_cfg_valid,
+  input  logic                  lanes_idle,
+
+  output logic                  window_image_start,
+  output logic [2:0]            window_row_last_offset,
+  output logic [7:0]            window_words_per_row_minus_one,
+  output logic [8:0]            window_ring_words,
+  output logic [3:0]            window_read_valid,
+  output logic [3:0][7:0]       window_read_address,
+  output logic [1:0][1:0]       window_select_bank,
+  output logic [1:0]            window_select_carry,
+  output logic [1:0][2:0]       window_select_offset,
+  input  logic [1:0][31:0]      window_read_pixel,
+  output logic [1:0]            window_write_valid,
+  output logic [1:0][31:0]      window_write_pixel,
+  output logic [1:0][1:0]       window_write_bank,
+  output logic [1:0][7:0]       window_write_address,
+  output logic [1:0][2:0]       window_write_offset,
+  output logic [1:0]            window_write_complete,
+  output logic [1:0]            window_write_row_end,
+  input  logic [3:0]            window_lane_row_done,
+  input  logic                  window_lanes_drained,
+
+  output logic                  cache_clear_start,
+  output logic [3:0]            cache_bits,
+  input  logic                  cache_clear_busy,
+  output logic [1:0]            cache_insert_valid,
+  output logic [1:0][31:0]      cache_insert_pixel,
+  input  logic [4:0]            cache_queue_count,
+  input  logic                  cache_insert_idle,
+  output logic                  cache_lookup_valid,
+  output logic [9:0]            cache_lookup_index,
+  input  logic [31:0]           cache_lookup_pixel,
+
+  output logic                  spill_aw_valid,
+  input  logic                  spill_aw_ready,
+  output logic [31:0]           spill_aw_addr,
+  output logic [7:0]            spill_aw_len,
+  output logic                  spill_w_valid,
+  input  logic                  spill_w_ready,
+  output logic [127:0]          spill_w_data,
+  output logic [15:0]           spill_w_strb,
+  output logic                  spill_w_last,
+  input  logic                  spill_b_valid,
+  input  logic                  spill_b_error,
+
+  output logic                  far_ar_valid,
+  input  logic                  far_ar_ready,
+  output logic [31:0]           far_ar_addr,
+  output logic [7:0]            far_ar_len,
+  input  logic                  far_r_valid,
+  input  logic [127:0]          far_r_data,
+  input  logic                  far_r_last,
+  input  logic                  far_r_error
+);
+
+  // ==========================================================================
+  // Sizes and private formats
+  // ==========================================================================
+
+  localparam int QUEUE_DEPTH      = 8;
+  localparam int HISTORY_DEPTH    = 32;
+  localparam int INSERT_CREDITS   = 16;
+  localparam int SPILL_DEPTH      = 8;
+  localparam int SPILL_BURSTS     = 8;
+  localparam int FAR_PIXELS       = 32;
+  localparam int FAR_BURSTS       = 4;
+  localparam int PIPE_STAGES      = 6;
+  localparam int WRITE_TO_READ    = 6;
+
+  typedef enum logic [2:0] {
+    ENTRY_LITERAL,
+    ENTRY_CACHE,
+    ENTRY_HISTORY,
+    ENTRY_WINDOW,
+    ENTRY_FAR,
+    ENTRY_START
+  } entry_kind_t;
+
+  typedef struct packed {
+    logic [1:0]  bank;
+    logic [7:0]  base;
+    logic [11:0] column;
+  } cursor_t;
+
+  typedef struct packed {
+    logic [13:0] row;
+    logic [11:0] column;
+    logic [1:0]  bank;
+    logic [7:0]  base;
+  } position_t;
+
+  typedef struct packed {
+    entry_kind_t kind;
+    logic [11:0] length_minus_one;
+    logic [31:0] payload;
+    cursor_t     source;
+  } entry_t;
+
+  typedef struct packed {
+    logic        valid;
+    entry_kind_t kind;
+    logic [11:0] length_minus_one;
+    logic [31:0] payload;
+    logic [13:0] row;
+    logic [11:0] column;
+    logic [7:0]  slot;
+  } look_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_VALUE,
+    SOURCE_CACHE,
+    SOURCE_WINDOW,
+    SOURCE_HISTORY
+  } source_t;
+
+  typedef struct packed {
+    logic        valid;
+    source_t     source;
+    logic [31:0] payload;
+    logic [1:0]  bank;
+    logic [7:0]  address;
+    logic [2:0]  offset;
+    logic        word_complete;
+    logic        row_end;
+    logic        beat_complete;
+    logic        insert;
+  } slot_t;
+
+  // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+
+  logic unit_clock;
+  logic clock_enable;
+  logic unit_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= unit_busy || lookahead_valid || abort_active || !token_buffer_empty;
+    end
+  end
+
+  wld_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (unit_clock)
+  );
+
+  assign flush = abort_active;
+
+  // ==========================================================================
+  // Image settings
+  // ==========================================================================
+
+  image_cfg_t  next_cfg;
+  logic        setup_pending;
+  logic        setup_busy;
+  logic [1:0]  setup_step;
+  logic [8:0]  next_rows_per_bank;
+  logic [8:0]  next_ring_words;
+  logic [13:0] next_reciprocal;
+  logic [10:0] next_window_rows;
+  logic        next_fits;
+  logic        start_consumed;
+  logic        inject_start;
+
+  logic [3:0]  token_kind_is;
+  logic [1:0]  token_kind;
+  logic [3:0]  token_subtype;
+  logic        token_is_control;
+  logic        pixel_accept;
+  logic        control_accept;
+  logic        look_advance;
+  logic        look_pipe_empty;
+
+  logic        divider_start;
+  logic [13:0] divider_dividend;
+  logic [11:0] divider_divisor;
+  logic        divider_busy;
+  logic        divider_done;
+  logic [13:0] divider_quotient;
+  logic [11:0] divider_remainder;
+
+  assign token_kind       = lookahead_data[33:32];
+  assign token_subtype    = lookahead_data[31:28];
+  assign token_is_control = (token_kind == TOKEN_CONTROL);
+  assign token_kind_is    = 4'b0001 << token_kind;
+
+  wld_p2_divider #(
+    .DIVIDEND_WIDTH (14),
+    .DIVISOR_WIDTH  (12)
+  ) u_setup_divider (
+    .clk       (unit_clock),
+    .rst_n     (rst_n),
+    .start     (divider_start),
+    .dividend  (divider_dividend),
+    .divisor   (divider_divisor),
+    .busy      (divider_busy),
+    .done      (divider_done),
+    .quotient  (divider_quotient),
+    .remainder (divider_remainder)
+  );
+
+  // control tokens
+  always_ff @(posedge unit_clock) begin
+    if (control_accept) begin
+      case (token_subtype)
+        CONTROL_SIZE: begin
+          next_cfg.width_minus_one  <= lookahead_data[11:0];
+          next_cfg.height_minus_one <= lookahead_data[25:12];
+        end
+        CONTROL_FORMAT: begin
+          next_cfg.coded_width_minus_one <= lookahead_data[11:0];
+          next_cfg.cache_bits            <= lookahead_data[15:12];
+          next_cfg.transform_count       <= lookahead_data[18:16];
+          next_cfg.transform_types       <= lookahead_data[26:19];
+        end
+        CONTROL_BLOCKS: begin
+          next_cfg.predictor_bits <= lookahead_data[3:0];
+          next_cfg.cross_bits     <= lookahead_data[7:4];
+          next_cfg.bundle_bits    <= lookahead_data[9:8];
+          next_cfg.palette_size   <= lookahead_data[18:10];
+        end
+        CONTROL_PREDICTOR_BASE: begin
+          next_cfg.predictor_base <= lookahead_data[27:0];
+        end
+        CONTROL_CROSS_BASE: begin
+          next_cfg.cross_base <= lookahead_data[27:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Rows per bank is floor(256 / words per row), with the coded width padded
+  // to whole words, and the ring holds 256 minus the division remainder.
+  always_comb begin
+    divider_start    = 1'b0;
+    divider_dividend = 14'd256;
+    divider_divisor  = 12'(next_cfg.coded_width_minus_one[10:3]) + 12'd1;
+    if (setup_busy && !divider_busy && !divider_done) begin
+      if (setup_step == 2'd0 && look_pipe_empty) begin
+        divider_start = 1'b1;
+      end else if (setup_step == 2'd1) begin
+        divider_start    = 1'b1;
+        divider_dividend = 14'd8192;
+        divider_divisor  = next_cfg.coded_width_minus_one + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      setup_busy    <= 1'b0;
+      setup_step    <= 2'd0;
+      setup_pending <= 1'b0;
+    end else begin
+      if (control_accept && token_subtype == CONTROL_CROSS_BASE) begin
+        setup_busy <= 1'b1;
+        setup_step <= 2'd0;
+      end else if (divider_start && setup_step == 2'd1) begin
+        setup_step <= 2'd2;
+      end else if (divider_start) begin
+        setup_step <= 2'd1;
+      end else if (divider_done && setup_step == 2'd1) begin
+        next_rows_per_bank <= divider_quotient[8:0];
+        next_ring_words    <= 9'(12'd256 - divider_remainder);
+        next_window_rows   <= {divider_quotient[8:0], 2'b00};
+      end else if (divider_done && setup_step == 2'd2) begin
+        next_reciprocal <= divider_quotient[13:0] + 14'd1;
+        next_fits       <= ({1'b0, next_cfg.height_minus_one} < 15'(next_window_rows));
+        setup_step      <= 2'd3;
+      end else if (setup_step == 2'd3 && look_advance) begin
+        setup_busy    <= 1'b0;
+        setup_step    <= 2'd0;
+        setup_pending <= 1'b1;
+      end
+      if (start_consumed) begin
+        setup_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign inject_start = setup_busy && (setup_step == 2'd3) && look_advance;
+
+  // ==========================================================================
+  // Lookahead position tracking
+  // ==========================================================================
+
+  logic [13:0] track_row;
+  logic [12:0] track_total;
+  logic [7:0]  track_slot;
+  logic        track_busy;
+  logic [11:0] token_length_minus_one;
+
+  assign track_busy = (track_total > 13'(next_cfg.coded_width_minus_one));
+  assign token_length_minus_one = (token_kind == TOKEN_COPY) ? lookahead_data[31:20] : 12'd0;
+
+  assign pixel_accept   = lookahead_valid && !token_is_control && look_advance && !track_busy
+                       && !setup_busy && !flush;
+  // Settings of the next image wait until the lookahead pipeline has
+  // finished with the current one, which still uses the coded width.
+  assign control_accept = lookahead_valid && token_is_control && !setup_busy && !flush
+                       && look_pipe_empty && !track_busy
+                       && !(token_subtype == CONTROL_SIZE && setup_pending);
+  assign lookahead_ready = pixel_accept || control_accept;
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush || inject_start) begin
+      track_row   <= '0;
+      track_total <= '0;
+      track_slot  <= '0;
+    end else if (track_busy) begin
+      track_total <= track_total - 13'(next_cfg.coded_width_minus_one) - 13'd1;
+      track_row   <= track_row + 14'd1;
+      if (track_row[1:0] == 2'd3) begin
+        if (9'(track_slot) + 9'd1 == next_rows_per_bank) begin
+          track_slot <= '0;
+        end else begin
+          track_slot <= track_slot + 8'd1;
+        end
+      end
+    end else if (pixel_accept) begin
+      track_total <= track_total + 13'(token_length_minus_one) + 13'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Lookahead pipeline
+  // ==========================================================================
+
+  // Copy distances are divided by the coded width with a reciprocal, spread
+  // over four stages: two 13x7 products, their sum, two 14x6 products for the
+  // remainder, and a one-step correction.
+  look_t       look [6];
+  logic [19:0] product_low;
+  logic [19:0] product_high;
+  logic [13:0] quotient_estimate;
+  logic [13:0] quotient_held;
+  logic [19:0] back_low;
+  logic [19:0] back_high;
+  logic [13:0] row_back;
+  logic [11:0] column_back;
+  logic        is_near;
+  logic [1:0]  source_bank;
+  logic [7:0]  source_slot;
+  logic [11:0] source_column;
+  logic [7:0]  source_base;
+
+  logic        queue_full;
+  logic        far_job_full;
+  logic        far_job_push;
+
+  assign look_advance = !(look[5].valid && queue_full)
+                     && !(look[3].valid && look[3].kind == ENTRY_WINDOW && !is_near && far_job_full);
+  assign far_job_push = look_advance && look[3].valid && look[3].kind == ENTRY_WINDOW && !is_near;
+
+  always_comb begin
+    look_pipe_empty = 1'b1;
+    for (int s = 0; s < 6; s++) begin
+      if (look[s].valid) begin
+        look_pipe_empty = 1'b0;
+      end
+    end
+  end
+
+  // stage 0
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      look[0].valid <= 1'b0;
+    end else if (look_advance) begin
+      look[0].valid <= pixel_accept || inject_start;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (look_advance) begin
+      look[0].row              <= track_row;
+      look[0].column           <= track_total[11:0];
+      look[0].slot             <= track_slot;
+      look[0].length_minus_one <= token_length_minus_one;
+      if (inject_start) begin
+        look[0].kind    <= ENTRY_START;
+        look[0].payload <= '0;
+      end else if (token_kind_is[TOKEN_LITERAL]) begin
+        look[0].kind    <= ENTRY_LITERAL;
+        look[0].payload <= lookahead_data[31:0];
+      end else if (token_kind_is[TOKEN_CACHE]) begin
+        look[0].kind    <= ENTRY_CACHE;
+        look[0].payload <= {22'd0, lookahead_data[9:0]};
+      end else if (lookahead_data[19:0] <= 20'd32) begin
+        // A window word is written eight cycles after its last pixel issues,
+        // so distances up to 32 are served from the history instead.
+        look[0].kind    <= ENTRY_HISTORY;
+        look[0].payload <= {12'd0, lookahead_data[19:0]};
+      end else begin
+        look[0].kind    <= ENTRY_WINDOW;
+        look[0].payload <= {12'd0, lookahead_data[19:0]};
+      end
+    end
+  end
+
+  // stages 1 to 5
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      for (int s = 1; s < 6; s++) begin
+        look[s].valid <= 1'b0;
+      end
+    end else if (look_advance) begin
+      for (int s = 1; s < 6; s++) begin
+        look[s].valid <= look[s-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (look_advance) begin
+      for (int s = 1; s < 6; s++) begin
+        look[s].kind             <= look[s-1].kind;
+        look[s].length_minus_one <= look[s-1].length_minus_one;
+        look[s].payload          <= look[s-1].payload;
+        look[s].row              <= look[s-1].row;
+        look[s].column           <= look[s-1].column;
+        look[s].slot             <= look[s-1].slot;
+      end
+      if (look[3].valid && look[3].kind == ENTRY_WINDOW && !is_near) begin
+        look[4].kind <= ENTRY_FAR;
+      end
+
+      product_low  <= 20'(look[0].payload[12:0] * next_reciprocal[6:0]);
+      product_high <= 20'(look[0].payload[12:0] * next_reciprocal[13:7]);
+
+      quotient_estimate <= 14'((27'(product_low) + {product_high, 7'd0}) >> 13);
+
+      back_low      <= 20'(quotient_estimate * next_cfg.coded_width_minus_one[5:0]) + 20'(quotient_estimate);
+      back_high     <= 20'(quotient_estimate * next_cfg.coded_width_minus_one[11:6]);
+      quotient_held <= quotient_estimate;
+    end
+  end
+
+  // stage 3: remainder correction and classification
+  logic [20:0] remainder_signed;
+  logic [13:0] quotient_exact;
+  logic [11:0] remainder_exact;
+
+  always_comb begin
+    remainder_signed = 21'(look[3].payload[19:0]) - 21'(back_low) - 21'({back_high, 6'd0});
+    if (remainder_signed[20]) begin
+      quotient_exact  = quotient_held - 14'd1;
+      remainder_exact = 12'(remainder_signed + 21'(next_cfg.coded_width_minus_one) + 21'd1);
+    end else begin
+      quotient_exact  = quotient_held;
+      remainder_exact = remainder_signed[11:0];
+    end
+    is_near = next_fits
+           || ((look[3].payload[19:13] == '0)
+               && ((quotient_exact < 14'(next_window_rows) - 14'd1)
+                   || (quotient_exact == 14'(next_window_rows) - 14'd1 && remainder_exact == '0)));
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (look_advance) begin
+      row_back    <= quotient_exact;
+      column_back <= remainder_exact;
+    end
+  end
+
+  // stage 4: source row, bank and slot
+  logic [12:0] column_difference;
+  logic [13:0] source_row;
+  logic [9:0]  group_back;
+  logic [9:0]  slot_difference;
+
+  always_comb begin
+    column_difference = {1'b0, look[4].column} - {1'b0, column_back};
+    if (column_difference[12]) begin
+      source_column = 12'(column_difference + 13'(next_cfg.coded_width_minus_one) + 13'd1);
+      source_row    = look[4].row - row_back - 14'd1;
+    end else begin
+      source_column = column_difference[11:0];
+      source_row    = look[4].row - row_back;
+    end
+    group_back      = 10'(look[4].row[13:2] - source_row[13:2]);
+    slot_difference = 10'(look[4].slot) - 10'(group_back);
+    if (slot_difference[9]) begin
+      slot_difference = slot_difference + 10'(next_rows_per_bank);
+    end
+    source_slot = slot_difference[7:0];
+    source_bank = source_row[1:0];
+  end
+
+  logic [1:0]  source_bank_held;
+  logic [7:0]  source_slot_held;
+  logic [11:0] source_column_held;
+
+  always_ff @(posedge unit_clock) begin
+    if (look_advance) begin
+      source_bank_held   <= source_bank;
+      source_slot_held   <= source_slot;
+      source_column_held <= source_column;
+    end
+  end
+
+  // stage 5: word base of the source row
+  assign source_base = 8'(source_slot_held * (next_cfg.coded_width_minus_one[10:3] + 9'd1));
+
+  // ==========================================================================
+  // Decoded token queue
+  // ==========================================================================
+
+  entry_t [QUEUE_DEPTH-1:0] queue_data;
+  logic [2:0]               queue_read;
+  logic [2:0]               queue_write;
+  logic [3:0]               queue_count;
+  logic                     queue_push;
+  logic                     queue_pop;
+  entry_t                   queue_head;
+
+  assign queue_full = (queue_count == 4'(QUEUE_DEPTH));
+  assign queue_push = look_advance && look[5].valid;
+  assign queue_head = queue_data[queue_read];
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (queue_push) begin
+      queue_data[queue_write].kind             <= look[5].kind;
+      queue_data[queue_write].length_minus_one <= look[5].length_minus_one;
+      queue_data[queue_write].payload          <= look[5].payload;
+      queue_data[queue_write].source.bank      <= source_bank_held;
+      queue_data[queue_write].source.base      <= source_base;
+      queue_data[queue_write].source.column    <= source_column_held;
+    end
+  end
+
+  // ==========================================================================
+  // Current image
+  // ==========================================================================
+
+  logic        image_active;
+  logic [11:0] width_minus_one;
+  logic [13:0] height_minus_one;
+  logic [7:0]  words_minus_one;
+  logic [8:0]  ring_words;
+  logic [8:0]  rows_per_bank;
+  logic        cache_on;
+  logic        spill_on;
+  logic [31:0] spill_base;
+  logic [19:0] spill_pitch;
+
+  // ==========================================================================
+  // Issue stage
+  // ==========================================================================
+
+  function automatic cursor_t step_cursor(input cursor_t cursor, input logic [11:0] last_column,
+                                          input logic [7:0] words_last, input logic [8:0] ring);
+    cursor_t result;
+    result = cursor;
+    if (cursor.column == last_column) begin
+      result.column = '0;
+      result.bank   = cursor.bank + 2'd1;
+      if (cursor.bank == 2'd3) begin
+        if (9'(cursor.base) + 9'(words_last) + 9'd1 >= ring) begin
+          result.base = '0;
+        end else begin
+          result.base = cursor.base + words_last + 8'd1;
+        end
+      end
+    end else begin
+      result.column = cursor.column + 12'd1;
+    end
+    return result;
+  endfunction
+
+  function automatic position_t step_position(input position_t position, input logic [11:0] last_column,
+                                              input logic [7:0] words_last, input logic [8:0] ring);
+    position_t result;
+    cursor_t   moved;
+    moved         = step_cursor({position.bank, position.base, position.column}, last_column, words_last, ring);
+    result.bank   = moved.bank;
+    result.base   = moved.base;
+    result.column = moved.column;
+    result.row    = (position.column == last_column) ? position.row + 14'd1 : position.row;
+    return result;
+  endfunction
+
+  logic        head_valid;
+  entry_t      head;
+  position_t   destination;
+
+  logic [3:0]       reg_valid;
+  logic [3:0][7:0]  reg_word;
+  logic [3:0]       carry_valid;
+  logic [3:0][7:0]  carry_word;
+  logic [3:0]       write_reserved [WRITE_TO_READ];
+  logic [3:0][8:0]  rows_open;
+
+  logic [4:0]  insert_outstanding;
+  logic [3:0]  spill_reserved;
+  logic [5:0]  far_count;
+  logic [4:0]  far_read;
+  logic [FAR_PIXELS-1:0][31:0] far_data;
+
+  entry_kind_t [1:0] slot_kind;
+  logic [1:0][31:0]  slot_payload;
+  cursor_t [1:0]     slot_cursor;
+  position_t [1:0]   slot_position;
+  logic              second_from_head;
+  logic              second_exists;
+
+  logic [1:0][1:0]   window_bank;
+  logic [1:0][7:0]   window_word;
+  logic [1:0][2:0]   window_offset;
+  logic [1:0]        use_carry;
+  logic [1:0]        need_read;
+  logic [1:0]        window_ok;
+  logic              convert_first;
+
+  logic [1:0]        row_start;
+  logic [1:0]        row_end;
+  logic [1:0]        word_complete;
+  logic [1:0]        beat_complete;
+  logic [1:0]        inserts;
+  logic              first_is_last;
+  logic [1:0]        slot_ok;
+  logic [1:0]        issue;
+  logic [1:0]        issue_count;
+  logic              lookup_ok;
+  logic              start_ready;
+  logic              pipe_empty;
+  logic              spill_idle;
+  logic              far_idle;
+
+  // slot sources
+  always_comb begin
+    second_from_head = (head.length_minus_one != '0);
+    second_exists    = second_from_head || (queue_count != '0 && queue_head.kind != ENTRY_START);
+
+    slot_kind[0]    = head.kind;
+    slot_payload[0] = head.payload;
+    slot_cursor[0]  = head.source;
+    if (second_from_head) begin
+      slot_kind[1]    = head.kind;
+      slot_payload[1] = head.payload;
+      slot_cursor[1]  = step_cursor(head.source, width_minus_one, words_minus_one, ring_words);
+    end else begin
+      slot_kind[1]    = queue_head.kind;
+      slot_payload[1] = queue_head.payload;
+      slot_cursor[1]  = queue_head.source;
+    end
+    if (slot_kind[0] == ENTRY_FAR) begin
+      slot_payload[0] = far_data[far_read];
+    end
+    if (slot_kind[1] == ENTRY_FAR) begin
+      slot_payload[1] = (slot_kind[0] == ENTRY_FAR) ? far_data[far_read + 5'd1] : far_data[far_read];
+    end
+
+    slot_position[0] = destination;
+    slot_position[1] = step_position(destination, width_minus_one, words_minus_one, ring_words);
+
+    for (int s = 0; s < 2; s++) begin
+      row_start[s]     = (slot_position[s].column == '0);
+      row_end[s]       = (slot_position[s].column == width_minus_one);
+      word_complete[s] = (slot_position[s].column[2:0] == 3'd7) || row_end[s];
+      beat_complete[s] = (slot_position[s].column[1:0] == 2'd3) || row_end[s];
+      inserts[s]       = cache_on && (slot_kind[s] != ENTRY_CACHE);
+      window_bank[s]   = slot_cursor[s].bank;
+      window_word[s]   = slot_cursor[s].base + slot_cursor[s].column[10:3];
+      window_offset[s] = slot_cursor[s].column[2:0];
+    end
+    first_is_last = row_end[0] && (destination.row == height_minus_one);
+  end
+
+  // window read plan
+
+  // A window write reaches its bank six cycles after the issue of its last
+  // pixel, in the cycle a read issued now would use, so a read waits when its
+  // bank was reserved six cycles ago.
+  always_comb begin
+    logic first_reg_hit;
+    logic first_carry_hit;
+    logic second_reg_hit;
+    logic second_carry_hit;
+
+    convert_first    = 1'b0;
+    first_reg_hit    = reg_valid[window_bank[0]] && reg_word[window_bank[0]] == window_word[0];
+    first_carry_hit  = carry_valid[window_bank[0]] && carry_word[window_bank[0]] == window_word[0]
+                    && window_offset[0] == 3'd7;
+    need_read[0]     = !first_reg_hit && !first_carry_hit;
+    use_carry[0]     = !first_reg_hit && first_carry_hit;
+    window_ok[0]     = !need_read[0] || !write_reserved[WRITE_TO_READ-1][window_bank[0]];
+
+    second_reg_hit   = reg_valid[window_bank[1]] && reg_word[window_bank[1]] == window_word[1];
+    second_carry_hit = carry_valid[window_bank[1]] && carry_word[window_bank[1]] == window_word[1]
+                    && window_offset[1] == 3'd7;
+    need_read[1]     = 1'b0;
+    use_carry[1]     = 1'b0;
+    window_ok[1]     = 1'b0;
+
+    if (slot_kind[0] != ENTRY_WINDOW || window_bank[1] != window_bank[0]) begin
+      need_read[1] = !second_reg_hit && !second_carry_hit;
+      use_carry[1] = !second_reg_hit && second_carry_hit;
+      window_ok[1] = !need_read[1] || !write_reserved[WRITE_TO_READ-1][window_bank[1]];
+    end else if (need_read[0]) begin
+      // slot 0 loads a new word; slot 1 sees that word or the old one as carry
+      use_carry[1] = (window_word[1] != window_word[0]) && second_reg_hit && window_offset[1] == 3'd7;
+      window_ok[1] = (window_word[1] == window_word[0]) || use_carry[1];
+    end else if (second_reg_hit || second_carry_hit) begin
+      use_carry[1] = !second_reg_hit;
+      window_ok[1] = 1'b1;
+    end else if (slot_kind[1] == ENTRY_WINDOW && first_reg_hit && window_offset[0] == 3'd7
+                 && !write_reserved[WRITE_TO_READ-1][window_bank[1]]) begin
+      // straddle: slot 1 loads the next word and slot 0 takes the old pixel 7
+      need_read[1]  = 1'b1;
+      convert_first = 1'b1;
+      window_ok[1]  = 1'b1;
+    end
+  end
+
+  // issue checks
+  logic [4:0] insert_room;
+
+  always_comb begin
+    insert_room = 5'(INSERT_CREDITS) - insert_outstanding - cache_queue_count;
+    // The hash of an earlier pixel is known only in the cache, so a lookup
+    // waits until every earlier insert has reached the pending buffers.
+    lookup_ok   = cache_insert_idle && (insert_outstanding == '0) && !cache_clear_busy;
+
+    slot_ok[0] = head_valid && image_active && (head.kind != ENTRY_START) && !flush;
+    if (row_start[0] && rows_open[slot_position[0].bank] >= rows_per_bank) begin
+      slot_ok[0] = 1'b0;
+    end
+    if (spill_on && beat_complete[0] && spill_reserved >= 4'(SPILL_DEPTH)) begin
+      slot_ok[0] = 1'b0;
+    end
+    if (inserts[0] && insert_room == '0) begin
+      slot_ok[0] = 1'b0;
+    end
+    case (slot_kind[0])
+      ENTRY_CACHE:  slot_ok[0] = slot_ok[0] && lookup_ok;
+      ENTRY_WINDOW: slot_ok[0] = slot_ok[0] && window_ok[0];
+      ENTRY_FAR:    slot_ok[0] = slot_ok[0] && (far_count != '0);
+      default: begin
+      end
+    endcase
+
+    slot_ok[1] = slot_ok[0] && second_exists && !first_is_last && !(beat_complete[0] && beat_complete[1]);
+    if (row_start[1] && (rows_open[slot_position[1].bank]
+                         + 9'(row_start[0] && slot_position[0].bank == slot_position[1].bank)) >= rows_per_bank) begin
+      slot_ok[1] = 1'b0;
+    end
+    if (spill_on && beat_complete[1] && (spill_reserved + 4'(beat_complete[0])) >= 4'(SPILL_DEPTH)) begin
+      slot_ok[1] = 1'b0;
+    end
+    if (inserts[1] && insert_room <= 5'(inserts[0])) begin
+      slot_ok[1] = 1'b0;
+    end
+    case (slot_kind[1])
+      ENTRY_CACHE:  slot_ok[1] = 1'b0;
+      ENTRY_WINDOW: slot_ok[1] = slot_ok[1] && window_ok[1];
+      ENTRY_FAR:    slot_ok[1] = slot_ok[1] && (far_count > 6'(slot_kind[0] == ENTRY_FAR));
+      default: begin
+      end
+    endcase
+
+    issue[0]    = slot_ok[0];
+    issue[1]    = slot_ok[1];
+    issue_count = 2'(issue[0]) + 2'(issue[1]);
+  end
+
+  // image start
+  logic       start_drained;
+  logic       clear_issued;
+  logic       clear_go;
+  logic [1:0] clear_settle;
+
+  // The cache clear starts once the previous image has left replay, so it
+  // runs while the lanes finish that image. The start itself waits for the
+  // lanes, and lookups wait for the clear.
+  assign start_drained  = head_valid && (head.kind == ENTRY_START) && !flush
+                       && pipe_empty && cache_insert_idle && (insert_outstanding == '0)
+                       && spill_idle && far_idle;
+  assign clear_go       = start_drained && !clear_issued;
+  assign start_ready    = start_drained && clear_issued && (clear_settle == '0)
+                       && lanes_idle && window_lanes_drained;
+  assign start_consumed = start_ready;
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      clear_issued      <= 1'b0;
+      clear_settle      <= '0;
+      cache_clear_start <= 1'b0;
+    end else begin
+      cache_clear_start <= clear_go && (next_cfg.cache_bits != '0);
+      if (clear_go) begin
+        clear_issued <= 1'b1;
+        clear_settle <= 2'd2;
+      end else if (clear_settle != '0) begin
+        clear_settle <= clear_settle - 2'd1;
+      end
+      if (start_ready) begin
+        clear_issued <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (clear_go) begin
+      cache_bits <= next_cfg.cache_bits;
+    end
+  end
+
+  // head register and queue pop
+  logic head_done;
+
+  always_comb begin
+    head_done = 1'b0;
+    queue_pop = 1'b0;
+    if (start_ready) begin
+      head_done = 1'b1;
+    end else if (issue[1] && !second_from_head) begin
+      queue_pop = 1'b1;
+    end else if (issue_count != '0 && head.length_minus_one == 12'(issue_count - 2'd1)) begin
+      head_done = 1'b1;
+      queue_pop = (queue_count != '0);
+    end
+    if (!head_valid && queue_count != '0) begin
+      queue_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      head_valid <= 1'b0;
+    end else if (!head_valid) begin
+      head_valid <= (queue_count != '0);
+    end else if (issue[1] && !second_from_head) begin
+      head_valid <= (queue_head.length_minus_one != '0);
+    end else if (head_done) begin
+      head_valid <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!head_valid || (head_done && queue_pop)) begin
+      head <= queue_head;
+    end else if (issue[1] && !second_from_head) begin
+      head                  <= queue_head;
+      head.length_minus_one <= queue_head.length_minus_one - 12'd1;
+      head.source           <= step_cursor(queue_head.source, width_minus_one, words_minus_one, ring_words);
+    end else if (issue_count == 2'd2) begin
+      head.length_minus_one <= head.length_minus_one - 12'd2;
+      head.source           <= step_cursor(slot_cursor[1], width_minus_one, words_minus_one, ring_words);
+    end else if (issue_count == 2'd1) begin
+      head.length_minus_one <= head.length_minus_one - 12'd1;
+      head.source           <= slot_cursor[1];
+    end
+  end
+
+  // image state and destination
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      image_active <= 1'b0;
+    end else if (start_ready) begin
+      image_active <= 1'b1;
+    end else if ((issue[0] && first_is_last)
+                 || (issue[1] && row_end[1] && slot_position[1].row == height_minus_one)) begin
+      image_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (start_ready) begin
+      destination      <= '0;
+      width_minus_one  <= next_cfg.coded_width_minus_one;
+      height_minus_one <= next_cfg.height_minus_one;
+      words_minus_one  <= next_cfg.coded_width_minus_one[10:3];
+      ring_words       <= next_ring_words;
+      rows_per_bank    <= next_rows_per_bank;
+      cache_on         <= (next_cfg.cache_bits != '0);
+      spill_on         <= !next_fits;
+      spill_base       <= cfg_spill_base;
+      spill_pitch      <= cfg_spill_pitch;
+      image_cfg        <= next_cfg;
+    end else if (issue_count == 2'd2) begin
+      destination <= step_position(slot_position[1], width_minus_one, words_minus_one, ring_words);
+    end else if (issue_count == 2'd1) begin
+      destination <= slot_position[1];
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      image_cfg_valid    <= 1'b0;
+      window_image_start <= 1'b0;
+    end else begin
+      image_cfg_valid    <= start_ready;
+      window_image_start <= start_ready;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (start_ready) begin
+      window_row_last_offset         <= next_cfg.coded_width_minus_one[2:0];
+      window_words_per_row_minus_one <= next_cfg.coded_width_minus_one[10:3];
+      window_ring_words              <= next_ring_words;
+    end
+  end
+
+  // window model, write reservations and open rows
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush || start_ready) begin
+      reg_valid   <= '0;
+      carry_valid <= '0;
+      for (int k = 0; k < WRITE_TO_READ; k++) begin
+        write_reserved[k] <= '0;
+      end
+      rows_open <= '0;
+    end else begin
+      logic [3:0]      next_reg_valid;
+      logic [3:0][7:0] next_reg_word;
+      logic [3:0]      next_carry_valid;
+      logic [3:0][7:0] next_carry_word;
+      logic [3:0]      reserved;
+      logic [3:0][8:0] next_open;
+
+      next_reg_valid   = reg_valid;
+      next_reg_word    = reg_word;
+      next_carry_valid = carry_valid;
+      next_carry_word  = carry_word;
+      reserved         = '0;
+      next_open        = rows_open;
+
+      for (int s = 0; s < 2; s++) begin
+        if (issue[s] && slot_kind[s] == ENTRY_WINDOW && need_read[s]) begin
+          next_carry_valid[window_bank[s]] = reg_valid[window_bank[s]];
+          next_carry_word[window_bank[s]]  = reg_word[window_bank[s]];
+          next_reg_valid[window_bank[s]]   = 1'b1;
+          next_reg_word[window_bank[s]]    = window_word[s];
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (issue[s] && word_complete[s]) begin
+          reserved[slot_position[s].bank] = 1'b1;
+          if (next_reg_word[slot_position[s].bank] == slot_position[s].base + slot_position[s].column[10:3]) begin
+            next_reg_valid[slot_position[s].bank] = 1'b0;
+          end
+          if (next_carry_word[slot_position[s].bank] == slot_position[s].base + slot_position[s].column[10:3]) begin
+            next_carry_valid[slot_position[s].bank] = 1'b0;
+          end
+        end
+        if (issue[s] && row_start[s]) begin
+          next_open[slot_position[s].bank] = next_open[slot_position[s].bank] + 9'd1;
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (window_lane_row_done[b]) begin
+          next_open[b] = next_open[b] - 9'd1;
+        end
+      end
+
+      reg_valid         <= next_reg_valid;
+      reg_word          <= next_reg_word;
+      carry_valid       <= next_carry_valid;
+      carry_word        <= next_carry_word;
+      rows_open         <= next_open;
+      write_reserved[0] <= reserved;
+      for (int k = 1; k < WRITE_TO_READ; k++) begin
+        write_reserved[k] <= write_reserved[k-1];
+      end
+    end
+  end
+
+  // window and cache commands
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      window_read_valid  <= '0;
+      cache_lookup_valid <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        window_read_valid[b] <= (issue[0] && slot_kind[0] == ENTRY_WINDOW && need_read[0] && window_bank[0] == 2'(b))
+                             || (issue[1] && slot_kind[1] == ENTRY_WINDOW && need_read[1] && window_bank[1] == 2'(b));
+      end
+      cache_lookup_valid <= issue[0] && slot_kind[0] == ENTRY_CACHE;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    for (int s = 0; s < 2; s++) begin
+      if (issue[s] && slot_kind[s] == ENTRY_WINDOW && need_read[s]) begin
+        window_read_address[window_bank[s]] <= window_word[s];
+      end
+      window_select_bank[s]   <= window_bank[s];
+      window_select_offset[s] <= window_offset[s];
+    end
+    window_select_carry[0] <= use_carry[0] || (convert_first && issue[1]);
+    window_select_carry[1] <= use_carry[1];
+    cache_lookup_index     <= slot_payload[0][9:0];
+  end
+
+  // ==========================================================================
+  // Slot pipeline to the output stage
+  // ==========================================================================
+
+  slot_t [1:0] slot_pipe [PIPE_STAGES];
+  slot_t [1:0] issued;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      issued[s].valid         = issue[s];
+      issued[s].payload       = slot_payload[s];
+      issued[s].bank          = slot_position[s].bank;
+      issued[s].address       = slot_position[s].base + slot_position[s].column[10:3];
+      issued[s].offset        = slot_position[s].column[2:0];
+      issued[s].word_complete = word_complete[s];
+      issued[s].row_end       = row_end[s];
+      issued[s].beat_complete = beat_complete[s];
+      issued[s].insert        = inserts[s];
+      case (slot_kind[s])
+        ENTRY_CACHE:   issued[s].source = SOURCE_CACHE;
+        ENTRY_WINDOW:  issued[s].source = SOURCE_WINDOW;
+        ENTRY_HISTORY: issued[s].source = SOURCE_HISTORY;
+        default:       issued[s].source = SOURCE_VALUE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      for (int k = 0; k < PIPE_STAGES; k++) begin
+        slot_pipe[k][0].valid <= 1'b0;
+        slot_pipe[k][1].valid <= 1'b0;
+      end
+    end else begin
+      slot_pipe[0] <= issued;
+      for (int k = 1; k < PIPE_STAGES; k++) begin
+        slot_pipe[k] <= slot_pipe[k-1];
+      end
+    end
+  end
+
+  always_comb begin
+    pipe_empty = !window_write_valid[0] && !window_write_valid[1] && (cache_insert_valid == '0);
+    for (int k = 0; k < PIPE_STAGES; k++) begin
+      if (slot_pipe[k][0].valid || slot_pipe[k][1].valid) begin
+        pipe_empty = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+
+  logic [1:0][31:0] window_pixel_held;
+  logic [31:0]      cache_pixel_held;
+  logic [31:0]      history [HISTORY_DEPTH];
+  logic [1:0][31:0] value;
+  slot_t [1:0]      out;
+
+  assign out = slot_pipe[PIPE_STAGES-1];
+
+  always_ff @(posedge unit_clock) begin
+    window_pixel_held <= window_read_pixel;
+    cache_pixel_held  <= cache_lookup_pixel;
+  end
+
+  // Slot 1 of a distance-1 copy takes slot 0 of the same cycle, which is the
+  // only pixel not yet in the history.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      case (out[s].source)
+        SOURCE_CACHE:  value[s] = cache_pixel_held;
+        SOURCE_WINDOW: value[s] = window_pixel_held[s];
+        SOURCE_HISTORY: begin
+          if (s == 0) begin
+            value[s] = history[5'(out[s].payload[5:0] - 6'd1)];
+          end else if (out[s].payload[5:0] == 6'd1) begin
+            value[s] = value[0];
+          end else begin
+            value[s] = history[5'(out[s].payload[5:0] - 6'd2)];
+          end
+        end
+        default: value[s] = out[s].payload;
+      endcase
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (out[0].valid && out[1].valid) begin
+      history[0] <= value[1];
+      history[1] <= value[0];
+      for (int k = 2; k < HISTORY_DEPTH; k++) begin
+        history[k] <= history[k-2];
+      end
+    end else if (out[0].valid) begin
+      history[0] <= value[0];
+      for (int k = 1; k < HISTORY_DEPTH; k++) begin
+        history[k] <= history[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      window_write_valid <= '0;
+      cache_insert_valid <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        window_write_valid[s] <= out[s].valid;
+        cache_insert_valid[s] <= out[s].valid && out[s].insert;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    for (int s = 0; s < 2; s++) begin
+      window_write_pixel[s]    <= value[s];
+      window_write_bank[s]     <= out[s].bank;
+      window_write_address[s]  <= out[s].address;
+      window_write_offset[s]   <= out[s].offset;
+      window_write_complete[s] <= out[s].word_complete;
+      window_write_row_end[s]  <= out[s].row_end;
+      cache_insert_pixel[s]    <= value[s];
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      insert_outstanding <= '0;
+    end else begin
+      insert_outstanding <= insert_outstanding + 5'(issue[0] && inserts[0]) + 5'(issue[1] && inserts[1])
+                          - 5'(cache_insert_valid[0]) - 5'(cache_insert_valid[1]);
+    end
+  end
+
+  // ==========================================================================
+  // Spill beats
+  // ==========================================================================
+
+  logic [3:0][31:0]           spill_beat;
+  logic [3:0][31:0]           spill_first;
+  logic [3:0][31:0]           spill_both;
+  logic [SPILL_DEPTH-1:0][129:0] spill_queue;
+  logic [2:0]                 spill_queue_read;
+  logic [2:0]                 spill_queue_write;
+  logic [3:0]                 spill_queue_count;
+  logic                       spill_push;
+  logic [129:0]               spill_push_data;
+  logic                       spill_pop;
+
+  always_comb begin
+    spill_first = spill_beat;
+    if (out[0].valid) begin
+      spill_first[out[0].offset[1:0]] = value[0];
+    end
+    spill_both = spill_first;
+    if (out[1].valid) begin
+      spill_both[out[1].offset[1:0]] = value[1];
+    end
+    spill_push      = spill_on && ((out[0].valid && out[0].beat_complete) || (out[1].valid && out[1].beat_complete));
+    spill_push_data = (out[1].valid && out[1].beat_complete) ? {out[1].offset[1:0], spill_both}
+                                                             : {out[0].offset[1:0], spill_first};
+  end
+
+  always_ff @(posedge unit_clock) begin
+    spill_beat <= spill_both;
+    if (spill_push) begin
+      spill_queue[spill_queue_write] <= spill_push_data;
+    end
+  end
+
+  logic [7:0] spill_w_left;
+  logic [7:0] spill_next_length;
+  logic       spill_next_valid;
+  logic [3:0] spill_claimed;
+  logic       spill_abort_hold;
+
+  // Beats of a burst whose address is out stay queued through an abort.
+  assign spill_abort_hold = flush && (spill_w_left == '0) && !spill_next_valid && !spill_aw_valid;
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || spill_abort_hold) begin
+      spill_queue_read  <= '0;
+      spill_queue_write <= '0;
+      spill_queue_count <= '0;
+    end else begin
+      if (spill_push && !flush) begin
+        spill_queue_write <= spill_queue_write + 3'd1;
+      end
+      if (spill_pop) begin
+        spill_queue_read <= spill_queue_read + 3'd1;
+      end
+      spill_queue_count <= spill_queue_count + 4'(spill_push && !flush) - 4'(spill_pop);
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      spill_reserved <= '0;
+    end else begin
+      spill_reserved <= spill_reserved
+                      + 4'(spill_on && issue[0] && beat_complete[0])
+                      + 4'(spill_on && issue[1] && beat_complete[1])
+                      - 4'(spill_pop);
+    end
+  end
+
+  // ==========================================================================
+  // Spill writes
+  // ==========================================================================
+
+  logic [13:0] spill_row;
+  logic [8:0]  spill_beat_index;
+  logic [31:0] spill_row_address;
+  logic [9:0]  beats_in_row;
+  logic [8:0]  beats_to_boundary;
+  logic [2:0]  burst_beats;
+  logic [31:0] burst_address;
+  logic [3:0]  bursts_open;
+  logic [13:0] frontier_row;
+  logic [8:0]  frontier_beat;
+  logic [SPILL_BURSTS-1:0][22:0] burst_end;
+  logic [2:0]  burst_end_read;
+  logic [2:0]  burst_end_write;
+  logic        spill_address_go;
+
+  always_comb begin
+    burst_address     = spill_row_address + {19'd0, spill_beat_index, 4'd0};
+    beats_in_row      = 10'(width_minus_one[11:2]) + 10'd1 - 10'(spill_beat_index);
+    beats_to_boundary = 9'd256 - 9'(burst_address[11:4]);
+    burst_beats       = 3'd4;
+    if (beats_in_row < 10'd4) begin
+      burst_beats = 3'(beats_in_row);
+    end
+    if (beats_to_boundary < 9'(burst_beats)) begin
+      burst_beats = 3'(beats_to_boundary);
+    end
+    spill_address_go = !spill_aw_valid && !spill_next_valid && !flush
+                    && (spill_queue_count - spill_claimed >= 4'(burst_beats)) && (bursts_open < 4'(SPILL_BURSTS));
+  end
+
+  assign spill_pop     = spill_w_valid && spill_w_ready;
+  assign spill_w_valid = (spill_w_left != '0);
+  assign spill_w_data  = spill_queue[spill_queue_read][127:0];
+  assign spill_w_last  = (spill_w_left == 8'd1);
+
+  always_comb begin
+    spill_w_strb = 16'hffff;
+    case (spill_queue[spill_queue_read][129:128])
+      2'd0:    spill_w_strb = 16'h000f;
+      2'd1:    spill_w_strb = 16'h00ff;
+      2'd2:    spill_w_strb = 16'h0fff;
+      default: spill_w_strb = 16'hffff;
+    endcase
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      spill_aw_valid    <= 1'b0;
+      spill_w_left      <= '0;
+      spill_next_valid  <= 1'b0;
+      spill_claimed     <= '0;
+      bursts_open       <= '0;
+      burst_end_read  <= '0;
+      burst_end_write <= '0;
+    end else begin
+      if (spill_address_go) begin
+        spill_aw_valid <= 1'b1;
+        spill_aw_addr  <= burst_address;
+        spill_aw_len   <= 8'(burst_beats) - 8'd1;
+      end else if (spill_aw_valid && spill_aw_ready) begin
+        spill_aw_valid  <= 1'b0;
+        burst_end_write <= burst_end_write + 3'd1;
+      end
+
+      // W follows its accepted address, and one more burst may wait behind it
+      if (spill_aw_valid && spill_aw_ready && (spill_w_left == '0 || (spill_pop && spill_w_left == 8'd1))) begin
+        spill_w_left <= spill_aw_len + 8'd1;
+      end else if (spill_aw_valid && spill_aw_ready) begin
+        spill_next_valid  <= 1'b1;
+        spill_next_length <= spill_aw_len + 8'd1;
+        if (spill_pop) begin
+          spill_w_left <= spill_w_left - 8'd1;
+        end
+      end else if (spill_pop && spill_w_left == 8'd1) begin
+        spill_w_left     <= spill_next_valid ? spill_next_length : 8'd0;
+        spill_next_valid <= 1'b0;
+      end else if (spill_pop) begin
+        spill_w_left <= spill_w_left - 8'd1;
+      end
+
+      spill_claimed <= spill_claimed + (spill_address_go ? 4'(burst_beats) : 4'd0) - 4'(spill_pop);
+      bursts_open <= bursts_open + 4'(spill_address_go) - 4'(spill_b_valid);
+      if (spill_b_valid) begin
+        burst_end_read <= burst_end_read + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (start_ready) begin
+      spill_row         <= '0;
+      spill_beat_index  <= '0;
+      spill_row_address <= cfg_spill_base;
+      frontier_row      <= '0;
+      frontier_beat     <= '0;
+    end else begin
+      if (spill_address_go) begin
+        if (10'(burst_beats) == beats_in_row) begin
+          spill_row         <= spill_row + 14'd1;
+          spill_beat_index  <= '0;
+          spill_row_address <= spill_row_address + 32'(spill_pitch);
+          burst_end[burst_end_write] <= {spill_row + 14'd1, 9'd0};
+        end else begin
+          spill_beat_index <= spill_beat_index + 9'(burst_beats);
+          burst_end[burst_end_write] <= {spill_row, spill_beat_index + 9'(burst_beats)};
+        end
+      end
+      if (spill_b_valid) begin
+        {frontier_row, frontier_beat} <= burst_end[burst_end_read];
+      end
+    end
+  end
+
+  assign spill_idle = (spill_queue_count == '0) && (bursts_open == '0) && (spill_w_left == '0) && !spill_next_valid
+                   && !spill_aw_valid;
+
+  // ==========================================================================
+  // Far copies
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FAR_IDLE,
+    FAR_DIVIDE,
+    FAR_SOURCE,
+    FAR_MULTIPLY,
+    FAR_BASE,
+    FAR_BURST
+  } far_state_t;
+
+  far_state_t  far_state;
+  logic [1:0][57:0] far_job;
+  logic [1:0]  far_job_count;
+  logic        far_job_pop;
+  logic [13:0] job_row;
+  logic [11:0] job_column;
+  logic [19:0] job_distance;
+  logic [11:0] job_length;
+
+  logic        far_divider_start;
+  logic        far_divider_done;
+  logic        far_divider_busy;
+  logic [19:0] far_quotient;
+  logic [11:0] far_remainder;
+
+  logic [13:0] far_row;
+  logic [11:0] far_column;
+  logic [12:0] far_left;
+  logic [31:0] far_row_address;
+  logic [3:0]  multiply_step;
+  logic [5:0]  far_reserved;
+  logic [2:0]  far_bursts_open;
+  logic [4:0]  far_write;
+
+  logic [31:0] far_address;
+  logic [8:0]  far_beats_to_boundary;
+  logic [12:0] far_pixels;
+  logic [12:0] far_row_pixels;
+  logic [4:0]  far_burst_limit;
+  logic [9:0]  far_last_beat;
+  logic        far_frontier_ok;
+  logic        far_request;
+
+  assign far_job_full = (far_job_count == 2'd2);
+  assign {job_row, job_column, job_distance, job_length} = far_job[0];
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      far_job_count <= '0;
+    end else begin
+      far_job_count <= far_job_count + 2'(far_job_push) - 2'(far_job_pop);
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (far_job_pop) begin
+      far_job[0] <= far_job[1];
+    end
+    if (far_job_push) begin
+      far_job[far_job_pop ? 2'(far_job_count) - 2'd1 : 2'(far_job_count)]
+        <= {look[3].row, look[3].column, look[3].payload[19:0], look[3].length_minus_one};
+    end
+  end
+
+  wld_p2_divider #(
+    .DIVIDEND_WIDTH (20),
+    .DIVISOR_WIDTH  (12)
+  ) u_far_divider (
+    .clk       (unit_clock),
+    .rst_n     (rst_n),
+    .start     (far_divider_start),
+    .dividend  (job_distance),
+    .divisor   (width_minus_one + 12'd1),
+    .busy      (far_divider_busy),
+    .done      (far_divider_done),
+    .quotient  (far_quotient),
+    .remainder (far_remainder)
+  );
+
+  assign far_divider_start = (far_state == FAR_IDLE) && (far_job_count != '0) && image_active && !flush
+                          && !far_divider_busy;
+  assign far_job_pop       = far_divider_start;
+
+  always_comb begin
+    far_address           = far_row_address + {18'd0, far_column[11:2], 4'd0};
+    far_beats_to_boundary = 9'd256 - 9'(far_address[11:4]);
+    far_burst_limit       = (far_beats_to_boundary < 9'd4) ? 5'({far_beats_to_boundary[2:0], 2'b00}) : 5'd16;
+    far_burst_limit       = far_burst_limit - 5'(far_column[1:0]);
+    far_row_pixels        = 13'(width_minus_one) + 13'd1 - 13'(far_column);
+    far_pixels            = far_left;
+    if (far_row_pixels < far_pixels) begin
+      far_pixels = far_row_pixels;
+    end
+    if (13'(far_burst_limit) < far_pixels) begin
+      far_pixels = 13'(far_burst_limit);
+    end
+    far_last_beat   = 10'((far_column + 12'(far_pixels) - 12'd1) >> 2);
+    far_frontier_ok = (frontier_row > far_row)
+                   || (frontier_row == far_row && 10'(frontier_beat) > far_last_beat);
+    far_request     = (far_state == FAR_BURST) && !far_ar_valid && !flush && far_frontier_ok
+                   && (far_bursts_open < 3'(FAR_BURSTS))
+                   && (7'(far_count) + 7'(far_reserved) + 7'(far_pixels) <= 7'(FAR_PIXELS));
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      far_state <= FAR_IDLE;
+    end else begin
+      case (far_state)
+        FAR_IDLE: begin
+          if (far_divider_start) begin
+            far_state  <= FAR_DIVIDE;
+            far_column <= job_column;
+            far_row    <= job_row;
+            far_left   <= 13'(job_length) + 13'd1;
+          end
+        end
+        FAR_DIVIDE: begin
+          if (far_divider_done) begin
+            far_state <= FAR_SOURCE;
+          end
+        end
+        FAR_SOURCE: begin
+          if (far_column < far_remainder) begin
+            far_column <= far_column + width_minus_one + 12'd1 - far_remainder;
+            far_row    <= 14'(20'(far_row) - far_quotient) - 14'd1;
+          end else begin
+            far_column <= far_column - far_remainder;
+            far_row    <= 14'(20'(far_row) - far_quotient);
+          end
+          far_row_address <= '0;
+          multiply_step   <= 4'd13;
+          far_state       <= FAR_MULTIPLY;
+        end
+        FAR_MULTIPLY: begin
+          far_row_address <= {far_row_address[30:0], 1'b0}
+                           + (far_row[multiply_step] ? 32'(spill_pitch) : 32'd0);
+          multiply_step   <= multiply_step - 4'd1;
+          if (multiply_step == 4'd0) begin
+            far_state <= FAR_BASE;
+          end
+        end
+        FAR_BASE: begin
+          far_row_address <= far_row_address + spill_base;
+          far_state       <= FAR_BURST;
+        end
+        FAR_BURST: begin
+          if (far_request) begin
+            far_left <= far_left - far_pixels;
+            if (far_pixels == far_row_pixels) begin
+              far_column      <= '0;
+              far_row         <= far_row + 14'd1;
+              far_row_address <= far_row_address + 32'(spill_pitch);
+            end else begin
+              far_column <= far_column + 12'(far_pixels);
+            end
+            if (far_left == far_pixels) begin
+              far_state <= FAR_IDLE;
+            end
+          end
+        end
+        default: far_state <= FAR_IDLE;
+      endcase
+    end
+  end
+
+  // far read requests
+  logic [FAR_BURSTS-1:0][6:0] far_burst_info;
+  logic [1:0]  far_info_read;
+  logic [1:0]  far_info_write;
+  logic [1:0]  far_beat;
+  logic [4:0]  far_burst_written;
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      far_ar_valid <= 1'b0;
+    end else if (far_request) begin
+      far_ar_valid <= 1'b1;
+      far_ar_addr  <= far_address;
+      far_ar_len   <= 8'((13'(far_column[1:0]) + far_pixels - 13'd1) >> 2);
+    end else if (far_ar_ready) begin
+      far_ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (far_request) begin
+      far_burst_info[far_info_write] <= {far_column[1:0], 5'(far_pixels)};
+    end
+  end
+
+  // far data, compacted to wanted pixels
+  logic [2:0] far_beat_first;
+  logic [4:0] far_beat_wanted;
+  logic [2:0] far_beat_count;
+  logic [1:0] far_popped;
+  logic [4:0] info_count;
+  logic [1:0] info_first;
+
+  assign {info_first, info_count} = far_burst_info[far_info_read];
+
+  always_comb begin
+    far_beat_first  = (far_beat == 2'd0) ? 3'(info_first) : 3'd0;
+    far_beat_wanted = info_count - far_burst_written;
+    far_beat_count  = 3'd4 - far_beat_first;
+    if (5'(far_beat_count) > far_beat_wanted) begin
+      far_beat_count = 3'(far_beat_wanted);
+    end
+    far_popped = 2'(issue[0] && slot_kind[0] == ENTRY_FAR) + 2'(issue[1] && slot_kind[1] == ENTRY_FAR);
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (far_r_valid && !flush) begin
+      for (int i = 0; i < 4; i++) begin
+        if (3'(i) < far_beat_count) begin
+          far_data[far_write + 5'(i)] <= far_r_data[32 * (32'(far_beat_first) + i) +: 32];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      far_bursts_open   <= '0;
+      far_info_read     <= '0;
+      far_info_write    <= '0;
+      far_beat          <= '0;
+      far_burst_written <= '0;
+    end else begin
+      if (far_request) begin
+        far_info_write <= far_info_write + 2'd1;
+      end
+      far_bursts_open <= far_bursts_open + 3'(far_request)
+                       - 3'(far_r_valid && far_r_last);
+      if (far_r_valid) begin
+        if (far_r_last) begin
+          far_beat          <= '0;
+          far_burst_written <= '0;
+          far_info_read     <= far_info_read + 2'd1;
+        end else begin
+          far_beat          <= far_beat + 2'd1;
+          far_burst_written <= far_burst_written + 5'(far_beat_count);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      far_write    <= '0;
+      far_read     <= '0;
+      far_count    <= '0;
+      far_reserved <= '0;
+    end else begin
+      if (far_r_valid) begin
+        far_write <= far_write + 5'(far_beat_count);
+      end
+      far_read     <= far_read + 5'(far_popped);
+      far_count    <= far_count + 6'(far_r_valid ? far_beat_count : 3'd0) - 6'(far_popped);
+      far_reserved <= far_reserved + ((far_request) ? 6'(far_pixels) : 6'd0)
+                    - 6'(far_r_valid ? far_beat_count : 3'd0);
+    end
+  end
+
+  assign far_idle = (far_state == FAR_IDLE) && (far_job_count == '0) && (far_bursts_open == '0)
+                 && !far_ar_valid && (far_count == '0);
+
+  // ==========================================================================
+  // Errors and quiet
+  // ==========================================================================
+
+  logic error_reported;
+
+  // The client links carry one error bit, so the response is reported as
+  // SLVERR.
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      pass2_error      <= 1'b0;
+      error_reported   <= 1'b0;
+      pass2_error_code <= '0;
+      pass2_error_resp <= '0;
+    end else begin
+      pass2_error <= 1'b0;
+      if (!error_reported && far_r_valid && far_r_error) begin
+        pass2_error      <= 1'b1;
+        error_reported   <= 1'b1;
+        pass2_error_code <= ERROR_AXI_READ;
+        pass2_error_resp <= 2'b10;
+      end else if (!error_reported && spill_b_valid && spill_b_error) begin
+        pass2_error      <= 1'b1;
+        error_reported   <= 1'b1;
+        pass2_error_code <= ERROR_AXI_WRITE;
+        pass2_error_resp <= 2'b10;
+      end else if (flush && pass2_quiet) begin
+        error_reported <= 1'b0;
+      end
+    end
+  end
+
+  logic axi_idle;
+  logic work_idle;
+
+  assign axi_idle  = (bursts_open == '0) && (spill_w_left == '0) && !spill_next_valid && !spill_aw_valid
+                  && (far_bursts_open == '0) && !far_ar_valid;
+  assign work_idle = !image_active && !head_valid && (queue_count == '0) && look_pipe_empty && !setup_busy
+                  && !setup_pending && pipe_empty && (spill_queue_count == '0) && far_idle
+                  && window_lanes_drained && !cache_clear_busy;
+
+  assign pass2_quiet = axi_idle && (flush || (work_idle && token_buffer_empty && !lookahead_valid));
+  assign unit_busy   = !(axi_idle && work_idle);
+
+endmodule

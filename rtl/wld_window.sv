@@ -1,0 +1,375 @@
+// ============================================================================
+// wld_window.sv
+// Residual window banks and their port logic
+// ============================================================================
+
+module wld_window
+  import wld_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   flush,
+  input  logic                   image_start,
+  input  logic [2:0]             row_last_offset,
+  input  logic [7:0]             words_per_row_minus_one,
+  input  logic [8:0]             ring_words,
+
+  input  logic [3:0]             read_valid,
+  input  logic [3:0][7:0]        read_address,
+  input  logic [1:0][1:0]        select_bank,
+  input  logic [1:0]             select_carry,
+  input  logic [1:0][2:0]        select_offset,
+  output logic [1:0][31:0]       read_pixel,
+
+  input  logic [1:0]             write_valid,
+  input  logic [1:0][31:0]       write_pixel,
+  input  logic [1:0][1:0]        write_bank,
+  input  logic [1:0][7:0]        write_address,
+  input  logic [1:0][2:0]        write_offset,
+  input  logic [1:0]             write_complete,
+  input  logic [1:0]             write_row_end,
+
+  output logic [3:0]             lane_row_done,
+  output logic                   lanes_drained,
+
+  output logic [LANES-1:0]       residual_valid,
+  input  logic [LANES-1:0]       residual_ready,
+  output logic [LANES-1:0][31:0] residual_pixel,
+  output logic [LANES-1:0]       residual_row_last
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // ==========================================================================
+  // Image geometry
+  // ==========================================================================
+
+  logic [2:0] last_word_offset;
+  logic [7:0] last_word_index;
+  logic [8:0] ring_size;
+
+  always_ff @(posedge clk) begin
+    if (image_start) begin
+      last_word_offset <= row_last_offset;
+      last_word_index  <= words_per_row_minus_one;
+      ring_size        <= ring_words;
+    end
+  end
+
+  // ==========================================================================
+  // Replay read commands at the pins
+  // ==========================================================================
+
+  logic [3:0]      pin_read_valid;
+  logic [3:0][7:0] pin_read_address;
+  logic [3:0]      replay_capture;
+
+  logic [1:0][1:0] select_bank_stage [3];
+  logic [1:0]      select_carry_stage [3];
+  logic [1:0][2:0] select_offset_stage [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_read_valid <= '0;
+      replay_capture <= '0;
+    end else begin
+      pin_read_valid <= read_valid;
+      replay_capture <= pin_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_read_address       <= read_address;
+    select_bank_stage[0]   <= select_bank;
+    select_carry_stage[0]  <= select_carry;
+    select_offset_stage[0] <= select_offset;
+    for (int s = 1; s < 3; s++) begin
+      select_bank_stage[s]   <= select_bank_stage[s-1];
+      select_carry_stage[s]  <= select_carry_stage[s-1];
+      select_offset_stage[s] <= select_offset_stage[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Word assembly and write hold
+  // ==========================================================================
+
+  logic [7:0][31:0] assembly_word;
+  logic [7:0][31:0] merged_first;
+  logic [7:0][31:0] merged_both;
+  logic [7:0][31:0] hold_word;
+  logic             hold_valid;
+  logic [1:0]       hold_bank;
+  logic [7:0]       hold_address;
+  logic             hold_row_end;
+
+  always_comb begin
+    merged_first = assembly_word;
+    if (write_valid[0]) begin
+      merged_first[write_offset[0]] = write_pixel[0];
+    end
+    merged_both = merged_first;
+    if (write_valid[1]) begin
+      merged_both[write_offset[1]] = write_pixel[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assembly_word <= merged_both;
+    if (write_valid[1] && write_complete[1]) begin
+      hold_word    <= merged_both;
+      hold_bank    <= write_bank[1];
+      hold_address <= write_address[1];
+      hold_row_end <= write_row_end[1];
+    end else begin
+      hold_word    <= merged_first;
+      hold_bank    <= write_bank[0];
+      hold_address <= write_address[0];
+      hold_row_end <= write_row_end[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (write_valid[0] && write_complete[0]) || (write_valid[1] && write_complete[1]);
+    end
+  end
+
+  // ==========================================================================
+  // Bank ports
+  // ==========================================================================
+
+  logic [3:0]        bank_enable;
+  logic [3:0]        bank_write;
+  logic [3:0][7:0]   bank_address;
+  logic [3:0][255:0] bank_read_data;
+  logic [3:0]        lane_read_request;
+  logic [3:0]        lane_read_grant;
+  logic [3:0][7:0]   lane_address;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lane_read_grant[b] = 1'b0;
+      bank_write[b]      = 1'b0;
+      bank_address[b]    = lane_address[b];
+      if (pin_read_valid[b]) begin
+        bank_address[b] = pin_read_address[b];
+      end else if (hold_valid && hold_bank == 2'(b)) begin
+        bank_write[b]   = 1'b1;
+        bank_address[b] = hold_address;
+      end else begin
+        lane_read_grant[b] = lane_read_request[b];
+      end
+      bank_enable[b] = pin_read_valid[b] || bank_write[b] || lane_read_grant[b];
+    end
+  end
+
+  wld_sram_256x256 u_residual_bank0 (
+    .clk          (clk),
+    .enable       (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_address[0]),
+    .write_data   (hold_word),
+    .read_data    (bank_read_data[0])
+  );
+
+  wld_sram_256x256 u_residual_bank1 (
+    .clk          (clk),
+    .enable       (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_address[1]),
+    .write_data   (hold_word),
+    .read_data    (bank_read_data[1])
+  );
+
+  wld_sram_256x256 u_residual_bank2 (
+    .clk          (clk),
+    .enable       (bank_enable[2]),
+    .write_enable (bank_write[2]),
+    .address      (bank_address[2]),
+    .write_data   (hold_word),
+    .read_data    (bank_read_data[2])
+  );
+
+  wld_sram_256x256 u_residual_bank3 (
+    .clk          (clk),
+    .enable       (bank_enable[3]),
+    .write_enable (bank_write[3]),
+    .address      (bank_address[3]),
+    .write_data   (hold_word),
+    .read_data    (bank_read_data[3])
+  );
+
+  // ==========================================================================
+  // Replay read registers and pixel selects
+  // ==========================================================================
+
+  logic [3:0][7:0][31:0] replay_word;
+  logic [3:0][31:0]      replay_carry;
+  logic [1:0][31:0]      selected;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (replay_capture[b]) begin
+        replay_word[b]  <= bank_read_data[b];
+        replay_carry[b] <= replay_word[b][7];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (select_carry_stage[2][s]) begin
+        selected[s] = replay_carry[select_bank_stage[2][s]];
+      end else begin
+        selected[s] = replay_word[select_bank_stage[2][s]][select_offset_stage[2][s]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pixel <= selected;
+  end
+
+  // ==========================================================================
+  // Lane ports
+  // ==========================================================================
+
+  logic [3:0][11:0]      rows_written;
+  logic [3:0][8:0]       words_written;
+  logic [3:0][11:0]      lane_rows;
+  logic [3:0][7:0]       lane_base;
+  logic [3:0][7:0]       lane_word;
+  logic [3:0]            lane_pending;
+  logic [3:0]            lane_pending_last;
+  logic [3:0]            lane_loaded;
+  logic [3:0][7:0][31:0] lane_word_data;
+  logic [3:0][2:0]       lane_offset;
+  logic [3:0][2:0]       lane_last_offset;
+  logic [3:0]            lane_word_row_end;
+  logic [3:0]            lane_available;
+
+  logic [3:0][FIFO_DEPTH-1:0][32:0] fifo_data;
+  logic [3:0][2:0]                  fifo_count;
+  logic [3:0][1:0]                  fifo_read;
+  logic [3:0][1:0]                  fifo_write;
+  logic [3:0]                       fifo_push;
+  logic [3:0]                       fifo_pop;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lane_available[b]    = (rows_written[b] != lane_rows[b]) || (9'(lane_word[b]) < words_written[b]);
+      lane_read_request[b] = !lane_loaded[b] && !lane_pending[b] && lane_available[b];
+      lane_address[b]      = lane_base[b] + lane_word[b];
+      fifo_push[b]         = lane_loaded[b] && (fifo_count[b] != 3'(FIFO_DEPTH));
+      fifo_pop[b]          = residual_valid[b] && residual_ready[b];
+    end
+  end
+
+  // write progress
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || image_start) begin
+      rows_written  <= '0;
+      words_written <= '0;
+    end else if (hold_valid) begin
+      if (hold_row_end) begin
+        rows_written[hold_bank]  <= rows_written[hold_bank] + 12'd1;
+        words_written[hold_bank] <= '0;
+      end else begin
+        words_written[hold_bank] <= words_written[hold_bank] + 9'd1;
+      end
+    end
+  end
+
+  // lane word fetch
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || image_start) begin
+      lane_rows     <= '0;
+      lane_base     <= '0;
+      lane_word     <= '0;
+      lane_pending  <= '0;
+      lane_loaded   <= '0;
+      lane_row_done <= '0;
+    end else begin
+      lane_row_done <= '0;
+      for (int b = 0; b < 4; b++) begin
+        lane_pending[b] <= lane_read_grant[b];
+        if (lane_read_grant[b]) begin
+          lane_pending_last[b] <= (lane_word[b] == last_word_index);
+          if (lane_word[b] == last_word_index) begin
+            lane_word[b]     <= '0;
+            lane_rows[b]     <= lane_rows[b] + 12'd1;
+            lane_row_done[b] <= 1'b1;
+            if (9'(lane_base[b]) + 9'(last_word_index) + 9'd1 >= ring_size) begin
+              lane_base[b] <= '0;
+            end else begin
+              lane_base[b] <= lane_base[b] + last_word_index + 8'd1;
+            end
+          end else begin
+            lane_word[b] <= lane_word[b] + 8'd1;
+          end
+        end
+        if (lane_pending[b]) begin
+          lane_loaded[b] <= 1'b1;
+        end else if (fifo_push[b] && lane_offset[b] == lane_last_offset[b]) begin
+          lane_loaded[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (lane_pending[b]) begin
+        lane_word_data[b]    <= bank_read_data[b];
+        lane_offset[b]       <= '0;
+        lane_last_offset[b]  <= lane_pending_last[b] ? last_word_offset : 3'd7;
+        lane_word_row_end[b] <= lane_pending_last[b];
+      end else if (fifo_push[b]) begin
+        lane_offset[b] <= lane_offset[b] + 3'd1;
+      end
+    end
+  end
+
+  // lane pixel queues
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || image_start) begin
+      fifo_count <= '0;
+      fifo_read  <= '0;
+      fifo_write <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (fifo_push[b]) begin
+          fifo_write[b] <= fifo_write[b] + 2'd1;
+        end
+        if (fifo_pop[b]) begin
+          fifo_read[b] <= fifo_read[b] + 2'd1;
+        end
+        fifo_count[b] <= fifo_count[b] + 3'(fifo_push[b]) - 3'(fifo_pop[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (fifo_push[b]) begin
+        fifo_data[b][fifo_write[b]] <= {lane_word_row_end[b] && (lane_offset[b] == lane_last_offset[b]),
+                                        lane_word_data[b][lane_offset[b]]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      residual_valid[b]    = (fifo_count[b] != '0);
+      residual_pixel[b]    = fifo_data[b][fifo_read[b]][31:0];
+      residual_row_last[b] = fifo_data[b][fifo_read[b]][32];
+    end
+  end
+
+  assign lanes_drained = (lane_loaded == '0) && (lane_pending == '0) && (fifo_count == '0) && !hold_valid;
+
+endmodule
