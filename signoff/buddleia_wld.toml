@@ -1,0 +1,97 @@
+# ============================================================================
+# buddleia_wld.toml
+# Sign-off configuration of the decode engine
+# ============================================================================
+
+include = "signoff/buddleia_wld.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/buddleia_wld.v"
+odb   = "build/flow/final/buddleia_wld.odb"
+gds   = "build/flow/final/buddleia_wld.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis, and both scan inputs are 0 in functional mode"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Shift mode bypasses the reset synchronizers, so both resets reach the flip-flops through the scan_mode muxes.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ahb_hresetn"]
+reason = "in shift the resets are held inactive and the reset synchronizers are bypassed by scan_mode"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.start_request", "u_cdc.abort_request", "u_cdc.start_acknowledge", "u_cdc.abort_acknowledge",
+          "u_cdc.event_request", "u_cdc.event_acknowledge"]
+reason = "four-phase handshakes of start, abort and the finished-image events"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_control.core_busy", "u_core_control.core_start_pending", "u_core_control.core_aborting"]
+reason = "status levels read by the register file, each a single bit from one register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb_hresetn", "u_core_reset_sync.second_stage"]
+reason = "each domain's reset seen in the other, where it clears that domain's half of every handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_spill_base", "u_cdc.held_spill_pitch", "u_cdc.sent_kinds", "u_cdc.sent_count",
+          "u_cdc.sent_error_code", "u_cdc.sent_error_resp", "u_cdc.sent_reason"]
+reason = "start configuration and event words held stable while their request is up, sampled on the synchronized request"
