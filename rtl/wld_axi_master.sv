@@ -262,14 +262,19 @@ module wld_axi_master (
 
   logic       b_valid;
   logic [1:0] b_resp;
+  logic       bready_register;
+
+  // The gated clock needs a few edges to reach the reset, so the readies are
+  // forced low by the synchronized reset itself, which asserts at once.
+  assign m_axi_bready = bready_register && rst_n;
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
-      m_axi_bready       <= 1'b0;
+      bready_register    <= 1'b0;
       b_valid            <= 1'b0;
       writes_outstanding <= 6'd0;
     end else begin
-      m_axi_bready       <= 1'b1;
+      bready_register    <= 1'b1;
       b_valid            <= m_axi_bvalid && m_axi_bready;
       writes_outstanding <= writes_outstanding + {5'd0, aw_take} - {5'd0, b_valid};
     end
@@ -364,12 +369,16 @@ module wld_axi_master (
   logic [1:0]           r_routed_resp;
   logic                 r_routed_last;
 
+  logic rready_register;
+
+  assign m_axi_rready = rready_register && rst_n;
+
   // Clients reserve space before they ask, so RREADY never waits
   assign r_pop = r_valid && r_last;
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
-      m_axi_rready      <= 1'b0;
+      rready_register   <= 1'b0;
       r_valid           <= 1'b0;
       tag_write_pointer <= 5'd0;
       tag_read_pointer  <= 5'd0;
@@ -377,7 +386,7 @@ module wld_axi_master (
       r_routed_far      <= 1'b0;
       r_routed_side     <= 1'b0;
     end else begin
-      m_axi_rready  <= 1'b1;
+      rready_register <= 1'b1;
       r_valid       <= m_axi_rvalid && m_axi_rready;
       r_routed_far  <= r_valid && tags[tag_read_pointer] == TAG_FAR;
       r_routed_side <= r_valid && tags[tag_read_pointer] == TAG_SIDE;

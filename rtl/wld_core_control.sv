@@ -63,9 +63,15 @@ module wld_core_control (
   logic [2:0]  open_images;
   logic        take_start;
   logic        abort_finish;
+  logic        any_error;
 
-  // Pass 1 takes the next image once its own pass of the last one is over
-  assign take_start = pending && !pass1_owned && !pass1_busy && !abort_active;
+  assign any_error = pass1_error || pass2_error || lanes_error;
+
+  // Pass 1 takes the next image once its own pass of the last one is over.
+  // Nothing is taken in the cycle that raises an abort. A written ABORT or a
+  // host reset cancels the queued start, and an error drain leaves it queued.
+  assign take_start = pending && !pass1_owned && !pass1_busy && !abort_active
+                      && !host_reset && !abort_command && !any_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,8 +81,7 @@ module wld_core_control (
     end else begin
       start_pulse <= take_start;
 
-      // A host reset drops the queued start along with the crossing
-      if (host_reset) begin
+      if (host_reset || abort_command) begin
         pending <= 1'b0;
       end else if (start_command) begin
         pending <= 1'b1;
@@ -113,7 +118,6 @@ module wld_core_control (
   // Abort sequencing
   // ==========================================================================
 
-  logic       any_error;
   logic [3:0] unit_error_code;
   logic [1:0] unit_error_resp;
   logic       abort_software;
@@ -124,7 +128,6 @@ module wld_core_control (
   logic [1:0] abort_settle;
   logic       all_quiet;
 
-  assign any_error = pass1_error || pass2_error || lanes_error;
 
   always_comb begin
     if (pass1_error) begin
