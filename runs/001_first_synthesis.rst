@@ -3,9 +3,11 @@ Run 001: first full synthesis
 ==============================================================================
 
 The first synthesis of the whole engine was made on the RTL of commit 4219eda
-with ``make synth`` (Yosys with ABC at the SS corner, ``LANES`` = 4, 2
-threads). The unit boundaries are kept through mapping so that the cells can be
-counted per unit.
+with ``make synth`` (flow/synth.tcl: Yosys with ABC at the SS corner and a
+delay target of 937 ps, ``LANES`` = 4). Flip-flops are LVT ``DFFHQNx1``, logic
+is LVT and RVT, and no SLVT cell is used. The unit boundaries are kept through
+mapping so that the cells can be counted per unit. The run took 908 s on 2
+threads.
 
 1  Result
 ==============================================================================

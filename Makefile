@@ -1,0 +1,82 @@
+# ============================================================================
+# Makefile
+# Build of buddleia_wld from RTL through placement
+# ============================================================================
+
+SHELL       := /bin/bash
+FLOW_BUILD  ?= build/flow
+FLOW_LIB    ?= build/flow/lib
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_BUILD FLOW_LIB FLOW_HOME
+export TMPDIR ?= /tmp
+
+include flow/config.mk
+
+RTL_FILES   ?= $(shell python3 scripts/rtl_files.py)
+export RTL_FILES
+
+PYTHON_EXE  ?= python3
+YOSYS       := yosys -c
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAGE       := scripts/run_stage.sh
+
+.PHONY: all lib synth floorplan pdn scan place image check early ci model clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the platform's Liberty
+# ----------------------------------------------------------------------------
+
+lib:
+	@mkdir -p $(FLOW_LIB)
+	@for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm_2{11120,20122,20123}.lib*; do \
+	    name=$$(basename $$file .gz); \
+	    [ -f $(FLOW_LIB)/$$name ] || { case $$file in *.gz) zcat $$file ;; *) cat $$file ;; esac > $(FLOW_LIB)/$$name.part && mv $(FLOW_LIB)/$$name.part $(FLOW_LIB)/$$name; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: lib
+	@$(STAGE) $(FLOW_BUILD)/synth flow/settings.tcl flow/synth.tcl $(RTL_FILES) -- \
+	    $(YOSYS) flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) $(FLOW_BUILD)/floorplan flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_BUILD)/synth/key -- \
+	    $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) $(FLOW_BUILD)/pdn flow/settings.tcl flow/pdn.tcl $(FLOW_BUILD)/floorplan/key -- \
+	    $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@$(STAGE) $(FLOW_BUILD)/scan flow/settings.tcl flow/scan.tcl flow/pins.tcl $(FLOW_BUILD)/pdn/key -- \
+	    $(OPENROAD) flow/scan.tcl
+
+place: scan
+	@$(STAGE) $(FLOW_BUILD)/place flow/settings.tcl flow/place.tcl flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/scan/key -- \
+	    $(OPENROAD) flow/place.tcl
+
+image: place
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(DESIGN).def $(FLOW_BUILD)/place/$(DESIGN).png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check: place
+	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/buddleia_wld.toml --early $(FLOW_BUILD)/place/buddleia_wld.odb
+
+ci:
+	.ci/run
+
+model:
+	$(MAKE) -C murphi
+
+clean:
+	rm -rf $(FLOW_BUILD)

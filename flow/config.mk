@@ -1,0 +1,8 @@
+# ============================================================================
+# config.mk
+# Make settings of the buddleia_wld flow
+# ============================================================================
+
+DESIGN      := buddleia_wld
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+THREADS     := 8

@@ -1,0 +1,142 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, rows, macros, taps, pins and M7 bands
+# ============================================================================
+
+source flow/settings.tcl
+set out $build/floorplan
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_verilog $build/synth/$design.v
+link_design $design
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Area after scan
+# ----------------------------------------------------------------------------
+
+# The outline is sized for the scan netlist, so each flop is counted at the
+# area of the scan flop that replaces it.
+set db [ord::get_db]
+proc master_area {name} {
+    set master [$::db findMaster $name]
+    return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macro_count
+        continue
+    }
+    if {[regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+        set area [master_area SDFH${drive}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {$macro_count != 14} {
+    error "floorplan: found $macro_count macros, expected 14"
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die is 1.5:1 and the core sits inside it by an equal margin on every
+# side. Solve (aspect*h - 2m)(h - 2m) = area/utilization for the die height h.
+set row_height 0.270
+set site_width 0.054
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set margin_sum [expr {2.0 * $core_margin}]
+set qa $aspect
+set qb [expr {-$margin_sum * ($aspect + 1.0)}]
+set qc [expr {$margin_sum * $margin_sum - $core_target}]
+set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+
+set core_rows   [expr {int(round(($die_height - $margin_sum) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height  [expr {$core_height + $margin_sum}]
+set die_width   [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set core_width  [expr {$die_width - $margin_sum}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set report [open $out/outline.txt w]
+puts $report [format "cell_area_um2      %10.1f" $cell_area]
+puts $report [format "macro_area_um2     %10.1f" $macro_area]
+puts $report [format "die_um             %8.3f x %8.3f" $die_width $die_height]
+puts $report [format "core_um            %8.3f x %8.3f" $core_width $core_height]
+puts $report [format "core_area_um2      %10.1f" [expr {$core_width * $core_height}]]
+puts $report [format "utilization        %10.4f" $core_util]
+puts $report [format "die_aspect         %10.4f" [expr {$die_width / $die_height}]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+source flow/macros.tcl
+
+# ----------------------------------------------------------------------------
+# Taps and halos
+# ----------------------------------------------------------------------------
+
+# tapcell cuts the rows around every macro by the halo, which also keeps
+# standard cells off the macro edges.
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master $tap_cell \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# M7 bands
+# ----------------------------------------------------------------------------
+
+# A third of the die width on M7 is kept for the accelerator's buses. The
+# bands lie over the pool and residual columns, split in proportion to the
+# columns' widths and centred on them.
+set m7 [[$db getTech] findLayer M7]
+set dbu [$block getDbUnitsPerMicron]
+set band_total [expr {$m7_share * $die_width}]
+set column_sum [expr {[dict get $columns pool width] + [dict get $columns residual width]}]
+set band_file [open $out/m7_bands.txt w]
+foreach column {pool residual} {
+    set width  [expr {$band_total * [dict get $columns $column width] / $column_sum}]
+    set centre [expr {[dict get $columns $column left] + [dict get $columns $column width] / 2.0}]
+    set left   [expr {round(($centre - $width / 2.0) / 0.064) * 0.064}]
+    set right  [expr {round(($centre + $width / 2.0) / 0.064) * 0.064}]
+    odb::dbObstruction_create $block $m7 \
+        [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($die_height * $dbu)}]
+    puts $band_file [format "%-10s %8.3f %8.3f" $column $left $right]
+}
+close $band_file
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each group is held to its edge. place_pins puts the west and east pins on
+# the horizontal layer (M6) and the north and south pins on the vertical one
+# (M5). The scan stage places them again once the cells have positions.
+source flow/pins.tcl
+place_design_pins
+
+write_db $out/$design.odb

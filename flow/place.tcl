@@ -1,0 +1,58 @@
+# ============================================================================
+# place.tcl
+# Timing-driven placement, repair and legalization
+# ============================================================================
+
+source flow/settings.tcl
+source flow/timing.tcl
+set out $build/place
+file mkdir $out
+
+read_db $build/scan/$design.odb
+load_libraries SS
+read_constraints constraints/func.sdc
+check_constraints $out/check_setup.rpt
+set_wire_models
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $out/${design}_global.odb
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+write_db $out/${design}_repaired.odb
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/$design.odb
+write_def $out/$design.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+set summary [open $out/summary.txt w]
+puts $summary [format "setup_wns_ps       %10.1f" [sta::worst_slack_cmd max]]
+puts $summary [format "setup_tns_ps       %10.1f" [sta::total_negative_slack_cmd max]]
+puts $summary [format "hold_wns_ps        %10.1f" [sta::worst_slack_cmd min]]
+close $summary
+report_design_area >> $out/summary.txt
