@@ -1,3 +1,8 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings and their coverage
+.. ============================================================================
+
 ==============================================================================
 Buddleia-WLD design review
 ==============================================================================

@@ -1,3 +1,8 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for the top-level integrator
+.. ============================================================================
+
 ==============================================================================
 Buddleia-WLD integration notes
 ==============================================================================

@@ -1,3 +1,8 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and access outcomes
+.. ============================================================================
+
 ==============================================================================
 Buddleia-WLD interface specification
 ==============================================================================

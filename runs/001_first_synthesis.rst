@@ -1,3 +1,8 @@
+.. ============================================================================
+.. 001_first_synthesis.rst
+.. Cell count of the first full synthesis
+.. ============================================================================
+
 ==============================================================================
 Run 001: first full synthesis
 ==============================================================================
