@@ -577,6 +577,7 @@ module buddleia_wld #(
     .spill_w_last                   (spill_w_last),
     .spill_b_valid                  (spill_b_valid),
     .spill_b_error                  (spill_b_error),
+    .spill_b_resp                   (spill_b_resp),
     .far_ar_valid                   (far_ar_valid),
     .far_ar_ready                   (far_ar_ready),
     .far_ar_addr                    (far_ar_addr),
@@ -584,7 +585,8 @@ module buddleia_wld #(
     .far_r_valid                    (far_r_valid),
     .far_r_data                     (far_r_data),
     .far_r_last                     (far_r_last),
-    .far_r_error                    (far_r_error)
+    .far_r_error                    (far_r_error),
+    .far_r_resp                     (far_r_resp)
   );
 
   wld_color_cache u_color_cache (
@@ -749,6 +751,7 @@ module buddleia_wld #(
     .side_r_data           (side_r_data),
     .side_r_last           (side_r_last),
     .side_r_error          (side_r_error),
+    .side_r_resp           (side_r_resp),
     .lanes_error           (lanes_error),
     .lanes_error_code      (lanes_error_code),
     .lanes_error_resp      (lanes_error_resp),

@@ -38,11 +38,16 @@ module wld_color_cache (
   // Insert queue
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
-  logic [3:0]                   queue_read;
-  logic [3:0]                   queue_write;
-  logic [1:0]                   queue_pop;
-  logic                         hash_stall;
+  // The queue is two interleaved halves, so each half takes at most one
+  // write and one read a cycle.
+  logic [1:0][QUEUE_DEPTH/2-1:0][31:0] queue_data;
+  logic [3:0]                          queue_read;
+  logic [3:0]                          queue_write;
+  logic [1:0]                          queue_pop;
+  logic                                hash_stall;
+  logic [1:0]                          half_write;
+  logic [1:0][31:0]                    half_pixel;
+  logic [1:0][31:0]                    half_head;
 
   always_comb begin
     queue_pop = 2'd0;
@@ -67,12 +72,25 @@ module wld_color_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // half routing
+  always_comb begin
+    half_write = '0;
+    half_pixel = insert_pixel;
     if (insert_valid[0]) begin
-      queue_data[queue_write] <= insert_pixel[0];
+      half_write[queue_write[0]] = 1'b1;
+      half_pixel[queue_write[0]] = insert_pixel[0];
     end
     if (insert_valid[1]) begin
-      queue_data[queue_write + 4'(insert_valid[0])] <= insert_pixel[1];
+      half_write[queue_write[0] ^ insert_valid[0]] = 1'b1;
+      half_pixel[queue_write[0] ^ insert_valid[0]] = insert_pixel[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (half_write[h]) begin
+        queue_data[h][(queue_write + 4'(h != int'(queue_write[0]))) >> 1] <= half_pixel[h];
+      end
     end
   end
 
@@ -80,14 +98,14 @@ module wld_color_cache (
   // Hash pipeline
   // ==========================================================================
 
-  // The 32x32 product is split into four byte products in the first stage and
-  // summed in the second, because one cycle cannot hold the full multiply.
+  // Only product bits [31:22] reach the index. The first stage forms the
+  // pixel times the low half of the constant, and the low pixel half times
+  // the high half, which reaches bits [31:16] only. Both are shifts and adds
+  // over the constant's set bits, and the second stage sums their top halves.
   logic [1:0]       product_valid;
   logic [1:0][31:0] product_pixel;
-  logic [1:0][31:0] product_byte0;
-  logic [1:0][23:0] product_byte1;
-  logic [1:0][15:0] product_byte2;
-  logic [1:0][7:0]  product_byte3;
+  logic [1:0][15:0] product_low;
+  logic [1:0][15:0] product_high;
 
   logic [1:0]       sum_valid;
   logic [1:0][31:0] sum_pixel;
@@ -98,10 +116,33 @@ module wld_color_cache (
   logic [1:0][9:0]  hashed_index;
 
   logic [1:0][31:0] popped_pixel;
+  logic [1:0][31:0] low_terms;
+  logic [1:0][15:0] high_terms;
+  logic [1:0][15:0] top_sum;
 
   always_comb begin
-    popped_pixel[0] = queue_data[queue_read];
-    popped_pixel[1] = queue_data[queue_read + 4'd1];
+    for (int h = 0; h < 2; h++) begin
+      half_head[h] = queue_data[h][(queue_read + 4'(h != int'(queue_read[0]))) >> 1];
+    end
+    popped_pixel[0] = half_head[queue_read[0]];
+    popped_pixel[1] = half_head[!queue_read[0]];
+  end
+
+  // shift and add
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      low_terms[s]  = '0;
+      high_terms[s] = '0;
+      for (int k = 0; k < 16; k++) begin
+        if (HASH_MULTIPLIER[k]) begin
+          low_terms[s] = low_terms[s] + (popped_pixel[s] << k);
+        end
+        if (HASH_MULTIPLIER[k + 16]) begin
+          high_terms[s] = high_terms[s] + (popped_pixel[s][15:0] << k);
+        end
+      end
+      top_sum[s] = product_low[s] + product_high[s];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -120,16 +161,11 @@ module wld_color_cache (
     if (!hash_stall) begin
       for (int s = 0; s < 2; s++) begin
         product_pixel[s] <= popped_pixel[s];
-        product_byte0[s] <= 32'(popped_pixel[s][7:0] * HASH_MULTIPLIER);
-        product_byte1[s] <= 24'(popped_pixel[s][15:8] * HASH_MULTIPLIER[23:0]);
-        product_byte2[s] <= 16'(popped_pixel[s][23:16] * HASH_MULTIPLIER[15:0]);
-        product_byte3[s] <= 8'(popped_pixel[s][31:24] * HASH_MULTIPLIER[7:0]);
+        product_low[s]   <= low_terms[s][31:16];
+        product_high[s]  <= high_terms[s];
 
         sum_pixel[s] <= product_pixel[s];
-        sum_top[s]   <= 10'((product_byte0[s]
-                           + {product_byte1[s], 8'd0}
-                           + {product_byte2[s], 16'd0}
-                           + {product_byte3[s], 24'd0}) >> 22);
+        sum_top[s]   <= top_sum[s][15:6];
 
         hashed_pixel[s] <= sum_pixel[s];
         hashed_index[s] <= sum_top[s] >> index_shift;
@@ -171,9 +207,7 @@ module wld_color_cache (
     access_index <= lookup_index;
     read_index   <= access_index;
     merge_index  <= read_index;
-    if (read_valid) begin
-      merge_data <= bank_read_data[read_index[1:0]];
-    end
+    merge_data   <= bank_read_data[read_index[1:0]];
   end
 
   // ==========================================================================
@@ -197,7 +231,8 @@ module wld_color_cache (
 
   logic [3:0]       drain_block;
   logic [3:0]       drain_enable;
-  logic [3:0][2:0]  drain_slot;
+  logic [3:0][PENDING_DEPTH-1:0] drain_mask;
+  logic             drain_zero;
   logic [3:0][7:0]  drain_address;
   logic [3:0][31:0] drain_value;
   logic             overflow;
@@ -221,9 +256,7 @@ module wld_color_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      lookup_pixel <= merge_pixel;
-    end
+    lookup_pixel <= merge_pixel;
   end
 
   // drain choice
@@ -234,21 +267,22 @@ module wld_color_cache (
                     || (merge_valid && merge_index[1:0] == 2'(b))
                     || clear_busy;
       drain_enable[b]  = 1'b0;
-      drain_slot[b]    = 3'd0;
+      drain_mask[b]    = '0;
       drain_address[b] = 8'd0;
       drain_value[b]   = 32'd0;
       for (int e = PENDING_DEPTH - 1; e >= 0; e--) begin
         if (pending_valid[b][e]) begin
           drain_enable[b]  = !drain_block[b];
-          drain_slot[b]    = 3'(e);
+          drain_mask[b]    = PENDING_DEPTH'(1) << e;
           drain_address[b] = pending_entry[b][e];
           drain_value[b]   = pending_value[b][e];
         end
       end
     end
-    if (zero_valid && !drain_block[0]) begin
+    drain_zero = zero_valid && !drain_block[0];
+    if (drain_zero) begin
       drain_enable[0]  = 1'b1;
-      drain_slot[0]    = 3'(PENDING_DEPTH);
+      drain_mask[0]    = '0;
       drain_address[0] = 8'd0;
       drain_value[0]   = zero_value;
     end
@@ -265,11 +299,11 @@ module wld_color_cache (
     placed          = 1'b0;
 
     for (int b = 0; b < 4; b++) begin
-      if (drain_enable[b] && drain_slot[b] != 3'(PENDING_DEPTH)) begin
-        next_valid[b][drain_slot[b][1:0]] = 1'b0;
+      if (drain_enable[b]) begin
+        next_valid[b] = pending_valid[b] & ~drain_mask[b];
       end
     end
-    if (drain_enable[0] && drain_slot[0] == 3'(PENDING_DEPTH)) begin
+    if (drain_zero) begin
       next_zero_valid = 1'b0;
     end
 
@@ -326,11 +360,11 @@ module wld_color_cache (
       zero_valid    <= 1'b0;
     end else if (hash_stall) begin
       for (int b = 0; b < 4; b++) begin
-        if (drain_enable[b] && drain_slot[b] != 3'(PENDING_DEPTH)) begin
-          pending_valid[b][drain_slot[b][1:0]] <= 1'b0;
+        if (drain_enable[b]) begin
+          pending_valid[b] <= pending_valid[b] & ~drain_mask[b];
         end
       end
-      if (drain_enable[0] && drain_slot[0] == 3'(PENDING_DEPTH)) begin
+      if (drain_zero) begin
         zero_valid <= zero_insert;
       end else if (zero_insert) begin
         zero_valid <= 1'b1;

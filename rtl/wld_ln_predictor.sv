@@ -44,7 +44,7 @@ module wld_ln_predictor (
   output logic         busy
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 2;
 
   // ==========================================================================
   // Row position and neighbour words
@@ -55,9 +55,8 @@ module wld_ln_predictor (
   logic        row_inside;
   logic        top_row;
   logic        row_closing;
-  logic [31:0] above_current [8];
-  logic [31:0] above_next [8];
-  logic [31:0] above_left;
+  logic [31:0] buffer [2][8];
+  logic        current;
   logic        have_current;
   logic        have_next;
   logic [8:0]  next_read_word;
@@ -100,6 +99,11 @@ module wld_ln_predictor (
   logic                         accept;
   logic                         output_pop;
 
+  logic                         buffer_1;
+  logic                         buffer_2;
+  logic                         write_buffer;
+  logic                         other_free;
+
   // Room for this pixel and the one still in stage 2
   assign fifo_room = (fifo_count + {{$clog2(FIFO_DEPTH){1'b0}}, stage2_valid}) < 3'(FIFO_DEPTH);
 
@@ -115,6 +119,11 @@ module wld_ln_predictor (
 
   assign accept      = in_valid && in_ready;
   assign shift_words = accept && (position == 3'd7) && !last_column;
+
+  // The other buffer takes the next word only once its own word is written back
+  assign other_free = !(stage1_valid && (buffer_1 != current))
+                   && !(stage2_valid && (buffer_2 != current))
+                   && !write_pending;
 
   // Entry of the current block
   logic [1:0]  entry_index;
@@ -158,6 +167,7 @@ module wld_ln_predictor (
       next_read_word <= '0;
       read_waiting   <= 1'b0;
       read_request   <= 1'b0;
+      current        <= 1'b0;
     end else begin
       if (accept && last_column) begin
         column         <= '0;
@@ -186,9 +196,9 @@ module wld_ln_predictor (
         read_waiting   <= 1'b1;
         next_read_word <= next_read_word + 9'd1;
       end else if (enable && row_inside && !read_request && !read_waiting && !row_closing && !top_row
-                   && !(accept && last_column)
+                   && !(accept && ends_word)
                    && (next_read_word < row_words)
-                   && (!have_current || !have_next || shift_words)) begin
+                   && (!have_current || (!have_next && other_free))) begin
         read_request <= 1'b1;
       end
 
@@ -200,26 +210,14 @@ module wld_ln_predictor (
           have_next <= 1'b1;
         end
       end
+
+      if (accept && ends_word) begin
+        current <= !current;
+      end
     end
   end
 
   assign read_address = next_read_word[7:0];
-
-  always_ff @(posedge clk) begin
-    if (read_response && read_waiting && !have_current) begin
-      for (int i = 0; i < 8; i++) begin
-        above_current[i] <= read_data[32*i +: 32];
-      end
-    end else if (shift_words) begin
-      above_current <= above_next;
-      above_left    <= above_current[7];
-    end
-    if (read_response && read_waiting && have_current) begin
-      for (int i = 0; i < 8; i++) begin
-        above_next[i] <= read_data[32*i +: 32];
-      end
-    end
-  end
 
   // ==========================================================================
   // Stage 1 inputs
@@ -239,9 +237,12 @@ module wld_ln_predictor (
   always_ff @(posedge clk) begin
     if (accept) begin
       residual_1  <= in_data[31:0];
-      top_1       <= above_current[position];
-      top_left_1  <= (position == 3'd0) ? above_left : above_current[position - 3'd1];
-      top_right_1 <= (position == 3'd7) ? above_next[0] : above_current[position + 3'd1];
+      // The slot above-left may already hold a finished pixel, so the
+      // top-left is the top taken with the previous pixel
+      top_1       <= buffer[current][position];
+      top_left_1  <= top_1;
+      top_right_1 <= (position == 3'd7) ? buffer[!current][0] : buffer[current][position + 3'd1];
+      buffer_1    <= current;
       mode_1      <= mode;
       last_1      <= last_column;
       first_1     <= (column == '0);
@@ -393,6 +394,7 @@ module wld_ln_predictor (
       ends_word_2       <= ends_word_1;
       position_2        <= position_1;
       word_2            <= word_1;
+      buffer_2          <= buffer_1;
     end
   end
 
@@ -426,6 +428,18 @@ module wld_ln_predictor (
     end
   end
 
+  // Word buffers, each finished pixel written over the pixel above it
+  always_ff @(posedge clk) begin
+    if (read_response && read_waiting) begin
+      for (int i = 0; i < 8; i++) begin
+        buffer[have_current ? !current : current][i] <= read_data[32*i +: 32];
+      end
+    end
+    if (stage2_valid) begin
+      buffer[buffer_2][position_2] <= result;
+    end
+  end
+
   // ==========================================================================
   // Pipeline valids and left neighbour
   // ==========================================================================
@@ -455,14 +469,6 @@ module wld_ln_predictor (
   // Finished words to the previous-row memory
   // ==========================================================================
 
-  logic [31:0] finished [7];
-
-  always_ff @(posedge clk) begin
-    if (stage2_valid && (position_2 != 3'd7)) begin
-      finished[position_2] <= result;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || flush || start) begin
       write_pending <= 1'b0;
@@ -475,15 +481,15 @@ module wld_ln_predictor (
 
   always_ff @(posedge clk) begin
     if (stage2_valid && ends_word_2) begin
-      for (int i = 0; i < 7; i++) begin
-        write_data[32*i +: 32] <= finished[i];
-      end
-      write_data[255:224] <= result;
-      if (position_2 != 3'd7) begin
-        write_data[32*position_2 +: 32] <= result;
-      end
+      write_buffer   <= buffer_2;
       write_address  <= word_2;
       write_row_last <= last_2;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      write_data[32*i +: 32] = buffer[write_buffer][i];
     end
   end
 

@@ -102,13 +102,15 @@ module wld_pixel_out
   // Beat assembly, one per lane
   // ==========================================================================
 
+  // The pixel that completes a beat stays in its lane until the beat is taken,
+  // so the assembly holds only the first three pixels
   logic [LANES-1:0]        beat_valid;
   logic [LANES-1:0][127:0] beat_data;
-  logic [LANES-1:0][2:0]   beat_pixels;
+  logic [LANES-1:0][1:0]   beat_count;
   logic [LANES-1:0][13:0]  beat_row;
   logic [LANES-1:0]        beat_first;
-  logic [LANES-1:0]        beat_last;
   logic [LANES-1:0]        beat_take;
+  logic [LANES-1:0]        beat_held;
 
   for (genvar k = 0; k < LANES; k++) begin : gen_assembly
     logic [31:0] held [3];
@@ -119,23 +121,18 @@ module wld_pixel_out
     logic        accept;
 
     assign completes      = (held_count == 2'd3) || pixel_row_last[k];
-    assign pixel_ready[k] = !abort_active && (!completes || !beat_valid[k] || beat_take[k]);
+    assign beat_valid[k]  = pixel_valid[k] && completes;
+    assign pixel_ready[k] = !abort_active && (!completes || beat_take[k]);
     assign accept         = pixel_valid[k] && pixel_ready[k];
+    assign beat_held[k]   = (held_count != '0);
 
     always_ff @(posedge gated_clock) begin
       if (!rst_n || abort_active) begin
-        held_count    <= '0;
-        beat_valid[k] <= 1'b0;
-      end else begin
-        if (beat_take[k]) begin
-          beat_valid[k] <= 1'b0;
-        end
-        if (accept && completes) begin
-          held_count    <= '0;
-          beat_valid[k] <= 1'b1;
-        end else if (accept) begin
-          held_count <= held_count + 2'd1;
-        end
+        held_count <= '0;
+      end else if (accept && completes) begin
+        held_count <= '0;
+      end else if (accept) begin
+        held_count <= held_count + 2'd1;
       end
     end
 
@@ -147,17 +144,18 @@ module wld_pixel_out
       if (accept && !completes) begin
         held[held_count] <= pixel_argb[k];
       end
-      if (accept && completes) begin
-        beat_data[k]   <= {pixel_argb[k], held[2], held[1], held[0]};
-        beat_pixels[k] <= {1'b0, held_count} + 3'd1;
-        beat_row[k]    <= (held_count == 2'd0) ? pixel_row[k] : held_row;
-        beat_first[k]  <= (held_count == 2'd0) ? pixel_image_first[k] : held_first;
-        beat_last[k]   <= pixel_row_last[k];
-        if (held_count != 2'd3) begin
-          beat_data[k][32*held_count +: 32] <= pixel_argb[k];
-        end
+    end
+
+    always_comb begin
+      beat_data[k] = {pixel_argb[k], held[2], held[1], held[0]};
+      if (held_count != 2'd3) begin
+        beat_data[k][32*held_count +: 32] = pixel_argb[k];
       end
     end
+
+    assign beat_count[k] = held_count;
+    assign beat_row[k]   = (held_count == 2'd0) ? pixel_row[k] : held_row;
+    assign beat_first[k] = (held_count == 2'd0) ? pixel_image_first[k] : held_first;
   end
 
   // ==========================================================================
@@ -201,11 +199,11 @@ module wld_pixel_out
     chosen_data = beat_data[chosen];
     chosen_lane = 2'(chosen);
     chosen_user = {beat_first[chosen], beat_row[chosen]};
-    chosen_last = beat_last[chosen];
-    case (beat_pixels[chosen])
-      3'd1:    chosen_keep = 16'h000f;
-      3'd2:    chosen_keep = 16'h00ff;
-      3'd3:    chosen_keep = 16'h0fff;
+    chosen_last = pixel_row_last[chosen];
+    case (beat_count[chosen])
+      2'd0:    chosen_keep = 16'h000f;
+      2'd1:    chosen_keep = 16'h00ff;
+      2'd2:    chosen_keep = 16'h0fff;
       default: chosen_keep = 16'hffff;
     endcase
   end
@@ -272,6 +270,6 @@ module wld_pixel_out
   // ==========================================================================
 
   assign lanes_idle  = !active && (lane_busy == '0);
-  assign lanes_quiet = lanes_idle && side_quiet && !output_valid && !skid_valid && (beat_valid == '0);
+  assign lanes_quiet = lanes_idle && side_quiet && !output_valid && !skid_valid && (beat_held == '0);
 
 endmodule

@@ -116,6 +116,17 @@ module wld_prefix_decoder
   assign available_74 = available >= 10'sd74;
   assign available_41 = available >= 10'sd41;
 
+  // Window held for the second cycle, to keep the window shifter off the path
+  // from bank 1. It equals the live view then, because a lookup starts only
+  // with 41 bits buffered and later words land above them.
+  logic [40:0] view_held;
+
+  always_ff @(posedge clk) begin
+    if (loop_state == LOOP_FIRST) begin
+      view_held <= view;
+    end
+  end
+
   // ==========================================================================
   // Pool banks
   // ==========================================================================
@@ -179,9 +190,9 @@ module wld_prefix_decoder
   assign entry_class       = entry[32:31];
   assign entry_extra_count = entry[30:26];
   assign entry_shift       = entry[25:20];
-  assign window_next       = 8'(view >> entry_shift);
+  assign window_next       = 8'(view_held >> entry_shift);
   assign extra_mask        = 18'((19'd1 << entry_extra_count) - 19'd1);
-  assign extra_value       = 18'(view >> entry_length) & extra_mask;
+  assign extra_value       = 18'(view_held >> entry_length) & extra_mask;
 
   // Candidates for the next code
   logic [10:0] next_pixel_base;

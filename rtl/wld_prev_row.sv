@@ -146,19 +146,15 @@ module wld_prev_row #(
       issued_lane       <= grant_lane;
     end
     returning_lane <= issued_lane;
-    if (read_returning) begin
-      read_data <= memory_read_data;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_response <= '0;
-    end else begin
-      read_response <= '0;
-      if (read_returning) begin
-        read_response[returning_lane] <= 1'b1;
-      end
+  // Lanes take the word straight from the macro outputs, which hold until the next access
+  assign read_data = memory_read_data;
+
+  always_comb begin
+    read_response = '0;
+    if (read_returning) begin
+      read_response[returning_lane] = 1'b1;
     end
   end
 

@@ -70,6 +70,7 @@ module wld_replay
   output logic                  spill_w_last,
   input  logic                  spill_b_valid,
   input  logic                  spill_b_error,
+  input  logic [1:0]            spill_b_resp,
 
   output logic                  far_ar_valid,
   input  logic                  far_ar_ready,
@@ -78,7 +79,8 @@ module wld_replay
   input  logic                  far_r_valid,
   input  logic [127:0]          far_r_data,
   input  logic                  far_r_last,
-  input  logic                  far_r_error
+  input  logic                  far_r_error,
+  input  logic [1:0]            far_r_resp
 );
 
   // ==========================================================================
@@ -86,7 +88,7 @@ module wld_replay
   // ==========================================================================
 
   localparam int QUEUE_DEPTH      = 8;
-  localparam int HISTORY_DEPTH    = 32;
+  localparam int HISTORY_DEPTH    = 18;
   localparam int INSERT_CREDITS   = 16;
   localparam int SPILL_DEPTH      = 8;
   localparam int SPILL_BURSTS     = 8;
@@ -148,10 +150,7 @@ module wld_replay
     logic [1:0]  bank;
     logic [7:0]  address;
     logic [2:0]  offset;
-    logic        word_complete;
     logic        row_end;
-    logic        beat_complete;
-    logic        insert;
   } slot_t;
 
   // ==========================================================================
@@ -420,9 +419,11 @@ module wld_replay
       end else if (token_kind_is[TOKEN_CACHE]) begin
         look[0].kind    <= ENTRY_CACHE;
         look[0].payload <= {22'd0, lookahead_data[9:0]};
-      end else if (lookahead_data[19:0] <= 20'd32) begin
-        // A window word is written eight cycles after its last pixel issues,
-        // so distances up to 32 are served from the history instead.
+      end else if (lookahead_data[19:0] <= 20'(HISTORY_DEPTH)) begin
+        // A read issued six cycles after the last pixel of its word is held
+        // off by the write check, and a later one sees the word. At two
+        // pixels a cycle that covers distances above 18, so shorter ones come
+        // from the history.
         look[0].kind    <= ENTRY_HISTORY;
         look[0].payload <= {12'd0, lookahead_data[19:0]};
       end else begin
@@ -645,7 +646,10 @@ module wld_replay
   logic [3:0]  spill_reserved;
   logic [5:0]  far_count;
   logic [4:0]  far_read;
-  logic [FAR_PIXELS-1:0][31:0] far_data;
+  logic [1:0][FAR_PIXELS/2-1:0][31:0] far_data;
+  logic [1:0][31:0] far_half_head;
+  logic [31:0]      far_head;
+  logic [31:0]      far_next;
 
   entry_kind_t [1:0] slot_kind;
   logic [1:0][31:0]  slot_payload;
@@ -677,6 +681,16 @@ module wld_replay
   logic              spill_idle;
   logic              far_idle;
 
+  // Even and odd far pixels sit in separate halves, so the two pixels at
+  // the read pointer need one 16-way select each.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      far_half_head[h] = far_data[h][4'((far_read + 5'(h != int'(far_read[0]))) >> 1)];
+    end
+    far_head = far_half_head[far_read[0]];
+    far_next = far_half_head[!far_read[0]];
+  end
+
   // slot sources
   always_comb begin
     second_from_head = (head.length_minus_one != '0);
@@ -695,10 +709,10 @@ module wld_replay
       slot_cursor[1]  = queue_head.source;
     end
     if (slot_kind[0] == ENTRY_FAR) begin
-      slot_payload[0] = far_data[far_read];
+      slot_payload[0] = far_head;
     end
     if (slot_kind[1] == ENTRY_FAR) begin
-      slot_payload[1] = (slot_kind[0] == ENTRY_FAR) ? far_data[far_read + 5'd1] : far_data[far_read];
+      slot_payload[1] = (slot_kind[0] == ENTRY_FAR) ? far_next : far_head;
     end
 
     slot_position[0] = destination;
@@ -1058,10 +1072,7 @@ module wld_replay
       issued[s].bank          = slot_position[s].bank;
       issued[s].address       = slot_position[s].base + slot_position[s].column[10:3];
       issued[s].offset        = slot_position[s].column[2:0];
-      issued[s].word_complete = word_complete[s];
       issued[s].row_end       = row_end[s];
-      issued[s].beat_complete = beat_complete[s];
-      issued[s].insert        = inserts[s];
       case (slot_kind[s])
         ENTRY_CACHE:   issued[s].source = SOURCE_CACHE;
         ENTRY_WINDOW:  issued[s].source = SOURCE_WINDOW;
@@ -1104,7 +1115,20 @@ module wld_replay
   logic [1:0][31:0] value;
   slot_t [1:0]      out;
 
+  logic [1:0]       out_word_complete;
+  logic [1:0]       out_beat_complete;
+  logic [1:0]       out_insert;
+
   assign out = slot_pipe[PIPE_STAGES-1];
+
+  // word, beat and insert flags
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      out_word_complete[s] = (out[s].offset == 3'd7) || out[s].row_end;
+      out_beat_complete[s] = (out[s].offset[1:0] == 2'd3) || out[s].row_end;
+      out_insert[s]        = cache_on && (out[s].source != SOURCE_CACHE);
+    end
+  end
 
   always_ff @(posedge unit_clock) begin
     window_pixel_held <= window_read_pixel;
@@ -1154,7 +1178,7 @@ module wld_replay
     end else begin
       for (int s = 0; s < 2; s++) begin
         window_write_valid[s] <= out[s].valid;
-        cache_insert_valid[s] <= out[s].valid && out[s].insert;
+        cache_insert_valid[s] <= out[s].valid && out_insert[s];
       end
     end
   end
@@ -1165,7 +1189,7 @@ module wld_replay
       window_write_bank[s]     <= out[s].bank;
       window_write_address[s]  <= out[s].address;
       window_write_offset[s]   <= out[s].offset;
-      window_write_complete[s] <= out[s].word_complete;
+      window_write_complete[s] <= out_word_complete[s];
       window_write_row_end[s]  <= out[s].row_end;
       cache_insert_pixel[s]    <= value[s];
     end
@@ -1204,8 +1228,8 @@ module wld_replay
     if (out[1].valid) begin
       spill_both[out[1].offset[1:0]] = value[1];
     end
-    spill_push      = spill_on && ((out[0].valid && out[0].beat_complete) || (out[1].valid && out[1].beat_complete));
-    spill_push_data = (out[1].valid && out[1].beat_complete) ? {out[1].offset[1:0], spill_both}
+    spill_push      = spill_on && ((out[0].valid && out_beat_complete[0]) || (out[1].valid && out_beat_complete[1]));
+    spill_push_data = (out[1].valid && out_beat_complete[1]) ? {out[1].offset[1:0], spill_both}
                                                              : {out[0].offset[1:0], spill_first};
   end
 
@@ -1586,11 +1610,23 @@ module wld_replay
     far_popped = 2'(issue[0] && slot_kind[0] == ENTRY_FAR) + 2'(issue[1] && slot_kind[1] == ENTRY_FAR);
   end
 
+  // The beat is rotated once so that every buffer entry takes the pixel lane
+  // of its own low address bits.
+  logic [3:0][31:0] far_aligned;
+  logic [3:0]       far_lane_write;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      far_aligned[j]    = far_r_data[32 * 32'(2'(far_beat_first[1:0] + 2'(j) - far_write[1:0])) +: 32];
+      far_lane_write[j] = (3'(2'(2'(j) - far_write[1:0])) < far_beat_count);
+    end
+  end
+
   always_ff @(posedge unit_clock) begin
     if (far_r_valid && !flush) begin
-      for (int i = 0; i < 4; i++) begin
-        if (3'(i) < far_beat_count) begin
-          far_data[far_write + 5'(i)] <= far_r_data[32 * (32'(far_beat_first) + i) +: 32];
+      for (int e = 0; e < FAR_PIXELS; e++) begin
+        if (far_lane_write[e % 4] && (5'(e) - far_write) < 5'd4) begin
+          far_data[e % 2][e / 2] <= far_aligned[e % 4];
         end
       end
     end
@@ -1648,8 +1684,6 @@ module wld_replay
 
   logic error_reported;
 
-  // The client links carry one error bit, so the response is reported as
-  // SLVERR.
   always_ff @(posedge unit_clock) begin
     if (!rst_n) begin
       pass2_error      <= 1'b0;
@@ -1662,12 +1696,12 @@ module wld_replay
         pass2_error      <= 1'b1;
         error_reported   <= 1'b1;
         pass2_error_code <= ERROR_AXI_READ;
-        pass2_error_resp <= 2'b10;
+        pass2_error_resp <= far_r_resp;
       end else if (!error_reported && spill_b_valid && spill_b_error) begin
         pass2_error      <= 1'b1;
         error_reported   <= 1'b1;
         pass2_error_code <= ERROR_AXI_WRITE;
-        pass2_error_resp <= 2'b10;
+        pass2_error_resp <= spill_b_resp;
       end else if (flush && pass2_quiet) begin
         error_reported <= 1'b0;
       end

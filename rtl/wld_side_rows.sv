@@ -1,6 +1,6 @@
 // ============================================================================
 // wld_side_rows.sv
-// Palette memory and side-image entry queues
+// Palette, side-entry ring and lane entry queues
 // ============================================================================
 
 module wld_side_rows
@@ -50,11 +50,10 @@ module wld_side_rows
   output logic [31:0]            side_ar_addr,
   output logic [7:0]             side_ar_len,
   input  logic                   side_r_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]           side_r_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   side_r_last,
   input  logic                   side_r_error,
+  input  logic [1:0]             side_r_resp,
 
   output logic                   lanes_error,
   output logic [3:0]             lanes_error_code,
@@ -65,7 +64,10 @@ module wld_side_rows
   localparam int FETCHERS      = 2 * LANES;
   localparam int FETCHER_BITS  = $clog2(FETCHERS);
   localparam int LANE_BITS     = $clog2(LANES);
-  localparam int QUEUE_DEPTH   = 4;
+  localparam int QUEUE_DEPTH   = 2;
+  localparam int RING_DEPTH    = 16;
+  localparam int RING_BASE     = 64;
+  localparam int BURST_LIMIT   = 4;
   localparam int TAG_DEPTH     = 8;
 
   // ==========================================================================
@@ -73,6 +75,7 @@ module wld_side_rows
   // ==========================================================================
 
   logic        image_has_palette;
+  logic        use_ring;
   logic [8:0]  palette_size;
   logic [13:0] height_minus_one;
 
@@ -122,6 +125,7 @@ module wld_side_rows
       kind_base[1]      <= image_cfg.cross_base;
       palette_size      <= image_cfg.palette_size;
       height_minus_one  <= image_cfg.height_minus_one;
+      use_ring          <= (image_cfg.palette_size == '0);
     end
   end
 
@@ -144,7 +148,7 @@ module wld_side_rows
   logic [19:0]  fetch_row_start [FETCHERS];
   logic [19:0]  fetch_beat [FETCHERS];
   logic [7:0]   fetch_left [FETCHERS];
-  logic [2:0]   fetch_reserved [FETCHERS];
+  logic [4:0]   fetch_reserved [FETCHERS];
   logic [FETCHERS-1:0] fetch_enabled;
 
   logic [FETCHERS-1:0] fetch_wants;
@@ -154,17 +158,20 @@ module wld_side_rows
   always_comb begin
     for (int f = 0; f < FETCHERS; f++) begin
       logic        kind;
-      logic [2:0]  room;
+      logic [4:0]  room;
       logic [8:0]  to_boundary;
       logic [8:0]  length;
 
       kind             = (f >= LANES);
       fetch_address[f] = kind_base[kind] + {8'd0, fetch_beat[f]};
-      room             = 3'(QUEUE_DEPTH) - fetch_reserved[f];
+      room             = (use_ring ? 5'(RING_DEPTH) : 5'(QUEUE_DEPTH)) - fetch_reserved[f];
       to_boundary      = 9'd256 - {1'b0, fetch_address[f][7:0]};
 
       // Bursts stay inside a 4 KB page
-      length = {6'd0, room};
+      length = 9'(BURST_LIMIT);
+      if ({4'd0, room} < length) begin
+        length = {4'd0, room};
+      end
       if ({1'b0, fetch_left[f]} < length) begin
         length = {1'b0, fetch_left[f]};
       end
@@ -172,7 +179,12 @@ module wld_side_rows
         length = to_boundary;
       end
       fetch_length[f] = length[2:0];
-      fetch_wants[f]  = fetch_enabled[f] && (room != '0) && !abort_active;
+
+      // Ring bursts wait for room for a whole burst, to keep tags for long bursts
+      fetch_wants[f] = fetch_enabled[f] && (room != '0) && !abort_active;
+      if (use_ring && (length < 9'(BURST_LIMIT)) && (length < {1'b0, fetch_left[f]}) && (length < to_boundary)) begin
+        fetch_wants[f] = 1'b0;
+      end
     end
   end
 
@@ -241,6 +253,10 @@ module wld_side_rows
   // Fetcher progress through the rows of its lane
   logic [FETCHERS-1:0] queue_pop;
   logic [FETCHERS-1:0] queue_push;
+  logic [FETCHERS-1:0] ring_grant;
+  logic [FETCHERS-1:0] reservation_release;
+
+  assign reservation_release = use_ring ? ring_grant : queue_pop;
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < FETCHERS; f++) begin
@@ -262,8 +278,8 @@ module wld_side_rows
           end
         end
         fetch_reserved[f] <= fetch_reserved[f]
-                           + ((issue && (chosen == FETCHER_BITS'(f))) ? fetch_length[f] : 3'd0)
-                           - {2'b00, queue_pop[f]};
+                           + ((issue && (chosen == FETCHER_BITS'(f))) ? {2'b00, fetch_length[f]} : 5'd0)
+                           - {4'd0, reservation_release[f]};
       end
     end
   end
@@ -300,29 +316,122 @@ module wld_side_rows
   end
 
   // ==========================================================================
-  // Entry queues
+  // Ring of side beats
   // ==========================================================================
 
-  logic [15:0] beat_modes;
-  logic [95:0] beat_elements;
-  logic        beat_accept;
+  // Images without a palette park every side beat in the fetcher's ring in the
+  // macro, and the register queues refill from there. With a palette the
+  // lookups own the port, so beats go straight to the register queues.
+  localparam int SLOT_BITS = $clog2(RING_DEPTH);
 
-  // Modes sit in the low four bits of green, elements in the low 24 bits
-  assign beat_modes    = {side_r_data[107:104], side_r_data[75:72], side_r_data[43:40], side_r_data[11:8]};
-  assign beat_elements = {side_r_data[119:96], side_r_data[87:64], side_r_data[55:32], side_r_data[23:0]};
-  assign beat_accept   = side_r_valid && tag_valid && !abort_active;
+  logic                    beat_accept;
+  logic                    ring_write;
+  logic [SLOT_BITS-1:0]    ring_write_slot [FETCHERS];
+  logic [SLOT_BITS-1:0]    ring_read_slot [FETCHERS];
+  logic [SLOT_BITS:0]      ring_count [FETCHERS];
+  logic [1:0]              queue_reserved [FETCHERS];
+  logic [FETCHERS-1:0]     ring_wants;
+  logic [FETCHER_BITS-1:0] first_reader;
+  logic [FETCHER_BITS-1:0] reader;
+  logic                    ring_read;
+  logic                    palette_write;
+
+  assign beat_accept = side_r_valid && tag_valid && !abort_active;
+  assign ring_write  = beat_accept && use_ring;
 
   always_comb begin
     for (int f = 0; f < FETCHERS; f++) begin
-      queue_push[f] = beat_accept && (tag_fetcher == FETCHER_BITS'(f));
+      ring_wants[f] = use_ring
+                   && !abort_active
+                   && (ring_count[f] != '0)
+                   && (queue_reserved[f] != 2'(QUEUE_DEPTH));
+    end
+  end
+
+  // Ring reads take the cycles that no write needs
+  always_comb begin
+    ring_read = 1'b0;
+    reader    = '0;
+    for (int i = FETCHERS - 1; i >= 0; i--) begin
+      logic [FETCHER_BITS-1:0] f;
+      f = first_reader + FETCHER_BITS'(i);
+      if (ring_wants[f]) begin
+        ring_read = 1'b1;
+        reader    = f;
+      end
+    end
+    if (ring_write || palette_write) begin
+      ring_read = 1'b0;
+    end
+    ring_grant = '0;
+    if (ring_read) begin
+      ring_grant[reader] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_reader <= '0;
+    end else if (ring_read) begin
+      first_reader <= reader + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FETCHERS; f++) begin
+      logic written;
+      written = ring_write && (tag_fetcher == FETCHER_BITS'(f));
+      if (!rst_n || abort_active || image_cfg_valid) begin
+        ring_write_slot[f] <= '0;
+        ring_read_slot[f]  <= '0;
+        ring_count[f]      <= '0;
+        queue_reserved[f]  <= '0;
+      end else begin
+        if (written) begin
+          ring_write_slot[f] <= ring_write_slot[f] + 1'b1;
+        end
+        if (ring_grant[f]) begin
+          ring_read_slot[f] <= ring_read_slot[f] + 1'b1;
+        end
+        ring_count[f]     <= ring_count[f] + {{SLOT_BITS{1'b0}}, written} - {{SLOT_BITS{1'b0}}, ring_grant[f]};
+        queue_reserved[f] <= queue_reserved[f] + {1'b0, ring_grant[f]} - {1'b0, queue_pop[f] && use_ring};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry queues
+  // ==========================================================================
+
+  logic                    ring_returning;
+  logic [FETCHER_BITS-1:0] returning_reader;
+  logic [127:0]            memory_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]            queue_beat;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]             beat_modes;
+  logic [95:0]             beat_elements;
+
+  // Modes sit in the low four bits of green, elements in the low 24 bits
+  assign queue_beat    = use_ring ? memory_read_data : side_r_data;
+  assign beat_modes    = {queue_beat[107:104], queue_beat[75:72], queue_beat[43:40], queue_beat[11:8]};
+  assign beat_elements = {queue_beat[119:96], queue_beat[87:64], queue_beat[55:32], queue_beat[23:0]};
+
+  always_comb begin
+    for (int f = 0; f < FETCHERS; f++) begin
+      if (use_ring) begin
+        queue_push[f] = ring_returning && !abort_active && (returning_reader == FETCHER_BITS'(f));
+      end else begin
+        queue_push[f] = beat_accept && (tag_fetcher == FETCHER_BITS'(f));
+      end
     end
     queue_pop = {cross_entry_pop, predictor_entry_pop};
   end
 
   for (genvar k = 0; k < LANES; k++) begin : gen_queue
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [2:0] predictor_count;
-    logic [2:0] cross_count;
+    logic [1:0] predictor_count;
+    logic [1:0] cross_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wld_ln_fifo #(
@@ -368,24 +477,28 @@ module wld_side_rows
     end
   end
 
-  // The read client carries no response code, so an error reports SLVERR
-  assign lanes_error_code = ERROR_AXI_READ;
-  assign lanes_error_resp = 2'b10;
+  always_ff @(posedge clk) begin
+    if (side_r_valid && side_r_error) begin
+      lanes_error_resp <= side_r_resp;
+    end
+  end
 
-  assign side_quiet = !side_ar_valid && !tag_valid;
+  assign lanes_error_code = ERROR_AXI_READ;
 
   // ==========================================================================
   // Palette writes
   // ==========================================================================
 
   // A palette that starts at index 0 waits while an earlier palette is still
-  // pending, so that the lanes never see the next image's colors
+  // pending, so that the lanes never see the next image's colors. A side beat
+  // bound for the ring takes the port first, because the read channel cannot wait.
   logic         palette_pending;
-  logic         palette_write;
   logic [95:0]  palette_assembly;
   logic [127:0] palette_word;
 
-  assign palette_ready = rst_n && ((palette_index != 8'd0) || !palette_pending);
+  assign palette_ready = rst_n
+                      && ((palette_index != 8'd0) || !palette_pending)
+                      && !(side_r_valid && use_ring);
   assign palette_write = palette_valid && palette_ready;
 
   always_ff @(posedge clk) begin
@@ -422,6 +535,7 @@ module wld_side_rows
   logic [LANE_BITS-1:0] first_lane;
   logic [LANE_BITS-1:0] lookup_lane;
   logic                 lookup_any;
+  logic                 lookup_go;
 
   always_comb begin
     lookup_any  = 1'b0;
@@ -434,8 +548,9 @@ module wld_side_rows
         lookup_lane = k;
       end
     end
+    lookup_go    = lookup_any && !palette_write && !ring_write && !ring_read;
     lookup_grant = '0;
-    if (lookup_any && !palette_write) begin
+    if (lookup_go) begin
       lookup_grant[lookup_lane] = 1'b1;
     end
   end
@@ -443,25 +558,29 @@ module wld_side_rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_lane <= '0;
-    end else if (lookup_any && !palette_write) begin
+    end else if (lookup_go) begin
       first_lane <= lookup_lane + 1'b1;
     end
   end
 
-  // Memory, inputs and outputs registered
-  logic                 memory_enable;
-  logic                 memory_write;
-  logic [7:0]           memory_address;
-  logic [127:0]         memory_write_data;
-  logic [127:0]         memory_read_data;
-  logic                 lookup_issued;
-  logic                 lookup_returning;
-  logic [LANE_BITS-1:0] issued_lane;
-  logic [LANE_BITS-1:0] returning_lane;
-  logic [1:0]           issued_select;
-  logic [1:0]           returning_select;
-  logic                 issued_outside;
-  logic                 returning_outside;
+  // ==========================================================================
+  // Memory, inputs registered
+  // ==========================================================================
+
+  logic                    memory_enable;
+  logic                    memory_write;
+  logic [7:0]              memory_address;
+  logic [127:0]            memory_write_data;
+  logic                    lookup_issued;
+  logic                    lookup_returning;
+  logic                    ring_issued;
+  logic [FETCHER_BITS-1:0] issued_reader;
+  logic [LANE_BITS-1:0]    issued_lane;
+  logic [LANE_BITS-1:0]    returning_lane;
+  logic [1:0]              issued_select;
+  logic [1:0]              returning_select;
+  logic                    issued_outside;
+  logic                    returning_outside;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,21 +588,32 @@ module wld_side_rows
       memory_write     <= 1'b0;
       lookup_issued    <= 1'b0;
       lookup_returning <= 1'b0;
+      ring_issued      <= 1'b0;
+      ring_returning   <= 1'b0;
     end else begin
-      memory_enable    <= palette_write || lookup_any;
-      memory_write     <= palette_write;
-      lookup_issued    <= lookup_any && !palette_write;
+      memory_enable    <= ring_write || palette_write || ring_read || lookup_go;
+      memory_write     <= ring_write || palette_write;
+      lookup_issued    <= lookup_go;
       lookup_returning <= lookup_issued;
+      ring_issued      <= ring_read;
+      ring_returning   <= ring_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (palette_write) begin
+    if (ring_write) begin
+      memory_address    <= 8'(RING_BASE) + {1'b0, tag_fetcher, ring_write_slot[tag_fetcher]};
+      memory_write_data <= side_r_data;
+    end else if (palette_write) begin
       memory_address    <= {2'b00, palette_index[7:2]};
       memory_write_data <= palette_word;
+    end else if (ring_read) begin
+      memory_address <= 8'(RING_BASE) + {1'b0, reader, ring_read_slot[reader]};
     end else if (lookup_any) begin
       memory_address <= {2'b00, lookup_index[lookup_lane][7:2]};
     end
+    issued_reader     <= reader;
+    returning_reader  <= issued_reader;
     issued_lane       <= lookup_lane;
     issued_select     <= lookup_index[lookup_lane][1:0];
     issued_outside    <= {1'b0, lookup_index[lookup_lane]} >= palette_size;
@@ -509,6 +639,8 @@ module wld_side_rows
       end
     end
   end
+
+  assign side_quiet = !side_ar_valid && !tag_valid && !ring_issued && !ring_returning;
 
   wld_sram_256x128 u_side_rows_ram (
     .clk          (clk),

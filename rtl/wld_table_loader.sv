@@ -115,7 +115,9 @@ module wld_table_loader
   logic [3:0]  record_type;
 
   assign accept      = pt_word_valid && pt_word_ready;
-  assign start_take  = (state == STATE_IDLE) && start_pending && !abort_active;
+  // A start that reaches pass 1 together with an abort belongs to an image the
+  // core has already counted, so it is opened and then drained by the abort.
+  assign start_take  = (state == STATE_IDLE) && start_pending;
   assign record_type = pt_word_data[63:60];
 
   assign pass1_busy  = state != STATE_IDLE;
@@ -295,6 +297,7 @@ module wld_table_loader
   logic        header_width_flag;
   logic [11:0] root_entries;
   logic [11:0] second_entries;
+  logic [13:0] last_block_row;
 
   always_ff @(posedge clk) begin
     if (accept && (state == STATE_HEADER)) begin
@@ -317,6 +320,7 @@ module wld_table_loader
     if (accept && (state == STATE_IMAGE2)) begin
       predictor_base <= pt_word_data[31:4];
       cross_base     <= pt_word_data[63:36];
+      last_block_row <= height_minus_one >> entropy_bits;
     end
     if (accept && (state == STATE_IMAGE3)) begin
       single_group <= pt_word_data[30:0];
@@ -434,6 +438,20 @@ module wld_table_loader
   end
 
   // ==========================================================================
+  // Missing entropy row
+  // ==========================================================================
+
+  // Once the table stream has ended, a block row that the decoder stands on
+  // and that is not held will never arrive. Rows past the last one are left
+  // out, because the position steps beyond the image after its last pixel.
+  logic row_held;
+  logic row_missing;
+
+  assign row_held    = row_valid[decode_block_row[0]] && (row_index[decode_block_row[0]] == decode_block_row);
+  assign row_missing = (state == STATE_FINISH) && (entropy_bits != 4'd0) && !decoded_seen
+                    && (decode_block_row <= last_block_row) && !row_held;
+
+  // ==========================================================================
   // Image control
   // ==========================================================================
 
@@ -444,7 +462,7 @@ module wld_table_loader
     error_event     = 1'b0;
     error_code_next = ERROR_BAD_RECORD;
     if (!error_seen && (state != STATE_IDLE) && (state != STATE_ABORT)) begin
-      if (record_error) begin
+      if (record_error || row_missing) begin
         error_event     = 1'b1;
         error_code_next = ERROR_BAD_RECORD;
       end else if (build_error) begin

@@ -100,6 +100,8 @@ module wld_window
   logic [7:0][31:0] merged_both;
   logic [7:0][31:0] hold_word;
   logic             hold_valid;
+  logic             hold_split;
+  logic [31:0]      hold_first;
   logic [1:0]       hold_bank;
   logic [7:0]       hold_address;
   logic             hold_row_end;
@@ -115,18 +117,29 @@ module wld_window
     end
   end
 
+  // The assembly register still holds a completed word in the cycle of its
+  // bank write, except for pixel 0 when slot 1 has already started the next
+  // word. That one pixel is kept aside.
   always_ff @(posedge clk) begin
     assembly_word <= merged_both;
+    hold_first    <= merged_first[0];
     if (write_valid[1] && write_complete[1]) begin
-      hold_word    <= merged_both;
       hold_bank    <= write_bank[1];
       hold_address <= write_address[1];
       hold_row_end <= write_row_end[1];
+      hold_split   <= 1'b0;
     end else begin
-      hold_word    <= merged_first;
       hold_bank    <= write_bank[0];
       hold_address <= write_address[0];
       hold_row_end <= write_row_end[0];
+      hold_split   <= write_valid[1];
+    end
+  end
+
+  always_comb begin
+    hold_word = assembly_word;
+    if (hold_split) begin
+      hold_word[0] = hold_first;
     end
   end
 
@@ -243,14 +256,18 @@ module wld_window
   logic [3:0][11:0]      lane_rows;
   logic [3:0][7:0]       lane_base;
   logic [3:0][7:0]       lane_word;
+  logic [3:0]            lane_half;
   logic [3:0]            lane_pending;
+  logic [3:0]            lane_pending_half;
   logic [3:0]            lane_pending_last;
   logic [3:0]            lane_loaded;
-  logic [3:0][7:0][31:0] lane_word_data;
-  logic [3:0][2:0]       lane_offset;
-  logic [3:0][2:0]       lane_last_offset;
+  logic [3:0][3:0][31:0] lane_word_data;
+  logic [3:0][1:0]       lane_offset;
+  logic [3:0][1:0]       lane_last_offset;
   logic [3:0]            lane_word_row_end;
   logic [3:0]            lane_available;
+  logic [3:0]            lane_row_last_half;
+  logic [3:0]            lane_last_push;
 
   logic [3:0][FIFO_DEPTH-1:0][32:0] fifo_data;
   logic [3:0][2:0]                  fifo_count;
@@ -259,13 +276,19 @@ module wld_window
   logic [3:0]                       fifo_push;
   logic [3:0]                       fifo_pop;
 
+  // A lane register holds half a word, so a word is read twice. The second
+  // read of the last word of a row is skipped when the row ends in its low
+  // half. The next read may be granted in the cycle of the last push,
+  // because its data lands a cycle later.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      lane_available[b]    = (rows_written[b] != lane_rows[b]) || (9'(lane_word[b]) < words_written[b]);
-      lane_read_request[b] = !lane_loaded[b] && !lane_pending[b] && lane_available[b];
-      lane_address[b]      = lane_base[b] + lane_word[b];
-      fifo_push[b]         = lane_loaded[b] && (fifo_count[b] != 3'(FIFO_DEPTH));
-      fifo_pop[b]          = residual_valid[b] && residual_ready[b];
+      fifo_push[b]          = lane_loaded[b] && (fifo_count[b] != 3'(FIFO_DEPTH));
+      lane_last_push[b]     = fifo_push[b] && (lane_offset[b] == lane_last_offset[b]);
+      lane_available[b]     = (rows_written[b] != lane_rows[b]) || (9'(lane_word[b]) < words_written[b]);
+      lane_read_request[b]  = (!lane_loaded[b] || lane_last_push[b]) && !lane_pending[b] && lane_available[b];
+      lane_address[b]       = lane_base[b] + lane_word[b];
+      lane_row_last_half[b] = (lane_word[b] == last_word_index) && (lane_half[b] || !last_word_offset[2]);
+      fifo_pop[b]           = residual_valid[b] && residual_ready[b];
     end
   end
 
@@ -290,6 +313,7 @@ module wld_window
       lane_rows     <= '0;
       lane_base     <= '0;
       lane_word     <= '0;
+      lane_half     <= '0;
       lane_pending  <= '0;
       lane_loaded   <= '0;
       lane_row_done <= '0;
@@ -298,9 +322,9 @@ module wld_window
       for (int b = 0; b < 4; b++) begin
         lane_pending[b] <= lane_read_grant[b];
         if (lane_read_grant[b]) begin
-          lane_pending_last[b] <= (lane_word[b] == last_word_index);
-          if (lane_word[b] == last_word_index) begin
+          if (lane_row_last_half[b]) begin
             lane_word[b]     <= '0;
+            lane_half[b]     <= 1'b0;
             lane_rows[b]     <= lane_rows[b] + 12'd1;
             lane_row_done[b] <= 1'b1;
             if (9'(lane_base[b]) + 9'(last_word_index) + 9'd1 >= ring_size) begin
@@ -308,13 +332,16 @@ module wld_window
             end else begin
               lane_base[b] <= lane_base[b] + last_word_index + 8'd1;
             end
-          end else begin
+          end else if (lane_half[b]) begin
             lane_word[b] <= lane_word[b] + 8'd1;
+            lane_half[b] <= 1'b0;
+          end else begin
+            lane_half[b] <= 1'b1;
           end
         end
         if (lane_pending[b]) begin
           lane_loaded[b] <= 1'b1;
-        end else if (fifo_push[b] && lane_offset[b] == lane_last_offset[b]) begin
+        end else if (lane_last_push[b]) begin
           lane_loaded[b] <= 1'b0;
         end
       end
@@ -323,13 +350,20 @@ module wld_window
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
+      lane_pending_half[b] <= lane_half[b];
+      lane_pending_last[b] <= lane_row_last_half[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
       if (lane_pending[b]) begin
-        lane_word_data[b]    <= bank_read_data[b];
+        lane_word_data[b]    <= bank_read_data[b][128 * lane_pending_half[b] +: 128];
         lane_offset[b]       <= '0;
-        lane_last_offset[b]  <= lane_pending_last[b] ? last_word_offset : 3'd7;
+        lane_last_offset[b]  <= lane_pending_last[b] ? last_word_offset[1:0] : 2'd3;
         lane_word_row_end[b] <= lane_pending_last[b];
       end else if (fifo_push[b]) begin
-        lane_offset[b] <= lane_offset[b] + 3'd1;
+        lane_offset[b] <= lane_offset[b] + 2'd1;
       end
     end
   end

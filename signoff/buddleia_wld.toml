@@ -95,3 +95,36 @@ scheme = "qualified"
 from   = ["u_cdc.held_spill_base", "u_cdc.held_spill_pitch", "u_cdc.sent_kinds", "u_cdc.sent_count",
           "u_cdc.sent_error_code", "u_cdc.sent_error_resp", "u_cdc.sent_reason"]
 reason = "start configuration and event words held stable while their request is up, sampled on the synchronized request"
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+
+# scan_en holds the scan inputs off the flip-flops in func, but their paths
+# are still timed: the hclk chain takes the AHB budget and the clk chains the
+# stream budget.
+[[timing.port]]
+name      = ["scan_in[16]", "scan_out[16]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only HTRANS[1] is read"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awsize", "m_axi_awburst", "m_axi_arsize", "m_axi_arburst"]
+reason = "every burst is INCR with 16-byte beats"
