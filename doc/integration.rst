@@ -18,10 +18,11 @@ its budgets in the Buddleia-WLD specification.
 1  Outline and pins
 ==============================================================================
 
-The block is a 1.5:1 rectangle of about 300 x 200 um, wider east to west. This
-is the plan's estimate from 53% utilization of about 7,000 um2 of cells and
-24,300 um2 of macros. The synthesized area sets the outline at RTL freeze, and
-the measured figure replaces this one then.
+The block is a 1.5:1 rectangle, wider east to west, sized for 53% utilization.
+The plan estimated about 300 x 200 um, and the trial floorplan of the first
+full synthesis came out larger (specification, section 11). Pass 2 and the
+lanes have since been reworked for area, so the outline is set again from the
+next synthesis, and the figure at RTL freeze is final.
 
 The pins of each edge are listed below. North and south pins are on M5, east
 and west pins on M6.
@@ -66,17 +67,18 @@ Port               Requirement
 ``clk``            1.067 GHz (0.937 ns) in the functional mode, 100 MHz in scan shift.
                    It enters at the south edge.
 ``hclk``           400 MHz (2.5 ns), asynchronous to ``clk``, 100 MHz in scan shift
-``rst_n``          Active low, asserted asynchronously, at least 16 ``clk`` cycles
-                   (14.99 ns). The same signal must reset every link partner: the two
-                   stream sources, the pixel writer and the shared buffer's port.
-``ahb_hresetn``    The AHB-Lite HRESETn, synchronous to ``hclk``, at least 6 ``hclk``
-                   cycles (15.0 ns)
+``rst_n``          Active low, asserted asynchronously, at least its minimum length.
+                   The same signal must reset every link partner: the two stream
+                   sources, the pixel writer and the shared buffer's port.
+``ahb_hresetn``    The AHB-Lite HRESETn, synchronous to ``hclk``, at least its minimum
+                   length
 ``scan_en``        0 in the functional mode, 1 in shift
 ``scan_mode``      0 in the functional mode, 1 in shift
 =================  ====================================================================
 
-The minimum reset lengths are derived in the specification and are to be
-confirmed by the testbench's reset run. No result of that run is recorded here.
+The minimum reset lengths are derived in the specification (section 7.3). The
+testbench's ``resets`` and ``reset_sweep`` runs apply them and pass. Shorter
+resets were not run at the top level.
 In scan shift the reset synchronizers are bypassed, and the 17 chains (16 on
 ``clk``, one on ``hclk``) run at 100 MHz. Their lengths are known after scan
 insertion.
@@ -87,10 +89,18 @@ insertion.
 
 The AXI4 master has a single ID and no ID, cache, protection, QoS, region,
 lock or user ports. The top ties those signals of its fabric to constants for
-ordinary data accesses. Each engine needs its own spill region, set in
-``SPILL_BASE`` and ``SPILL_PITCH``, clear of the side images and of every other
-engine's region. The pixel writer places beats by row (``px_tuser``), because
-the four lanes send rows interleaved.
+ordinary data accesses. The burst lengths and the number of bursts
+outstanding are given in the interface specification, section 4.
+``m_axi_rready`` and ``m_axi_bready`` stay high outside reset, so read data and
+responses are never held back by the engine.
+
+Each engine needs its own spill region, set in ``SPILL_BASE`` and
+``SPILL_PITCH``, clear of the side images and of every other engine's region.
+The region spans ``SPILL_PITCH`` times the image height, with the pitch of the
+interface specification, section 4. Only an image taller than the window
+spills (specification, section 6, rule 2). The pixel writer
+places beats by row (``px_tuser``), because the four lanes send rows
+interleaved.
 
 
 4  Routing over the block
@@ -98,10 +108,11 @@ the four lanes send rows interleaved.
 
 The block routes signals on M1 to M7 and keeps one third of its width of M7
 tracks free for the accelerator's HBM buses. The free tracks lie in bands over
-the table-pool column (x 0 to 65 um) and the residual-bank column (x 140 to
-232 um), where the block needs M7 least, and run the full height of the block.
-The floorplan script sets the exact band edges, and the LEF abstract shows them
-as the only M7 areas without obstruction. M8 and M9 carry the block's power mesh,
+the table-pool column and the residual-bank column, where the block needs M7
+least, and run the full height of the block. The floorplan script sets the
+band edges from the outline (their trial positions are in the specification,
+section 11), and the LEF abstract will show them as the only M7 areas without
+obstruction. M8 and M9 carry the block's power mesh,
 and the top routes no signal over the block on them. The block drops no via from
 M8 inside the bands.
 

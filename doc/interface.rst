@@ -127,23 +127,30 @@ undefined. DONE follows the acceptance of the image's last beat.
 
 ``m_axi_`` is an AXI4 master with a single ID and no ID ports. The top supplies
 the AXI4 signals that the port lacks (cache, protection, QoS, region, lock and
-user) as constants. The master follows these rules:
+user) as constants. Its clients are the spill writes and far-copy reads of
+replay and the side-image reads of the side rows. The two read clients take
+turns for the address channel. The master follows these rules:
 
-- Every burst is INCR with 16-byte beats, at most 256 beats long, on a 16-byte
-  aligned address, and never crosses a 4 KB boundary.
+- Every burst is INCR with 16-byte beats, 1 to 4 beats long, on a 16-byte
+  aligned address, and never crosses a 4 KB boundary. A spill burst and a
+  far-copy burst also stay within one row.
 - A presented address is held until accepted, and every burst whose address
   has been accepted gets all its W beats, with ``m_axi_wlast`` on the last.
-  W beats can come before, with or after their address, as AXI4 allows.
+  W beats can come before, with or after their address, as AXI4 allows. A spill
+  address is presented only when every beat of its burst is ready.
 - ``m_axi_wstrb`` is all ones except on the last beat of a spilled row, where
-  the strobes of pixels beyond the coded width are low.
+  the strobes of pixels beyond the coded width are low, and on the beats sent
+  during an abort (section 7).
 - A read is issued only when space for all its beats is reserved, so
   ``m_axi_rready`` and ``m_axi_bready`` are high in every cycle outside reset.
   Read data must return in request order, as one ID requires.
-- No read is issued whose address range overlaps a write burst whose response
-  has not yet been accepted.
-- Any number of bursts can be outstanding in each direction.
+- A far-copy read is issued only after every spill write covering its source
+  has its response. No other read touches the spill region.
+- At most 12 reads (4 far-copy and 8 side-image bursts) and 8 write bursts are
+  outstanding.
 - A response other than OKAY on R is an AXI read error (code 5), and one on B is
-  an AXI write error (code 6). The response is kept in ``ERROR_CODE[5:4]``.
+  an AXI write error (code 6). The response is kept in ``ERROR_CODE[5:4]``, and
+  the first error of a drain is the one reported.
 
 The engine writes only its spill region, from ``SPILL_BASE`` over the image's
 spilled rows, and reads that region and the predictor and cross-color images.
@@ -161,13 +168,16 @@ The slave samples an address phase when ``ahb_hsel``, ``ahb_hready`` and
 transfers get a zero-wait OKAY and have no effect. Every register is a 32-bit
 word at ``ahb_haddr[5:2]``. A transfer whose ``ahb_hsize`` is not 3'b010 or
 whose ``ahb_haddr[1:0]`` is not zero gets an ERROR response and has no effect.
-OKAY transfers complete with at most one wait state, and an ERROR takes the
-two-cycle response of AHB-Lite, with ``ahb_hreadyout`` low in the first cycle.
-``ahb_hreadyout`` is high during ``ahb_hresetn``, and a transfer in the first
-``hclk`` cycle after its release is accepted.
+Every SEQ or NONSEQ transfer takes exactly one wait state, in which the
+slave checks it and registers the response. An OKAY transfer completes in the
+next cycle. An ERROR follows the wait state with the two-cycle response of
+AHB-Lite, with ``ahb_hreadyout`` low in its first cycle. ``ahb_hreadyout`` is
+high during ``ahb_hresetn``, and a transfer in the first ``hclk`` cycle after its
+release is accepted.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, taken from a register, so it
-changes in the ``hclk`` cycle after the status or enable bit changes.
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. It is registered from the
+values those registers take at the same edge, so it changes at the ``hclk``
+edge at which the status or enable bit changes.
 
 
 6  Registers
@@ -256,8 +266,12 @@ START while ``CORE_RESET``                           ERROR, not taken
 START while ``BUSY`` or ``ABORTING``, none pending   OKAY, pending. Taken when pass 1 is free
                                                      and the abort has ended.
 ABORT while ``CORE_RESET``                           ERROR, not taken
-ABORT otherwise                                      OKAY. Abort of section 7.
-START and ABORT in one write                         ERROR, neither taken
+ABORT otherwise                                      OKAY. Abort of section 7. A pending START
+                                                     is cancelled.
+START and ABORT in one write, none pending           OKAY. The ABORT is sent first, then the
+                                                     START, which is taken after the abort.
+START and ABORT in one write while                   ERROR, neither taken
+``START_PENDING`` or ``CORE_RESET``
 Neither bit set                                      OKAY, no effect
 ===================================================  =============================================
 
@@ -270,15 +284,18 @@ cancels a pending START. At the ports it runs as follows:
 
 1. No new address is presented on ``m_axi_`` after the abort reaches the core.
    An address already presented is held until accepted, every W beat owed is
-   sent and every R beat and write response owed is accepted. R data is
-   dropped.
+   sent, with ``m_axi_wstrb`` low on the beats that the master completes itself,
+   and every R beat and write response owed is accepted. R data is dropped.
 2. A pixel beat already presented is held until accepted, and no further beat
    of a covered image is sent.
 3. On ``bs_`` and ``pt_``, each stream whose ``tlast`` of the latest taken image
    has not been accepted is read to that ``tlast`` and the words are dropped.
    A stream whose ``tlast`` has passed is not read, and the next image's words
    wait in it.
-4. ``STATUS.ABORTING`` falls and ``ABORTED`` is set when every unit is quiet.
+4. ``STATUS.ABORTING`` falls and ``ABORTED`` is set when every unit is quiet,
+   at the earliest a few cycles after the abort reaches the core. An AXI error
+   response met during the drain is reported too, and ``ERROR`` is then set
+   with ``ABORTED``.
 
 
 8  Requests that meet
@@ -302,8 +319,14 @@ below. Where the order is free, the testbench must accept every order.
 | START during a core reset                    | ERROR while ``STATUS.CORE_RESET`` reads 1, including the       |
 |                                              | ``hclk`` cycles after ``rst_n`` rises until it falls.          |
 +----------------------------------------------+----------------------------------------------------------------+
+| START in the first three ``hclk`` cycles     | Can get OKAY, and the START is then lost.                      |
+| after ``rst_n`` falls                        |                                                                |
++----------------------------------------------+----------------------------------------------------------------+
 | START in the first cycle after               | OKAY and taken. The request level waits out the ``clk`` half   |
 | ``ahb_hresetn``                              | of the handshake.                                              |
++----------------------------------------------+----------------------------------------------------------------+
+| START just before ``ahb_hresetn`` falls      | Either dropped, with its words left in the streams for the     |
+|                                              | next START, or taken and drained without an event.             |
 +----------------------------------------------+----------------------------------------------------------------+
 | ABORT during a burst                         | The burst completes with every beat. No new burst starts.      |
 +----------------------------------------------+----------------------------------------------------------------+
@@ -311,7 +334,8 @@ below. Where the order is free, the testbench must accept every order.
 |                                              | dropped, the next image's words stay in the streams and        |
 |                                              | ``ABORTED`` is set when the lanes and the master are quiet.    |
 +----------------------------------------------+----------------------------------------------------------------+
-| ABORT with no image open                     | Nothing is drained, and ``ABORTED`` is set at once.            |
+| ABORT with no image open                     | Nothing is drained, and ``ABORTED`` is set once the units are  |
+|                                              | quiet.                                                         |
 +----------------------------------------------+----------------------------------------------------------------+
 | ABORT while ``ABORTING``                     | Joins the running abort. ``ABORTED`` is set once.              |
 +----------------------------------------------+----------------------------------------------------------------+
@@ -319,17 +343,23 @@ below. Where the order is free, the testbench must accept every order.
 |                                              | lanes.                                                         |
 +----------------------------------------------+----------------------------------------------------------------+
 | Cache insert and lookup to one index in one  | The lookup returns the inserted color when the inserting pixel |
-| cycle                                        | is earlier in stream order, and the older entry otherwise.     |
+| cycle                                        | is earlier in stream order, and the older entry otherwise. A   |
+|                                              | lookup is issued only after every earlier insert has reached   |
+|                                              | the pending buffers.                                           |
 +----------------------------------------------+----------------------------------------------------------------+
 | Two inserts to one index in one cycle        | The later pixel's color is kept.                               |
 +----------------------------------------------+----------------------------------------------------------------+
-| Replay write and lane read of one window     | The write goes first and the read, a cycle later, returns the  |
-| word                                         | new word. The lane never needs a pixel that replay has not     |
+| Replay read, replay write and lane read of   | The replay read goes first, then the write, then the lane      |
+| one window bank                              | read. The lane never needs a pixel that replay has not         |
 |                                              | written, and replay never overwrites one that the lane has not |
 |                                              | read.                                                          |
 +----------------------------------------------+----------------------------------------------------------------+
-| Near-copy read of a word that replay is      | The pixels not yet written are forwarded from replay's         |
-| still filling                                | pipeline.                                                      |
+| Near-copy read of a word that replay is      | Copies up to 18 pixels back read replay's history. A longer    |
+| still filling                                | copy whose word is written in the cycle of its read waits one  |
+|                                              | cycle.                                                         |
++----------------------------------------------+----------------------------------------------------------------+
+| Palette of the next image while a palette    | The new palette's first entry waits until the image with the   |
+| image is in the lanes                        | pending palette finishes or an abort ends it.                  |
 +----------------------------------------------+----------------------------------------------------------------+
 | Two lanes on one previous-row word           | The lane behind reads the word only after the lane ahead has   |
 |                                              | written it. In one cycle the write goes first.                 |
@@ -339,7 +369,7 @@ below. Where the order is free, the testbench must accept every order.
 | Far read of a row whose spill is not         | The read address waits until every spill write covering the    |
 | answered                                     | source has its response accepted.                              |
 +----------------------------------------------+----------------------------------------------------------------+
-| Far-copy and side-row reads ready together   | Order free. Both have their space reserved.                    |
+| Far-copy and side-row reads ready together   | They take turns. Both have their space reserved.               |
 +----------------------------------------------+----------------------------------------------------------------+
 | Pixel beats of different lanes               | Order free.                                                    |
 +----------------------------------------------+----------------------------------------------------------------+
@@ -370,8 +400,7 @@ states in each reset are listed below.
 | ``irq``                              | Follows ``IRQ_STATUS``             | Low                    |
 +--------------------------------------+------------------------------------+------------------------+
 
-The minimum lengths of the resets are 16 ``clk`` cycles (14.99 ns) for
-``rst_n`` and 6 ``hclk`` cycles (15.0 ns) for ``ahb_hresetn``, as derived in
-the Buddleia-WLD specification, section 7.3. After ``rst_n`` rises, the streams
+The minimum lengths of the resets are derived in the Buddleia-WLD
+specification, section 7.3. After ``rst_n`` rises, the streams
 accept their first word in the first cycle in which the core has taken a START
 and raised ``tready``.

@@ -9,7 +9,7 @@ CFLAGS  := -O2 -mcx16
 
 # Models that must pass, and variants with one rule removed that must fail
 PASSING := messages messages_no_abort replay_pipeline
-FAILING := messages_no_reserve replay_no_forward replay_no_clear replay_no_same_cycle
+FAILING := messages_no_reserve messages_no_spill_guard replay_no_forward replay_no_clear replay_no_same_cycle
 
 all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(PASSING))) $(addprefix $(BUILD)/,$(addsuffix .fail,$(FAILING)))
 
@@ -23,6 +23,8 @@ $(BUILD)/messages_no_abort.m: messages.m | $(BUILD)
 	sed 's/ABORT       : true/ABORT       : false/' $< > $@
 $(BUILD)/messages_no_reserve.m: messages.m | $(BUILD)
 	sed 's/RESERVE     : true/RESERVE     : false/; s/ABORT       : true/ABORT       : false/' $< > $@
+$(BUILD)/messages_no_spill_guard.m: messages.m | $(BUILD)
+	sed 's/    & spill_acked\[replay_row - SLOTS\]/    \& true/' $< > $@
 $(BUILD)/replay_pipeline.m: replay_pipeline.m | $(BUILD)
 	cp $< $@
 $(BUILD)/replay_no_forward.m: replay_pipeline.m | $(BUILD)

@@ -10,7 +10,7 @@ Trial floorplan and placement
 -------
 
 The flow ran as ``make place`` on the netlist of the first full synthesis
-(001_first_synthesis.rst). The stage times below are those of that run, on 8
+(run 001). The stage times below are those of that run, on 8
 threads.
 
 .. list-table::
