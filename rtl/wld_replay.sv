@@ -1306,8 +1306,11 @@ module wld_replay
     if (beats_to_boundary < 9'(burst_beats)) begin
       burst_beats = 3'(beats_to_boundary);
     end
+    // A beat pushed in this cycle counts, so the address leaves a cycle
+    // earlier. It is in the queue before the address is valid.
     spill_address_go = !spill_aw_valid && !spill_next_valid && !flush
-                    && (spill_queue_count - spill_claimed >= 4'(burst_beats)) && (bursts_open < 4'(SPILL_BURSTS));
+                    && (spill_queue_count + 4'(spill_push) - spill_claimed >= 4'(burst_beats))
+                    && (bursts_open < 4'(SPILL_BURSTS));
   end
 
   assign spill_pop     = spill_w_valid && spill_w_ready;
@@ -1410,13 +1413,23 @@ module wld_replay
   } far_state_t;
 
   far_state_t  far_state;
-  logic [1:0][57:0] far_job;
+  logic [1:0][64:0] far_job;
   logic [1:0]  far_job_count;
   logic        far_job_pop;
+  logic        far_job_start;
   logic [13:0] job_row;
   logic [11:0] job_column;
   logic [19:0] job_distance;
   logic [11:0] job_length;
+  logic        job_divided;
+  logic [25:0] job_offset;
+  logic        far_job_divided;
+  logic [25:0] far_job_offset;
+  logic [13:0] job_rows_back;
+  logic [11:0] job_columns_back;
+  logic [19:0] far_rows_back;
+  logic [11:0] far_columns_back;
+  logic [3:0]  far_row_top;
 
   logic        far_divider_start;
   logic        far_divider_done;
@@ -1436,6 +1449,8 @@ module wld_replay
   logic [31:0] far_address;
   logic [8:0]  far_beats_to_boundary;
   logic [12:0] far_pixels;
+  logic [6:0]  far_room;
+  logic        far_piece_ok;
   logic [12:0] far_row_pixels;
   logic [4:0]  far_burst_limit;
   logic [9:0]  far_last_beat;
@@ -1443,7 +1458,14 @@ module wld_replay
   logic        far_request;
 
   assign far_job_full = (far_job_count == 2'd2);
-  assign {job_row, job_column, job_distance, job_length} = far_job[0];
+
+  // A divided job holds rows and columns back in place of its distance
+  assign far_job_divided = (look[3].payload[19:13] == '0);
+  assign far_job_offset  = far_job_divided ? {quotient_exact, remainder_exact} : {6'd0, look[3].payload[19:0]};
+
+  assign {job_divided, job_row, job_column, job_offset, job_length} = far_job[0];
+  assign job_distance = job_offset[19:0];
+  assign {job_rows_back, job_columns_back} = job_offset;
 
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
@@ -1459,7 +1481,7 @@ module wld_replay
     end
     if (far_job_push) begin
       far_job[far_job_pop ? 2'(far_job_count) - 2'd1 : 2'(far_job_count)]
-        <= {look[3].row, look[3].column, look[3].payload[19:0], look[3].length_minus_one};
+        <= {far_job_divided, look[3].row, look[3].column, far_job_offset, look[3].length_minus_one};
     end
   end
 
@@ -1478,9 +1500,21 @@ module wld_replay
     .remainder (far_remainder)
   );
 
-  assign far_divider_start = (far_state == FAR_IDLE) && (far_job_count != '0) && image_active && !flush
+  // Distances below 8192 come already divided from the lookahead, so only
+  // longer ones wait for the sequential divider.
+  assign far_job_start     = (far_state == FAR_IDLE) && (far_job_count != '0) && image_active && !flush
                           && !far_divider_busy;
-  assign far_job_pop       = far_divider_start;
+  assign far_divider_start = far_job_start && !job_divided;
+  assign far_job_pop       = far_job_start;
+
+  always_comb begin
+    far_row_top = '0;
+    for (int b = 1; b < 14; b++) begin
+      if (far_row[b]) begin
+        far_row_top = 4'(b);
+      end
+    end
+  end
 
   always_comb begin
     far_address           = far_row_address + {18'd0, far_column[11:2], 4'd0};
@@ -1495,12 +1529,20 @@ module wld_replay
     if (13'(far_burst_limit) < far_pixels) begin
       far_pixels = 13'(far_burst_limit);
     end
+
+    // A burst shrinks to the free room once that holds 8 pixels, so a long
+    // copy streams through the far buffer instead of waiting for 16.
+    far_room     = 7'(FAR_PIXELS) - 7'(far_count) - 7'(far_reserved);
+    far_piece_ok = (7'(far_pixels) <= far_room) || (far_room >= 7'd8);
+    if (7'(far_pixels) > far_room) begin
+      far_pixels = 13'(far_room);
+    end
     far_last_beat   = 10'((far_column + 12'(far_pixels) - 12'd1) >> 2);
     far_frontier_ok = (frontier_row > far_row)
                    || (frontier_row == far_row && 10'(frontier_beat) > far_last_beat);
     far_request     = (far_state == FAR_BURST) && !far_ar_valid && !flush && far_frontier_ok
                    && (far_bursts_open < 3'(FAR_BURSTS))
-                   && (7'(far_count) + 7'(far_reserved) + 7'(far_pixels) <= 7'(FAR_PIXELS));
+                   && far_piece_ok;
   end
 
   always_ff @(posedge unit_clock) begin
@@ -1509,36 +1551,45 @@ module wld_replay
     end else begin
       case (far_state)
         FAR_IDLE: begin
-          if (far_divider_start) begin
-            far_state  <= FAR_DIVIDE;
-            far_column <= job_column;
-            far_row    <= job_row;
-            far_left   <= 13'(job_length) + 13'd1;
+          if (far_job_start) begin
+            far_state        <= job_divided ? FAR_SOURCE : FAR_DIVIDE;
+            far_column       <= job_column;
+            far_row          <= job_row;
+            far_left         <= 13'(job_length) + 13'd1;
+            far_rows_back    <= 20'(job_rows_back);
+            far_columns_back <= job_columns_back;
           end
         end
         FAR_DIVIDE: begin
           if (far_divider_done) begin
-            far_state <= FAR_SOURCE;
+            far_state        <= FAR_SOURCE;
+            far_rows_back    <= far_quotient;
+            far_columns_back <= far_remainder;
           end
         end
         FAR_SOURCE: begin
-          if (far_column < far_remainder) begin
-            far_column <= far_column + width_minus_one + 12'd1 - far_remainder;
-            far_row    <= 14'(20'(far_row) - far_quotient) - 14'd1;
+          if (far_column < far_columns_back) begin
+            far_column <= far_column + width_minus_one + 12'd1 - far_columns_back;
+            far_row    <= 14'(20'(far_row) - far_rows_back) - 14'd1;
           end else begin
-            far_column <= far_column - far_remainder;
-            far_row    <= 14'(20'(far_row) - far_quotient);
+            far_column <= far_column - far_columns_back;
+            far_row    <= 14'(20'(far_row) - far_rows_back);
           end
           far_row_address <= '0;
           multiply_step   <= 4'd13;
           far_state       <= FAR_MULTIPLY;
         end
+        // leading zero rows skipped
         FAR_MULTIPLY: begin
-          far_row_address <= {far_row_address[30:0], 1'b0}
-                           + (far_row[multiply_step] ? 32'(spill_pitch) : 32'd0);
-          multiply_step   <= multiply_step - 4'd1;
-          if (multiply_step == 4'd0) begin
-            far_state <= FAR_BASE;
+          if (multiply_step > far_row_top) begin
+            multiply_step <= far_row_top;
+          end else begin
+            far_row_address <= {far_row_address[30:0], 1'b0}
+                             + (far_row[multiply_step] ? 32'(spill_pitch) : 32'd0);
+            multiply_step   <= multiply_step - 4'd1;
+            if (multiply_step == 4'd0) begin
+              far_state <= FAR_BASE;
+            end
           end
         end
         FAR_BASE: begin
