@@ -146,10 +146,15 @@ module wld_pixel_out
       end
     end
 
+    // Place the new pixel with constant slot selects. Yosys writes a variable
+    // base part-select back as a read with a negative base, and the Verilator
+    // model returns zero for that read instead of its in-range bits.
     always_comb begin
       beat_data[k] = {pixel_argb[k], held[2], held[1], held[0]};
-      if (held_count != 2'd3) begin
-        beat_data[k][32*held_count +: 32] = pixel_argb[k];
+      for (int slot = 0; slot < 3; slot++) begin
+        if (held_count == 2'(slot)) begin
+          beat_data[k][32*slot +: 32] = pixel_argb[k];
+        end
       end
     end
 
