@@ -988,7 +988,7 @@ Figure                               Definition and cases                       
                                      ``wl_symbols`` (576 wide) and
                                      ``wl_symbols_cache`` (10-bit cache, 13-bit
                                      codes).
-``FIGURE lane_pixel_cycles``         ``LANES`` times the cycles from the first beat    2.00    2.46
+``FIGURE lane_pixel_cycles``         ``LANES`` times the cycles from the first beat    2.00    2.12
                                      of row 1 to the first beat of row H - 2,
                                      divided by ``W * (H - 3)``. ``wl_lanes``,
                                      2,048 x 8, copy-heavy with lengths 7 to 32 (9
@@ -1000,6 +1000,10 @@ Figure                               Definition and cases                       
 ===================================  ================================================  ======  ========
 
 Every limit is an upper bound. The lane figure is over its limit and is open.
+Replay sets it, at 1.89 pixels a cycle on ``wl_lanes``. Its 110 copies at
+distances 6,145 to 6,152 are far under rule 2, although their source rows are
+still in the window, and two reads of different words of one bank in one cycle
+cost about 180 cycles.
 The same run gives the switching activity for the power check.
 
 
