@@ -80,3 +80,21 @@ model:
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+.PHONY: four-state
+
+four-state:
+	scripts/four_state.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Reads the scan database as it stands and never rebuilds it.
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh

@@ -226,16 +226,21 @@ A slot left over at the end of one token is filled from the next token, and the
 last pixel of one row and the first pixel of the next share a cycle when they
 fall together. Slot 1 stays empty in a cycle when:
 
-- it needs a different word of the bank that slot 0 reads, other than the next
-  word when slot 0 takes pixel 7 of its word,
+- it needs a new word of the bank from which slot 0 also loads a new word,
 - both slots would complete a 4-pixel spill beat,
 - it is a cache token, because lookups are made from slot 0 only,
 - slot 0 holds the image's last pixel.
 
-Each bank has a replay word register and a one-pixel carry that holds pixel 7
-of the previous word, so a pair of pixels that straddles two words of one bank
-loses no slot. Slot 1 of a distance-1 copy takes the pixel of slot 0 in the same
-cycle, which is the only pixel not yet in the history.
+Each bank has a replay word register and a one-pixel carry. When one slot
+loads a new word into a bank whose old word the other slot still needs, the
+carry keeps that slot's pixel of the old word, so two slots on two words of one
+bank lose no slot. When the head copy ends in a cycle, the first source word of
+the next copy is read one cycle early, if no slot of that cycle uses its bank,
+no write is landing in it and the distance is at least 32. Slot 1 of a
+distance-1 copy takes the pixel of slot 0 in the same cycle, which is the only
+pixel not yet in the history. A row is freed in the cycle in which its lane's
+last read is granted, and replay may start a new row in that bank in the same
+cycle, because the new row's first write reaches the bank eight cycles later.
 
 A window read and a cache lookup return their data six cycles after issue, and
 a window word is written to its bank eight cycles after the issue of its last
@@ -680,10 +685,13 @@ run that covers each rule that came from the review.
 2.  An image fits when its height is at most ``R`` rows (section 4.4). Every
     copy of a fitting image is near, and its rows are never spilled or read
     back. In an image that does not fit, a copy is near when its distance is at
-    most ``(R - 1) * Wc`` pixels. Its source then lies at or after the same
-    column ``R - 1`` rows up, so it is never in the row slot that replay is
-    overwriting. Any longer copy is far, and every row is spilled. The limit and
-    the spill decision are set at image start from ``Wc`` and the height.
+    most ``(R - 1) * Wc`` pixels. A copy that ends in the row where it starts
+    is also near up to ``(R - 1) * Wc + x`` pixels, where ``x`` is the column
+    of its first pixel. Every source pixel of a near copy then lies at most
+    ``R - 1`` rows above its destination, so it is never in the row slot that
+    replay is overwriting. Any longer copy is far, and every row is spilled. The
+    limit and the spill decision are set at image start from ``Wc`` and the
+    height.
 
 3.  A read is issued on the shared-buffer master only when buffer space for
     every beat of it is reserved. A far read asks for no more beats than the
@@ -988,7 +996,7 @@ Figure                               Definition and cases                       
                                      ``wl_symbols`` (576 wide) and
                                      ``wl_symbols_cache`` (10-bit cache, 13-bit
                                      codes).
-``FIGURE lane_pixel_cycles``         ``LANES`` times the cycles from the first beat    2.00    2.12
+``FIGURE lane_pixel_cycles``         ``LANES`` times the cycles from the first beat    2.00    2.00
                                      of row 1 to the first beat of row H - 2,
                                      divided by ``W * (H - 3)``. ``wl_lanes``,
                                      2,048 x 8, copy-heavy with lengths 7 to 32 (9
@@ -999,11 +1007,9 @@ Figure                               Definition and cases                       
                                      predictor.
 ===================================  ================================================  ======  ========
 
-Every limit is an upper bound. The lane figure is over its limit and is open.
-Replay sets it, at 1.89 pixels a cycle on ``wl_lanes``. Its 110 copies at
-distances 6,145 to 6,152 are far under rule 2, although their source rows are
-still in the window, and two reads of different words of one bank in one cycle
-cost about 180 cycles.
+Every limit is an upper bound. The lane figure meets its limit by one cycle of
+5,132 in the measured span. The lanes set it now, with lane 0's first row and
+two reads held off by a write landing in their bank.
 The same run gives the switching activity for the power check.
 
 

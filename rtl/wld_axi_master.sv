@@ -240,7 +240,9 @@ module wld_axi_master (
   end
 
   always_ff @(posedge master_clock) begin
-    if (w_out_free && w_skid_valid) begin
+    if (!rst_n) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_out_free && w_skid_valid) begin
       m_axi_wdata <= w_skid_data;
       m_axi_wstrb <= w_skid_strb;
       m_axi_wlast <= w_skid_last;

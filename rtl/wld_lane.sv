@@ -117,7 +117,10 @@ module wld_lane
   end
 
   always_ff @(posedge clk) begin
-    if (image_cfg_valid) begin
+    if (!rst_n) begin
+      transform_count <= '0;
+      present         <= '0;
+    end else if (image_cfg_valid) begin
       transform_count <= image_cfg.transform_count;
       type_at         <= type_at_next;
       position_of     <= position_of_next;

@@ -238,7 +238,9 @@ module wld_pixel_out
 
   // Abort keeps a beat already offered on the port until it is taken
   always_ff @(posedge gated_clock) begin
-    if (output_free && skid_valid) begin
+    if (!rst_n) begin
+      px_tlast <= 1'b0;
+    end else if (output_free && skid_valid) begin
       px_tdata <= skid_data;
       px_tkeep <= skid_keep;
       px_tid   <= skid_lane;

@@ -485,10 +485,18 @@ module wld_replay
       quotient_exact  = quotient_held;
       remainder_exact = remainder_signed[11:0];
     end
+
+    // A copy that stays in its row may reach R - 1 rows up plus its start
+    // column, because its source then never lies in the row slot being
+    // overwritten. A copy that wraps keeps the limit of (R - 1) rows.
     is_near = next_fits
            || ((look[3].payload[19:13] == '0)
                && ((quotient_exact < 14'(next_window_rows) - 14'd1)
-                   || (quotient_exact == 14'(next_window_rows) - 14'd1 && remainder_exact == '0)));
+                   || (quotient_exact == 14'(next_window_rows) - 14'd1
+                       && (remainder_exact == '0
+                           || (look[3].column >= remainder_exact
+                               && 13'(look[3].column) + 13'(look[3].length_minus_one)
+                                  <= 13'(next_cfg.coded_width_minus_one))))));
   end
 
   always_ff @(posedge unit_clock) begin
@@ -639,6 +647,7 @@ module wld_replay
   logic [3:0][7:0]  reg_word;
   logic [3:0]       carry_valid;
   logic [3:0][7:0]  carry_word;
+  logic [3:0][2:0]  carry_offset;
   logic [3:0]       write_reserved [WRITE_TO_READ];
   logic [3:0][8:0]  rows_open;
 
@@ -662,6 +671,13 @@ module wld_replay
   logic [1:0][7:0]   window_word;
   logic [1:0][2:0]   window_offset;
   logic [1:0]        use_carry;
+  logic [1:0]        carry_select;
+  logic              head_finishing;
+  logic              ahead_read;
+  logic [1:0]        ahead_bank;
+  logic [7:0]        ahead_word;
+  logic [3:0]        bank_read;
+  logic [3:0][7:0]   bank_read_word;
   logic [1:0]        need_read;
   logic [1:0]        window_ok;
   logic              convert_first;
@@ -736,6 +752,9 @@ module wld_replay
   // A window write reaches its bank six cycles after the issue of its last
   // pixel, in the cycle a read issued now would use, so a read waits when its
   // bank was reserved six cycles ago.
+  // When one slot loads a new word into a bank whose register the other slot
+  // still needs, the window keeps that slot's pixel of the old word as the
+  // bank's carry. Otherwise the carry keeps pixel 7.
   always_comb begin
     logic first_reg_hit;
     logic first_carry_hit;
@@ -745,14 +764,14 @@ module wld_replay
     convert_first    = 1'b0;
     first_reg_hit    = reg_valid[window_bank[0]] && reg_word[window_bank[0]] == window_word[0];
     first_carry_hit  = carry_valid[window_bank[0]] && carry_word[window_bank[0]] == window_word[0]
-                    && window_offset[0] == 3'd7;
+                    && window_offset[0] == carry_offset[window_bank[0]];
     need_read[0]     = !first_reg_hit && !first_carry_hit;
     use_carry[0]     = !first_reg_hit && first_carry_hit;
     window_ok[0]     = !need_read[0] || !write_reserved[WRITE_TO_READ-1][window_bank[0]];
 
     second_reg_hit   = reg_valid[window_bank[1]] && reg_word[window_bank[1]] == window_word[1];
     second_carry_hit = carry_valid[window_bank[1]] && carry_word[window_bank[1]] == window_word[1]
-                    && window_offset[1] == 3'd7;
+                    && window_offset[1] == carry_offset[window_bank[1]];
     need_read[1]     = 1'b0;
     use_carry[1]     = 1'b0;
     window_ok[1]     = 1'b0;
@@ -763,22 +782,42 @@ module wld_replay
       window_ok[1] = !need_read[1] || !write_reserved[WRITE_TO_READ-1][window_bank[1]];
     end else if (need_read[0]) begin
       // slot 0 loads a new word; slot 1 sees that word or the old one as carry
-      use_carry[1] = (window_word[1] != window_word[0]) && second_reg_hit && window_offset[1] == 3'd7;
+      use_carry[1] = (window_word[1] != window_word[0]) && second_reg_hit;
       window_ok[1] = (window_word[1] == window_word[0]) || use_carry[1];
     end else if (second_reg_hit || second_carry_hit) begin
       use_carry[1] = !second_reg_hit;
       window_ok[1] = 1'b1;
-    end else if (slot_kind[1] == ENTRY_WINDOW && first_reg_hit && window_offset[0] == 3'd7
+    end else if (slot_kind[1] == ENTRY_WINDOW && first_reg_hit
                  && !write_reserved[WRITE_TO_READ-1][window_bank[1]]) begin
-      // straddle: slot 1 loads the next word and slot 0 takes the old pixel 7
+      // slot 1 loads its word and slot 0 takes its pixel as carry
       need_read[1]  = 1'b1;
       convert_first = 1'b1;
       window_ok[1]  = 1'b1;
     end
   end
 
+  assign carry_select[0] = use_carry[0] || (convert_first && issue[1]);
+  assign carry_select[1] = use_carry[1];
+
   // issue checks
   logic [4:0] insert_room;
+  logic [3:0] bank_full;
+  logic [3:0] bank_full_after;
+
+  // A row freed in this cycle may be reused at once, because its bank sees
+  // the first write of the new row eight cycles later. The late free pulse
+  // only selects between limits compared from registers.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (window_lane_row_done[b]) begin
+        bank_full[b]       = (rows_open[b] > rows_per_bank);
+        bank_full_after[b] = (rows_open[b] >= rows_per_bank);
+      end else begin
+        bank_full[b]       = (rows_open[b] >= rows_per_bank);
+        bank_full_after[b] = (10'(rows_open[b]) + 10'd1 >= 10'(rows_per_bank));
+      end
+    end
+  end
 
   always_comb begin
     insert_room = 5'(INSERT_CREDITS) - insert_outstanding - cache_queue_count;
@@ -787,7 +826,7 @@ module wld_replay
     lookup_ok   = cache_insert_idle && (insert_outstanding == '0) && !cache_clear_busy;
 
     slot_ok[0] = head_valid && image_active && (head.kind != ENTRY_START) && !flush;
-    if (row_start[0] && rows_open[slot_position[0].bank] >= rows_per_bank) begin
+    if (row_start[0] && bank_full[slot_position[0].bank]) begin
       slot_ok[0] = 1'b0;
     end
     if (spill_on && beat_complete[0] && spill_reserved >= 4'(SPILL_DEPTH)) begin
@@ -805,8 +844,8 @@ module wld_replay
     endcase
 
     slot_ok[1] = slot_ok[0] && second_exists && !first_is_last && !(beat_complete[0] && beat_complete[1]);
-    if (row_start[1] && (rows_open[slot_position[1].bank]
-                         + 9'(row_start[0] && slot_position[0].bank == slot_position[1].bank)) >= rows_per_bank) begin
+    if (row_start[1] && (row_start[0] && slot_position[0].bank == slot_position[1].bank
+                         ? bank_full_after[slot_position[1].bank] : bank_full[slot_position[1].bank])) begin
       slot_ok[1] = 1'b0;
     end
     if (spill_on && beat_complete[1] && (spill_reserved + 4'(beat_complete[0])) >= 4'(SPILL_DEPTH)) begin
@@ -826,6 +865,41 @@ module wld_replay
     issue[0]    = slot_ok[0];
     issue[1]    = slot_ok[1];
     issue_count = 2'(issue[0]) + 2'(issue[1]);
+  end
+
+  // read-ahead and bank reads
+  // The first word of the next copy is read a cycle early when the head ends
+  // in this cycle and nothing issued now uses that bank, so a copy that starts
+  // at pixel 7 of its word keeps both slots. Only distances of 32 or more are
+  // read ahead, which keeps the source word six cycles clear of its write.
+  assign head_finishing = issue_count != '0 && head.length_minus_one == 12'(issue_count - 2'd1)
+                       && !(issue[1] && !second_from_head);
+  assign ahead_bank     = queue_head.source.bank;
+  assign ahead_word     = queue_head.source.base + queue_head.source.column[10:3];
+
+  always_comb begin
+    ahead_read = head_finishing && queue_count != '0 && queue_head.kind == ENTRY_WINDOW
+              && queue_head.payload[19:5] != '0
+              && !(reg_valid[ahead_bank] && reg_word[ahead_bank] == ahead_word)
+              && !write_reserved[WRITE_TO_READ-1][ahead_bank];
+    for (int s = 0; s < 2; s++) begin
+      if (issue[s] && slot_kind[s] == ENTRY_WINDOW && window_bank[s] == ahead_bank) begin
+        ahead_read = 1'b0;
+      end
+    end
+
+    bank_read      = '0;
+    bank_read_word = reg_word;
+    if (ahead_read) begin
+      bank_read[ahead_bank]      = 1'b1;
+      bank_read_word[ahead_bank] = ahead_word;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (issue[s] && slot_kind[s] == ENTRY_WINDOW && need_read[s]) begin
+        bank_read[window_bank[s]]      = 1'b1;
+        bank_read_word[window_bank[s]] = window_word[s];
+      end
+    end
   end
 
   // image start
@@ -929,10 +1003,19 @@ module wld_replay
     end
   end
 
+  // The spill burst length is worked out from the width, so the width is
+  // reset to keep an idle engine from starting a burst after power-up.
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n) begin
+      width_minus_one <= '0;
+    end else if (start_ready) begin
+      width_minus_one <= next_cfg.coded_width_minus_one;
+    end
+  end
+
   always_ff @(posedge unit_clock) begin
     if (start_ready) begin
       destination      <= '0;
-      width_minus_one  <= next_cfg.coded_width_minus_one;
       height_minus_one <= next_cfg.height_minus_one;
       words_minus_one  <= next_cfg.coded_width_minus_one[10:3];
       ring_words       <= next_ring_words;
@@ -981,22 +1064,30 @@ module wld_replay
       logic [3:0][7:0] next_reg_word;
       logic [3:0]      next_carry_valid;
       logic [3:0][7:0] next_carry_word;
+      logic [3:0][2:0] next_carry_offset;
       logic [3:0]      reserved;
       logic [3:0][8:0] next_open;
 
-      next_reg_valid   = reg_valid;
-      next_reg_word    = reg_word;
-      next_carry_valid = carry_valid;
-      next_carry_word  = carry_word;
-      reserved         = '0;
-      next_open        = rows_open;
+      next_reg_valid    = reg_valid;
+      next_reg_word     = reg_word;
+      next_carry_valid  = carry_valid;
+      next_carry_word   = carry_word;
+      next_carry_offset = carry_offset;
+      reserved          = '0;
+      next_open         = rows_open;
 
-      for (int s = 0; s < 2; s++) begin
-        if (issue[s] && slot_kind[s] == ENTRY_WINDOW && need_read[s]) begin
-          next_carry_valid[window_bank[s]] = reg_valid[window_bank[s]];
-          next_carry_word[window_bank[s]]  = reg_word[window_bank[s]];
-          next_reg_valid[window_bank[s]]   = 1'b1;
-          next_reg_word[window_bank[s]]    = window_word[s];
+      for (int b = 0; b < 4; b++) begin
+        if (bank_read[b]) begin
+          next_carry_valid[b]  = reg_valid[b];
+          next_carry_word[b]   = reg_word[b];
+          next_carry_offset[b] = 3'd7;
+          next_reg_valid[b]    = 1'b1;
+          next_reg_word[b]     = bank_read_word[b];
+          for (int k = 0; k < 2; k++) begin
+            if (carry_select[k] && window_bank[k] == 2'(b)) begin
+              next_carry_offset[b] = window_offset[k];
+            end
+          end
         end
       end
       for (int s = 0; s < 2; s++) begin
@@ -1023,6 +1114,7 @@ module wld_replay
       reg_word          <= next_reg_word;
       carry_valid       <= next_carry_valid;
       carry_word        <= next_carry_word;
+      carry_offset      <= next_carry_offset;
       rows_open         <= next_open;
       write_reserved[0] <= reserved;
       for (int k = 1; k < WRITE_TO_READ; k++) begin
@@ -1037,24 +1129,22 @@ module wld_replay
       window_read_valid  <= '0;
       cache_lookup_valid <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        window_read_valid[b] <= (issue[0] && slot_kind[0] == ENTRY_WINDOW && need_read[0] && window_bank[0] == 2'(b))
-                             || (issue[1] && slot_kind[1] == ENTRY_WINDOW && need_read[1] && window_bank[1] == 2'(b));
-      end
+      window_read_valid  <= bank_read;
       cache_lookup_valid <= issue[0] && slot_kind[0] == ENTRY_CACHE;
     end
   end
 
   always_ff @(posedge unit_clock) begin
-    for (int s = 0; s < 2; s++) begin
-      if (issue[s] && slot_kind[s] == ENTRY_WINDOW && need_read[s]) begin
-        window_read_address[window_bank[s]] <= window_word[s];
+    for (int b = 0; b < 4; b++) begin
+      if (bank_read[b]) begin
+        window_read_address[b] <= bank_read_word[b];
       end
+    end
+    for (int s = 0; s < 2; s++) begin
       window_select_bank[s]   <= window_bank[s];
       window_select_offset[s] <= window_offset[s];
     end
-    window_select_carry[0] <= use_carry[0] || (convert_first && issue[1]);
-    window_select_carry[1] <= use_carry[1];
+    window_select_carry    <= carry_select;
     cache_lookup_index     <= slot_payload[0][9:0];
   end
 
@@ -1372,7 +1462,7 @@ module wld_replay
   end
 
   always_ff @(posedge unit_clock) begin
-    if (start_ready) begin
+    if (!rst_n || start_ready) begin
       spill_row         <= '0;
       spill_beat_index  <= '0;
       spill_row_address <= cfg_spill_base;

@@ -222,13 +222,32 @@ module wld_window
 
   logic [3:0][7:0][31:0] replay_word;
   logic [3:0][31:0]      replay_carry;
+  logic [3:0][7:0]       carry_pick;
+  logic [3:0][31:0]      carry_pixel;
   logic [1:0][31:0]      selected;
+
+  // The carry keeps the pixel of the old word that a slot of the same issue
+  // selects as carry, else pixel 7. Replay keeps the same choice.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      carry_pick[b] = 8'h80;
+      for (int s = 0; s < 2; s++) begin
+        if (select_carry_stage[1][s] && select_bank_stage[1][s] == 2'(b)) begin
+          carry_pick[b] = 8'd1 << select_offset_stage[1][s];
+        end
+      end
+      carry_pixel[b] = '0;
+      for (int k = 0; k < 8; k++) begin
+        carry_pixel[b] = carry_pixel[b] | (replay_word[b][k] & {32{carry_pick[b][k]}});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (replay_capture[b]) begin
         replay_word[b]  <= bank_read_data[b];
-        replay_carry[b] <= replay_word[b][7];
+        replay_carry[b] <= carry_pixel[b];
       end
     end
   end
@@ -307,6 +326,15 @@ module wld_window
     end
   end
 
+  // A row is freed in the cycle its last read is granted, because any write
+  // that replay issues from then on reaches the bank at least eight cycles
+  // later.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lane_row_done[b] = lane_read_grant[b] && lane_row_last_half[b];
+    end
+  end
+
   // lane word fetch
   always_ff @(posedge clk) begin
     if (!rst_n || flush || image_start) begin
@@ -316,9 +344,7 @@ module wld_window
       lane_half     <= '0;
       lane_pending  <= '0;
       lane_loaded   <= '0;
-      lane_row_done <= '0;
     end else begin
-      lane_row_done <= '0;
       for (int b = 0; b < 4; b++) begin
         lane_pending[b] <= lane_read_grant[b];
         if (lane_read_grant[b]) begin
@@ -326,7 +352,6 @@ module wld_window
             lane_word[b]     <= '0;
             lane_half[b]     <= 1'b0;
             lane_rows[b]     <= lane_rows[b] + 12'd1;
-            lane_row_done[b] <= 1'b1;
             if (9'(lane_base[b]) + 9'(last_word_index) + 9'd1 >= ring_size) begin
               lane_base[b] <= '0;
             end else begin
