@@ -56,7 +56,7 @@ scan: pdn
 	    $(OPENROAD) flow/scan.tcl
 
 place: scan
-	@$(STAGE) $(FLOW_BUILD)/place flow/settings.tcl flow/place.tcl flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/scan/key -- \
+	@$(STAGE) $(FLOW_BUILD)/place flow/settings.tcl flow/place.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc $(FLOW_BUILD)/scan/key -- \
 	    $(OPENROAD) flow/place.tcl
 
 image: place

@@ -50,9 +50,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
-set summary [open $out/summary.txt w]
-puts $summary [format "setup_wns_ps       %10.1f" [sta::worst_slack_cmd max]]
-puts $summary [format "setup_tns_ps       %10.1f" [sta::total_negative_slack_cmd max]]
-puts $summary [format "hold_wns_ps        %10.1f" [sta::worst_slack_cmd min]]
-close $summary
-report_design_area >> $out/summary.txt
+# The summary of slack, failing endpoints and cell counts is written by
+# summary.tcl, which also serves saved databases of earlier runs.
+set stage_loaded place
+source flow/summary.tcl

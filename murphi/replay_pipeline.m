@@ -80,7 +80,7 @@ var
   pending       : array [bank_t] of array [0..PENDING-1] of pend_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Procedures and functions
 -- ----------------------------------------------------------------------------
 
 -- Colors 0 and 1 share bank 0 under different indices, as a dither can.

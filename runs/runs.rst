@@ -18,6 +18,7 @@ Run   Commit   Stage reached   Cells       WNS (ns)  TNS (ns)   Hold (ns) Overfl
 001   4219eda  synthesis       209,343     \-        \-         \-        \-          \-     25,288          001
 002   4219eda* scan, place     209,343     \-        \-         \-        \-          \-     25,288          002
 003   76bce22  synthesis       183,493     \-        \-         \-        \-          \-     22,007          003
+004   76bce22  place           215,873     -0.787    -3,758.5   +0.022    \-          \-     27,948          004
 ====  =======  ==============  ==========  ========  =========  ========  ==========  =====  ==============  ===========
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
