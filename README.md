@@ -42,6 +42,7 @@ of that run.
 | `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, eeae051 |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, eeae051 |
 | Bench | every run passes | 16 of 16 items | lock, design, bench, eeae051 |
+| Constraints and taps | `signoff run --early` | lock, placement, exceptions, constrained and sdc pass | scan database of run 004, 76bce22 |
 | Coverage | 90% of lines and branches | 98.9% and 97.8% | coverage, 76bce22 |
 | Mutants | 26 of 30 and 14 of 20 caught | both bars met, 6 survivors | mutants, fe768f5 |
 | Clock tree, routing, IR drop, DRC, LVS, B0 ECO | signed off | not run | |
