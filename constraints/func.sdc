@@ -104,6 +104,12 @@ set_output_delay {*}$fabric_clock -min 0    $scan_hclk_out
 set_max_delay 937 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# ahb_hresetn reaches the clk domain only through its two-flop synchronizer,
+# one bit with no word to keep together. Its bound is the port's external
+# 1,250 ps plus one clk period inside the block, because the clock bound above
+# would count the external delay against the period.
+set_max_delay 2187 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk]
+
 # The same bound holds from clk into the register file and its synchronizers.
 set_max_delay 937 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

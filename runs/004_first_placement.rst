@@ -73,6 +73,8 @@ The target of -47 ps is missed by 740 ps, so the next work is in the RTL:
 register the directory address of the token builder a cycle ahead (the group
 of the next block is already prefetched), split the side rows' ring choice from
 the fetch path, and look at the next paths once these are gone. The
-``ahb_hresetn`` bound and the ``scan_en`` tree are fixed in the constraints
-and the scan stage. Placement must also get faster: two timing-driven rounds
+``scan_en`` tree belongs in the scan stage. The ``ahb_hresetn`` bound now
+counts the port's external delay too: on this database its path then meets
+the bound with 887.9 ps to spare, and ``signoff run --early`` on the scan
+database still passes lock, placement, exceptions, constrained and sdc. Placement must also get faster: two timing-driven rounds
 with full repair took 86 minutes at this size.

@@ -77,8 +77,7 @@ Open (each stands in signoff/pending or below):
 - Placed setup slack is -786.7 ps against the trial target of -47 ps. The
   worst paths are logic depth in the token builder's directory address and
   the side rows' fetch selection (runs/004_first_placement.rst).
-- The `scan_en` net is left unbuffered by the flow, and the bound on the
-  `ahb_hresetn` crossing is counted after its input delay.
+- The `scan_en` net is left unbuffered by the flow.
 - The six surviving mutants have no better test yet.
 
 ## 3. Tools
