@@ -18,6 +18,7 @@ export RTL_FILES
 PYTHON_EXE  ?= python3
 YOSYS       := yosys -c
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAGE       := scripts/run_stage.sh
 
 .PHONY: all lib synth floorplan pdn scan place cts route final handoff image check check-layout check-layout-faults early signoff ci model clean
@@ -60,15 +61,15 @@ place: scan
 	    $(OPENROAD) flow/place.tcl
 
 cts: place
-	@$(STAGE) $(FLOW_BUILD)/cts flow/settings.tcl flow/cts.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/place/key -- \
-	    $(OPENROAD) flow/cts.tcl
+	@$(STAGE) $(FLOW_BUILD)/cts flow/settings.tcl flow/settings_backend.tcl flow/cts.tcl flow/hold_shift.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc $(FLOW_BUILD)/place/key -- \
+	    bash -c "$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/hold_shift.tcl"
 
 route: cts
-	@$(STAGE) $(FLOW_BUILD)/route flow/settings.tcl flow/route.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/key -- \
-	    $(OPENROAD) flow/route.tcl
+	@$(STAGE) $(FLOW_BUILD)/route flow/settings.tcl flow/settings_backend.tcl flow/route.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/key -- \
+	    $(OPENROAD_ROUTE) flow/route.tcl
 
 final: route
-	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/route/key -- \
+	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/route/key -- \
 	    $(OPENROAD) flow/final.tcl
 
 # ----------------------------------------------------------------------------

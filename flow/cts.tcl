@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/settings_backend.tcl
 source flow/timing.tcl
 set out $build/cts
 file mkdir $out
@@ -58,9 +59,6 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load
 
-# Each SRAM joins the nearest leaf net below the net that clocked it, that is
-# a buffer output that also clocks flip-flops, so that it sees the latency of
-# the registers beside it rather than that of a balancing delay.
 proc clocks_flops {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getInst] isBlock]} continue
@@ -93,27 +91,33 @@ proc tree_nets {root_name} {
     return $found
 }
 
-proc driver_location {net} {
+proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return $iterm
         }
     }
     return ""
 }
 
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the net above the nearest leaf buffer that clocks flip-flops. The SRAM then
+# sees about the latency of the registers beside it, and its pin a short wire
+# (a shared leaf net gave up to 286 ps of slew at the pin).
 set sram_report [open $out/sram_clocks.txt w]
+set sram_index 0
 foreach entry $sram_clocks {
     lassign $entry inst root_name
-    lassign [$inst getLocation] macro_x macro_y
+    set clock_pin [$inst findITerm clk]
+    lassign [[$clock_pin getBBox] ll] pin_x pin_y
     set best ""
     set best_distance 1e18
     foreach net [tree_nets $root_name] {
         if {![clocks_flops $net]} continue
-        set location [driver_location $net]
-        if {$location eq ""} continue
-        lassign $location x y
-        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+        set leaf_driver [driver $net]
+        if {$leaf_driver eq ""} continue
+        lassign [[$leaf_driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -122,12 +126,50 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "cts: no clock net found for [$inst getName] below $root_name"
     }
-    [$inst findITerm clk] connect $best
-    puts $sram_report [format "%-48s %-24s %8.1f um" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    set leaf_inst [[driver $best] getInst]
+    set feed $best
+    if {[string match "BUF*" [[$leaf_inst getMaster] getName]]} {
+        set feed [[$leaf_inst findITerm A] getNet]
+    }
+    $clock_pin connect $feed
+    set name sram_clock_buffer_$sram_index
+    insert_buffer -buffer_cell $clock_buffer -net [$feed getName] \
+        -load_pins [list "[$inst getName]/clk"] \
+        -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts $sram_report [format "%-48s %-28s %-28s %8.1f um" [$inst getName] [$best getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+    incr sram_index
 }
 close $sram_report
 
 repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# hclk delay line
+# ----------------------------------------------------------------------------
+
+# In shift both clocks come from the tester in phase, so hclk registers that
+# clocked hundreds of picoseconds before their clk neighbours failed hold on
+# the paths between the domains. Buffers at the root of the small hclk tree
+# bring its mean arrival at SS up to that of clk.
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk slow]
+set fabric_root [[$block findBTerm hclk] getNet]
+set delay_buffers 0
+while {[mean_clock_arrival hclk slow] < $core_arrival - $hclk_delay_step / 2.0} {
+    set name hclk_delay_$delay_buffers
+    insert_buffer -buffer_cell $clock_buffer -net [$fabric_root getName] \
+        -buffer_name $name -net_name ${name}_net
+    incr delay_buffers
+    if {$delay_buffers > $hclk_delay_limit} {
+        error "cts: hclk still clocks early after $hclk_delay_limit delay buffers"
+    }
+}
+puts [format "cts: %d hclk delay buffers, mean arrival %.1f against clk %.1f ps" \
+    $delay_buffers [mean_clock_arrival hclk slow] $core_arrival]
+
 detailed_placement
 write_db $out/${design}_tree.odb
 

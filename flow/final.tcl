@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/settings_backend.tcl
 set out $build/final
 file mkdir $out
 

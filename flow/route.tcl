@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/settings_backend.tcl
 source flow/timing.tcl
 set out $build/route
 file mkdir $out
