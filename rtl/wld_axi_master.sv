@@ -120,6 +120,7 @@ module wld_axi_master (
   logic [7:0]  aw_skid_len;
   logic        aw_take;
   logic        aw_out_free;
+  logic        aw_valid_register;
   logic [5:0]  writes_outstanding;
   logic [2:0]  burst_count;
   logic        burst_space;
@@ -129,15 +130,19 @@ module wld_axi_master (
   assign burst_space    = !burst_count[$clog2(BURST_DEPTH)] && writes_outstanding != 6'(WRITES_LIMIT);
   assign spill_aw_ready = clock_enable && !aw_skid_valid && burst_space;
   assign aw_take        = spill_aw_valid && spill_aw_ready;
-  assign aw_out_free    = !m_axi_awvalid || m_axi_awready;
+  assign aw_out_free    = !aw_valid_register || m_axi_awready;
+
+  // Like the readies, the valids are forced low by the port's reset at once,
+  // because their gated clock reaches the reset only a few edges later.
+  assign m_axi_awvalid  = aw_valid_register && port_rst_n;
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
-      m_axi_awvalid <= 1'b0;
+      aw_valid_register <= 1'b0;
       aw_skid_valid <= 1'b0;
     end else begin
       if (aw_out_free) begin
-        m_axi_awvalid <= aw_skid_valid || aw_take;
+        aw_valid_register <= aw_skid_valid || aw_take;
       end
       if (aw_out_free) begin
         aw_skid_valid <= 1'b0;
@@ -173,6 +178,7 @@ module wld_axi_master (
   logic         w_push;
   logic         w_load;
   logic         w_out_free;
+  logic         w_valid_register;
   logic         w_skid_valid;
   logic [127:0] w_skid_data;
   logic [15:0]  w_skid_strb;
@@ -190,7 +196,8 @@ module wld_axi_master (
   assign w_push_strb   = abort_active ? 16'd0 : spill_w_strb;
   assign w_push_last   = w_left == 8'd0;
   assign w_load        = (!w_active || (w_push && w_push_last)) && burst_count != 3'd0;
-  assign w_out_free    = !m_axi_wvalid || m_axi_wready;
+  assign w_out_free    = !w_valid_register || m_axi_wready;
+  assign m_axi_wvalid  = w_valid_register && port_rst_n;
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
@@ -228,11 +235,11 @@ module wld_axi_master (
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
-      m_axi_wvalid <= 1'b0;
+      w_valid_register <= 1'b0;
       w_skid_valid <= 1'b0;
     end else begin
       if (w_out_free) begin
-        m_axi_wvalid <= w_skid_valid || w_push;
+        w_valid_register <= w_skid_valid || w_push;
       end
       if (w_out_free) begin
         w_skid_valid <= 1'b0;
@@ -313,6 +320,7 @@ module wld_axi_master (
   logic [31:0] ar_take_addr;
   logic [7:0]  ar_take_len;
   logic        ar_out_free;
+  logic        ar_valid_register;
   logic [5:0]  tag_count;
 
   assign ar_space      = clock_enable && !ar_skid_valid && !tag_count[$clog2(TAG_DEPTH)];
@@ -323,16 +331,17 @@ module wld_axi_master (
   assign ar_take       = ar_space && (far_ar_valid || side_ar_valid);
   assign ar_take_addr  = grant_side ? side_ar_addr : far_ar_addr;
   assign ar_take_len   = grant_side ? side_ar_len : far_ar_len;
-  assign ar_out_free   = !m_axi_arvalid || m_axi_arready;
+  assign ar_out_free   = !ar_valid_register || m_axi_arready;
+  assign m_axi_arvalid = ar_valid_register && port_rst_n;
 
   always_ff @(posedge master_clock) begin
     if (!rst_n) begin
-      m_axi_arvalid   <= 1'b0;
+      ar_valid_register   <= 1'b0;
       ar_skid_valid   <= 1'b0;
       last_grant_side <= 1'b0;
     end else begin
       if (ar_out_free) begin
-        m_axi_arvalid <= ar_skid_valid || ar_take;
+        ar_valid_register <= ar_skid_valid || ar_take;
       end
       if (ar_out_free) begin
         ar_skid_valid <= 1'b0;
@@ -441,9 +450,9 @@ module wld_axi_master (
   // Quiet and activity
   // ==========================================================================
 
-  assign master_quiet = !m_axi_awvalid && !aw_skid_valid && burst_count == 3'd0 && !w_active
-                     && !m_axi_wvalid && !w_skid_valid && writes_outstanding == 6'd0 && !b_valid
-                     && !m_axi_arvalid && !ar_skid_valid && tag_count == 6'd0 && !r_valid;
+  assign master_quiet = !aw_valid_register && !aw_skid_valid && burst_count == 3'd0 && !w_active
+                     && !w_valid_register && !w_skid_valid && writes_outstanding == 6'd0 && !b_valid
+                     && !ar_valid_register && !ar_skid_valid && tag_count == 6'd0 && !r_valid;
 
   assign activity = !master_quiet || spill_aw_valid || spill_w_valid || far_ar_valid || side_ar_valid
                  || r_routed_far || r_routed_side;
