@@ -1,0 +1,109 @@
+.. ============================================================================
+.. 007_routed_pipelined.rst
+.. Clock tree and routing of the pipelined placement
+.. ============================================================================
+
+==============================================================================
+Run 007: clock tree and routing of the pipelined RTL
+==============================================================================
+
+Run 007 takes the placement of run 006b (RTL of commit 553a7f4) through the
+clock tree, hold repair in both modes, global and detailed routing, fill and
+stream-out, with the scripts of commit efa36e1. The clock stage ran on 8
+threads, routing on 12.
+
+The placed stages of run 006b were adopted into the flow's build folder
+rather than made again. Their stage keys were checked first: with the
+settings file of commit 553a7f4 every key from the floorplan to the placement
+came out equal to the one stored with run 006b. Commit efa36e1 then moved the
+clock-tree, routing and stream-out settings into flow/settings_backend.tcl,
+which left flow/settings.tcl equal to its first 116 lines at 553a7f4, so the
+stored databases stand for the committed front settings, and the keys were
+written again under the new inputs.
+
+1  Clock tree
+==============================================================================
+
+Three changes to flow/cts.tcl came from run 005 and the tree on run 006b.
+
+- Each SRAM now gets its own clock buffer beside its clock pin, driven from
+  the net above the nearest leaf buffer that clocks flip-flops. Run 005 had
+  hung the pins directly on shared leaf nets and left up to 285.9 ps of slew
+  at the pins of residual banks 0 and 1.
+- ``hclk`` is delayed at its root until its mean arrival at SS equals that of
+  ``clk``. In ``shift`` both clocks come in phase from the tester, and run 005
+  missed hold there by up to 402.9 ps between the domains.
+- Hold is repaired a second time against ``shift.sdc`` (flow/hold_shift.tcl),
+  after the functional repair.
+
+A tree built with ``-balance_levels`` was compared on the same placement
+against one without: the two were identical to the picosecond, so the option
+was left out. The gated trees still sit below clock gates that hang high in
+the register tree.
+
+===================================  ==================================
+Figure                               After the tree
+===================================  ==================================
+SRAM clock buffers                   14, 5.2 to 113.4 um from the nearest
+                                     leaf buffer (pool banks farthest)
+hclk delay buffers                   22, mean arrival 569.4 ps against
+                                     577.0 ps for clk (SS)
+Setup WNS before repair              -498.9 ps, 7,343 endpoints
+Hold WNS before repair               -188.7 ps
+Worst setup skew                     273.2 ps, replay's enable register
+                                     (524.4 ps) against its clock gate
+                                     (273.5 ps)
+===================================  ==================================
+
+Setup repair over 10% of the failing endpoints finished in about 75 minutes
+this time. It took the worst slack from -498.9 to -164.8 ps and the failing
+endpoints from 7,343 to 4,363, with 3,257 Vt swaps, 244 larger cells, 404
+buffers added, 380 removed and 11 gates cloned. Hold repair then added 4,300
+hold buffers (0.8% of the area) and ended at +23 ps. Hold in ``shift`` went
+from -52.8 to -0.2 ps. The stage took 6,654 s.
+
+===================================  ==================================
+Figure                               End of the clock stage (SS)
+===================================  ==================================
+Setup WNS, TNS                       -442.3 ps, -424.3 ns
+Failing setup endpoints              5,473
+Hold WNS (func)                      -3.3 ps
+Cells                                219,485, 3,234 of them SLVT (1.5%)
+===================================  ==================================
+
+Hold repair undid much of the setup repair, because it was allowed to break
+setup. On the worst path after the stage, four hold buffers stand between the
+table loader's state register and its error code, 475 ps in all:
+
+.. code-block:: text
+
+   u_table_loader.state[0]$_SDFFE_PP0P_/QN   64.0   595.1
+   hold112113/Y (HB4xp67)                   108.3   703.4
+   hold108479/Y (HB4xp67)                   124.8   828.2
+   hold109281/Y (HB4xp67)                   111.0  1059.7
+   hold109830/Y (HB4xp67)                   129.1  1308.1
+   u_table_loader.pass1_error_code[0]/D            1838.1   slack -442.3
+
+Before repair the worst hold miss was 188.7 ps, on a scan-in pin of the
+prefix decoder, which fits the tree's spread (273.2 ps of setup skew at its
+worst). The arrivals were not analysed branch by branch in this run. A tree
+with balanced gated branches, and hold repair that keeps setup, are both
+needed for the next run.
+
+The bound on ``rst_n`` (937 ps, ``-ignore_clock_latency``) still counts the
+input delay's reference latency of 614.9 ps, so the reset's wires into the
+scan bypass muxes miss it by 11.2 ps. The constraint's intent is the port's
+own delay, and its comment says so.
+
+2  Global route
+==============================================================================
+
+===================================  ==================================
+Figure                               Global route
+===================================  ==================================
+Overflow                             0 (after the extra iterations)
+Usage                                25.8%
+Wire length                          2,050,152 um
+Setup WNS (SS, global-route RC)      -555.5 ps
+Hold WNS before repair               -76.7 ps
+===================================  ==================================
