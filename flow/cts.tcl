@@ -194,8 +194,11 @@ report_worst_slack -min -digits 1
 repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+
+# Hold repair must keep setup. Allowed to break it, the repair put four hold
+# buffers (475 ps) on the table loader's state path in run 007.
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-repair_timing -hold -allow_setup_violations
+repair_timing -hold
 set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 
 detailed_placement

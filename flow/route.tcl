@@ -41,7 +41,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-repair_timing -hold -allow_setup_violations
+repair_timing -hold
 set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
