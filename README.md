@@ -21,12 +21,13 @@ carries configuration and status. The block is one flat ASAP7 level,
 
 The design is **not signed off**. The RTL, its testbench and model, the
 constraints and the whole flow from synthesis to GDS exist at full size. The
-first full pass (run 005) took the run 004 placement through the clock tree,
-routing, fill and stream-out, and the whole sign-off was started on it; the
-RTL has since been pipelined for timing (run 006), and its placed timing still
-misses the target. The RTL is not frozen. The figures below come from the
-commits and runs named in each row; this README was written at the commit that
-carries it.
+first full pass (run 005) took an older placement through the clock tree,
+routing, fill and stream-out. Run 007 takes the pipelined RTL (commit 553a7f4,
+placement of run 006b) through the new clock stage and global routing;
+detailed routing, fill and the whole sign-off of it were still running at this
+commit. Placed and routed timing still misses the target, and the RTL is not
+frozen. The figures below come from the commits and runs named in each row;
+this README was written at the commit that carries it.
 
 ## 1. Targets and measured results
 
@@ -36,15 +37,15 @@ of that run. Runs are described in runs/.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.067 GHz (0.937 ns) | placed setup WNS -528.2 ps, TNS -636.6 ns, 4,687 failing endpoints (SS, ideal clocks) | run 006b, 553a7f4 |
+| Core clock | 1.067 GHz (0.937 ns) | placed setup WNS -528.2 ps, TNS -636.6 ns, 4,687 failing endpoints (SS, ideal clocks); after the tree and repair -442.3 ps, 5,473 endpoints; at global route -555.5 ps | runs 006b and 007, 553a7f4 |
 | Placed WNS for the trial netlist | no worse than -47 ps | -528.2 ps, open | run 006b, 553a7f4 |
-| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF | -4.1 ps after hold repair at SS and FF on placement parasitics, 4,552 hold buffers | run 005, 76bce22 |
+| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -3.3 ps, shift -0.2 ps after hold repair at SS and FF on placement parasitics, 4,300 hold buffers in func; -76.7 ps at global route before its repair | run 007, 553a7f4 |
 | Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 187,408 after synthesis | run 006, 553a7f4 |
-| SLVT share | at most 28% of cells | 0.1% (187 of 226,355) | run 005, 76bce22 |
+| SLVT share | at most 28% of cells | 1.5% (3,234 of 219,485) after the clock stage | run 007, 553a7f4 |
 | Hold buffers | under 10% of cell area | 1.67% (4,989) | run 005, 76bce22 |
 | Clock skew, insertion | 47 ps, 500 ps (project's targets) | 382.2 ps and 832.4 ps at SS, 234.7 ps and 508.4 ps at FF | run 005, 76bce22 |
 | Outline | 1.5:1 at 53% utilization | 375.840 x 250.560 um die, 52.95% at the floorplan | run 004, 76bce22 |
-| Global route | no overflow | 0 overflow, 25.3% usage | run 005, 76bce22 |
+| Global route | no overflow | 0 overflow, 25.8% usage, 2,050,152 um | run 007, 553a7f4 |
 | Detailed route | no router violation | 1 (M4 spacing at a token bank's pins), 0 antenna violations | run 005, 76bce22 |
 | GDS | streamed with the platform's layer map | written, 1,189,167 fillers | run 005, 76bce22 |
 | `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 553a7f4 |
@@ -54,8 +55,8 @@ of that run. Runs are described in runs/.
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | coverage, 553a7f4 |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20, 4 survivors | mutants, 553a7f4 |
 | Routed timing (sign-off, extracted) | setup and hold met at every corner | func setup -1,042.7 ps (SS), -404.3 (TT), -58.5 (FF); func hold -8.8 ps worst; shift hold -402.9 ps (SS) | sign-off of run 005, 76bce22 |
-| Gate-level simulation | every run on both netlists | synthesized: 12 of 12 from every start; final: fails all 12 from one random start, against a newer RTL and bench | sign-off of run 005, 76bce22 |
-| IR drop, DRC, LVS, clocks, electrical, B0 ECO | signed off | not judged yet (sign-off of run 005 still running at this commit) | |
+| Gate-level simulation | every run on both netlists | synthesized netlist of 553a7f4: every run fails from two random starts (AXI valids high in reset); of fefc089: 12 of 12 from every start; final netlist of the pipelined RTL not simulated yet | gatesim, efa36e1 and fefc089 |
+| IR drop, DRC, LVS, clocks, electrical, B0 ECO | signed off | not judged on a routed database of the pipelined RTL yet; run 007 is being routed at this commit | |
 
 ## 2. What is closed and what is open
 
@@ -86,32 +87,27 @@ Closed, with the figures from the runs and commits in the table above:
 
 Open (each stands in signoff/pending or below):
 
-- Placed setup timing misses the trial target of -47 ps: -528.2 ps after the
-  pipelining, against -786.7 ps before, with a sixth of the total negative
-  slack. Replay holds half of the failing endpoints, and the worst paths cross
-  from the window ports into replay and the lanes (runs/006).
+- Setup timing misses the trial target of -47 ps: -528.2 ps at placement
+  (run 006b), -442.3 ps after the clock tree and its repair and -555.5 ps at
+  global route (run 007). Replay holds half of the failing endpoints at
+  placement, and the worst paths cross from the window into replay and the
+  lanes (runs/006). In run 007 hold repair, allowed to break setup, undid much
+  of the setup repair (-164.8 ps before it); the flow now keeps setup in hold
+  repair, which the next run will judge.
 - The synthesized size is 187,408 cells against the plan's 53,000 and the
   specification's ceiling of 150,000 for the synthesized netlist.
-- The clock tree of run 005 is not balanced (381.0 ps of skew at SS), because
-  the gated trees sit deeper than the ungated one.
-- Run 005 (routed from the run 004 placement, RTL of 76bce22) is the only
-  routed database. Its sign-off (runs/005, section 4) had judged design, bench,
-  coverage, mutants, size, structure, equiv, grid, placement, antenna and
-  gatesim when this README was written; the rest was still running, and
-  runs/signoff.csv is not recorded. The copy of the repository that it ran
-  from held RTL newer than the run's netlist (commits b3ce3d3 to eeae051), so
-  its rtl and gate-level results compare two versions of the design and do not
-  judge the layout. Its crossings check found two faults of the configuration,
-  now corrected. No routed database of the current RTL exists, setup
-  repair after the tree did not finish a pass at this size, the hand-off views
-  have not been built and the B0 ECO has not been started.
-- The flow repairs hold against the functional constraints only, so run 005
-  misses hold in `shift` by up to 402.9 ps on 586 port-to-register paths.
-- The SRAM clock pins, hung on register leaves after the tree, leave those
-  leaves unrepaired: run 005 has 531 pins over the 100 ps slew limit at SS,
-  the worst at the clock pins of residual banks 0 and 1 (285.9 ps).
-- A change of flow/settings.tcl, even a routing setting, reruns every stage
-  from synthesis, because every stage reads the one settings file.
+- The clock tree is not balanced: run 007 has 273.2 ps of setup skew at its
+  worst, between replay's enable register and its clock gate, because the
+  gated trees hang below clock gates high in the register tree (run 005:
+  381.0 ps of skew and 832.4 ps of insertion at SS).
+- Run 007 is the first routing of the pipelined RTL, and its detailed route,
+  fill and sign-off were still running at this commit. Its netlist predates
+  fefc089, which forces the AXI master's valids low in reset (the synthesized
+  netlist of 553a7f4 failed every gate-level run from random start states).
+  Run 005 (RTL of 76bce22) remains the only streamed GDS.
+- The bound on ``rst_n`` still counts the reference latency of its input
+  delay (614.9 ps), so the reset's wires miss it by 11.2 ps in run 007.
+- The hand-off views have not been built, and the B0 ECO has not been started.
 - The bench takes 47 s for its 12 runs on the pipelined RTL, over the 40 s aim.
 - Four mutants survive on the pipelined RTL: replay's `far_idle` stuck at 1
   (argued equivalent: the copy's own queue entry holds every use of it), a lane's
