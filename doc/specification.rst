@@ -256,9 +256,11 @@ bank lose no slot. When the head copy ends in a cycle, the first source word of
 the next copy is read one cycle early, if no slot of that cycle uses its bank,
 no write is landing in it and the distance is at least 32. Slot 1 of a
 distance-1 copy takes the pixel of slot 0 in the same cycle, which is the only
-pixel not yet in the history. A row is freed in the cycle in which its lane's
-last read is granted, and replay may start a new row in that bank in the same
-cycle, because the new row's first write reaches the bank eight cycles later.
+pixel not yet in the history. The window reports a row free in the cycle in
+which its lane's last read is granted, and replay takes that report into a
+register. The row is therefore free for replay one cycle after the grant, and
+replay may start a new row in that bank in that cycle, because the new row's
+first write reaches the bank eight cycles later.
 
 A window read and a cache lookup return their data six cycles after issue, and
 a window word is written to its bank eight cycles after the issue of its last
@@ -294,13 +296,35 @@ buffer. The next word is read into the other buffer only after that buffer's
 word has been granted its write and its pixels have left the pipeline. Each lane
 therefore makes one read and one write per word.
 
+A lane asks for the first word of its next row in the cycle after the grant of
+its row's last write, which is the first cycle in which the previous-row memory
+counts the lane on that row.
+
 The previous-row memory grants one access a cycle, writes before reads, and
 rotates between lanes. A read of word w is granted when the lane on the row
 above is on a later row or has written more than w words of its row. The read
 data and its response reach the lane from registers three cycles after the
 grant and hold until the next read returns.
 
-3.6  Pixel output
+3.6  Lane ports
+------------------------------------------------------------------------------
+
+The residual port between the window and each lane is registered at both ends.
+The window drives valid, pixel and row end from an output register behind its
+lane queue, and the lane answers with a registered ready. The lane raises ready
+only when its residual queue has room for one more pixel without counting a pop
+of the same cycle. A residual that leaves the window's lane queue in cycle t is
+in the output register in t + 1 and at the head of the lane's residual queue in
+t + 2, where the first transform can take it. The window reports that its lane
+registers, queues and output registers are empty from a register, one cycle
+after they empty, and replay starts the next image only after that report.
+
+Each lane ends in a 2-entry output queue that drives the pixel port from
+flip-flops. A pixel that leaves the last transform in cycle t is offered to the
+pixel output in t + 1, with its row number and start-of-image tag. The row after
+the next is kept in a register, so a row end only loads prepared values.
+
+3.7  Pixel output
 ------------------------------------------------------------------------------
 
 Each lane's beat is assembled in a register of its own (section 4.6), and the
@@ -466,6 +490,10 @@ Pending cache inserts            4 per bank, plus one         The hash pipeline 
                                                               inserts that reach it in the next cycle
 Window lane register             4 pixels                     Each word read in two halves
 Window lane queue                4 pixels                     Per lane
+Window lane output register      1 pixel                      Per lane, drives the lane port
+Lane residual queue              4 pixels                     Per lane, ready registered without
+                                                              counting a pop of the same cycle
+Lane output queue                2 pixels                     Per lane, with row tags
 Predictor word buffers           2 words of 8 pixels          Per lane
 Predictor output queue           2 pixels                     Per lane
 Pixel assembly                   3 pixels                     Per lane, the fourth pixel stays
@@ -1038,9 +1066,12 @@ Figure                               Definition and cases                       
                                      predictor.
 ===================================  ================================================  ======  ========
 
-Every limit is an upper bound. The lane figure meets its limit by one cycle of
-5,132 in the measured span. The lanes set it now, with lane 0's first row and
-two reads held off by a write landing in their bank.
+Every limit is an upper bound. The measured lane span is 5,132 cycles, the
+longest that still gives 2.00, so the lane figure has no margin. Replay's row
+time sets it, because slot 1 stays empty when both slots need new words of one
+bank and a read waits while a write lands in its bank. A lane then waits for its
+next row at each row turn, and the first previous-row read of that row can lose
+the port to the other lanes' writes.
 The same run gives the switching activity for the power check.
 
 

@@ -209,9 +209,51 @@ module wld_lane
   logic        chain_ready;
   logic        chain_residual_ready;
 
+  // Residual input queue
+  // The window port is registered at both ends. The ready register counts a
+  // push but no pop, so the chain's own ready never reaches the window.
+  localparam int INPUT_DEPTH      = 4;
+  localparam int INPUT_COUNT_BITS = $clog2(INPUT_DEPTH) + 1;
+
+  logic                        input_push;
+  logic                        input_pop;
+  logic                        input_valid;
+  logic [32:0]                 input_data;
+  logic [INPUT_COUNT_BITS-1:0] input_count;
+  logic [INPUT_COUNT_BITS-1:0] input_filled;
+
+  assign input_push   = residual_valid && residual_ready;
+  assign input_filled = input_count + INPUT_COUNT_BITS'(input_push);
+
+  // Residuals of an aborted image are taken and dropped, and none is taken in
+  // the cycle of a new image's start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residual_ready <= 1'b0;
+    end else begin
+      residual_ready <= abort_active || (!image_cfg_valid && input_filled < INPUT_COUNT_BITS'(INPUT_DEPTH));
+    end
+  end
+
+  wld_ln_fifo #(
+    .WIDTH (33),
+    .DEPTH (INPUT_DEPTH)
+  ) u_input_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (clear),
+    .push       (input_push),
+    .push_data  ({residual_row_last, residual_pixel}),
+    .pop        (input_pop),
+    .head_valid (input_valid),
+    .head_data  (input_data),
+    .count      (input_count)
+  );
+
   // Residuals taken during an abort reach only units that clear next cycle
-  assign residual_source_valid = residual_valid && active && !start;
-  assign residual_source_data  = {residual_row_last, residual_pixel};
+  assign residual_source_valid = input_valid && active && !start;
+  assign residual_source_data  = input_data;
+  assign input_pop             = residual_source_valid && chain_residual_ready;
 
   always_comb begin
     chain_valid          = route_bypass && residual_source_valid;
@@ -235,9 +277,6 @@ module wld_lane
       end
     end
   end
-
-  // Residuals of an aborted image are taken and dropped
-  assign residual_ready = abort_active || (active && !start && chain_residual_ready);
 
   // Entry pops stop as they did with the units cleared at once: in the first
   // cycle of an abort only a unit fed by the residuals is held
@@ -342,37 +381,66 @@ module wld_lane
   );
 
   // ==========================================================================
-  // Output row tags
+  // Output queue and row tags
   // ==========================================================================
 
+  // The chain ends in a 2-entry queue, so the pixel port is driven from
+  // flip-flops and the late ready of the pixel output only pops the queue.
+  // Each pixel carries its row tags, and the row after next is kept ready
+  // so that a row end needs no adder.
   logic [13:0] output_row;
   logic [13:0] following_row;
+  logic [13:0] row_after_following;
+  logic        following_zero;
   logic        image_first;
   logic        take;
+  logic [1:0]  output_count;
+  logic        output_valid;
+  logic [47:0] output_head;
 
-  // The pixel output holds pixel_ready low during an abort
-  assign chain_ready       = pixel_ready;
-  assign take              = chain_valid && pixel_ready;
-  assign pixel_valid       = chain_valid && !abort_active;
-  assign pixel_argb        = chain_data[31:0];
-  assign pixel_row_last    = chain_data[32];
-  assign pixel_row         = output_row;
-  assign pixel_image_first = image_first;
+  assign chain_ready = (output_count < 2'd2);
+  assign take        = chain_valid && chain_ready;
 
   always_ff @(posedge gated_clock) begin
     if (!rst_n || start) begin
-      output_row    <= 14'(LANE);
-      following_row <= 14'(LANE + LANES);
-      image_first   <= (LANE == 0);
+      output_row          <= 14'(LANE);
+      following_row       <= 14'(LANE + LANES);
+      row_after_following <= 14'(LANE + 2 * LANES);
+      following_zero      <= 1'b0;
+      image_first         <= (LANE == 0);
     end else if (take) begin
-      image_first <= chain_data[32] && (following_row == '0);
+      image_first <= chain_data[32] && following_zero;
       if (chain_data[32]) begin
-        output_row    <= following_row;
-        following_row <= following_row + 14'(LANES);
+        output_row          <= following_row;
+        following_row       <= row_after_following;
+        row_after_following <= row_after_following + 14'(LANES);
+        following_zero      <= (row_after_following == '0);
       end
     end
   end
 
-  assign lane_busy = unit_busy[0] || unit_busy[1] || unit_busy[2] || unit_busy[3];
+  wld_ln_fifo #(
+    .WIDTH (48),
+    .DEPTH (2)
+  ) u_output_fifo (
+    .clk        (gated_clock),
+    .rst_n      (rst_n),
+    .flush      (clear),
+    .push       (take),
+    .push_data  ({image_first, output_row, chain_data}),
+    .pop        (pixel_valid && pixel_ready),
+    .head_valid (output_valid),
+    .head_data  (output_head),
+    .count      (output_count)
+  );
+
+  // The pixel output holds pixel_ready low during an abort
+  assign pixel_valid       = output_valid && !abort_active;
+  assign pixel_argb        = output_head[31:0];
+  assign pixel_row_last    = output_head[32];
+  assign pixel_row         = output_head[46:33];
+  assign pixel_image_first = output_head[47];
+
+  assign lane_busy = unit_busy[0] || unit_busy[1] || unit_busy[2] || unit_busy[3] || input_valid || output_valid;
 
 endmodule

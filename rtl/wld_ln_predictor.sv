@@ -223,10 +223,15 @@ module wld_ln_predictor (
   assign read_address = next_read_word[7:0];
 
   // The next word is asked for once the buffer it goes to is free, and not in
-  // a cycle that finishes a word, because the buffers swap then
+  // a cycle that finishes a word, because the buffers swap then. The first
+  // read of a row is asked for in the cycle after the grant of the row's last
+  // write, when the previous-row memory already counts the lane on its next
+  // row.
   logic read_wanted;
+  logic row_open;
 
-  assign read_wanted = enable && row_inside && !read_waiting && !row_closing && !top_row
+  assign row_open    = !row_closing || (write_grant && write_row_last);
+  assign read_wanted = enable && row_inside && !read_waiting && row_open && !top_row
                     && (next_read_word < row_words)
                     && (!have_current || (!have_next && other_free));
 

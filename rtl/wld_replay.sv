@@ -1034,10 +1034,18 @@ module wld_replay
   // still needs, the window keeps that slot's pixel of the old word as the
   // bank's carry. Otherwise the carry keeps pixel 7.
   always_comb begin
-    logic first_reg_hit;
-    logic first_carry_hit;
-    logic second_reg_hit;
-    logic second_carry_hit;
+    logic       first_reg_hit;
+    logic       first_carry_hit;
+    logic       second_reg_hit;
+    logic       second_carry_hit;
+    logic       second_reserved;
+    logic       second_same_bank;
+    logic       second_same_word;
+    logic [1:0] candidate_reg_hit;
+    logic [1:0] candidate_carry_hit;
+    logic [1:0] candidate_reserved;
+    logic [1:0] candidate_same_bank;
+    logic [1:0] candidate_same_word;
 
     convert_first    = 1'b0;
     first_reg_hit    = reg_valid[window_bank[0]] && reg_word[window_bank[0]] == window_word[0];
@@ -1047,26 +1055,43 @@ module wld_replay
     use_carry[0]     = !first_reg_hit && first_carry_hit;
     window_ok[0]     = !need_read[0] || !write_reserved[WRITE_TO_READ-1][window_bank[0]];
 
-    second_reg_hit   = reg_valid[window_bank[1]] && reg_word[window_bank[1]] == window_word[1];
-    second_carry_hit = carry_valid[window_bank[1]] && carry_word[window_bank[1]] == window_word[1]
-                    && window_offset[1] == carry_offset[window_bank[1]];
+    // Slot 1 checks are made for both of its sources and picked by
+    // head_more last, so the wide source select stays off the compares.
+    for (int c = 0; c < 2; c++) begin
+      logic [1:0] bank;
+      logic [7:0] word;
+      logic [2:0] offset;
+      bank                   = (c == 0) ? head_next_source.bank : queue_head.source.bank;
+      word                   = (c == 0) ? head_next_source.word : queue_head.source.word;
+      offset                 = (c == 0) ? head_next_source.column[2:0] : queue_head.source.column[2:0];
+      candidate_reg_hit[c]   = reg_valid[bank] && reg_word[bank] == word;
+      candidate_carry_hit[c] = carry_valid[bank] && carry_word[bank] == word && offset == carry_offset[bank];
+      candidate_reserved[c]  = write_reserved[WRITE_TO_READ-1][bank];
+      candidate_same_bank[c] = (bank == window_bank[0]);
+      candidate_same_word[c] = (word == window_word[0]);
+    end
+
+    second_reg_hit   = second_from_head ? candidate_reg_hit[0] : candidate_reg_hit[1];
+    second_carry_hit = second_from_head ? candidate_carry_hit[0] : candidate_carry_hit[1];
+    second_reserved  = second_from_head ? candidate_reserved[0] : candidate_reserved[1];
+    second_same_bank = second_from_head ? candidate_same_bank[0] : candidate_same_bank[1];
+    second_same_word = second_from_head ? candidate_same_word[0] : candidate_same_word[1];
     need_read[1]     = 1'b0;
     use_carry[1]     = 1'b0;
     window_ok[1]     = 1'b0;
 
-    if (slot_kind[0] != ENTRY_WINDOW || window_bank[1] != window_bank[0]) begin
+    if (slot_kind[0] != ENTRY_WINDOW || !second_same_bank) begin
       need_read[1] = !second_reg_hit && !second_carry_hit;
       use_carry[1] = !second_reg_hit && second_carry_hit;
-      window_ok[1] = !need_read[1] || !write_reserved[WRITE_TO_READ-1][window_bank[1]];
+      window_ok[1] = !need_read[1] || !second_reserved;
     end else if (need_read[0]) begin
       // slot 0 loads a new word; slot 1 sees that word or the old one as carry
-      use_carry[1] = (window_word[1] != window_word[0]) && second_reg_hit;
-      window_ok[1] = (window_word[1] == window_word[0]) || use_carry[1];
+      use_carry[1] = !second_same_word && second_reg_hit;
+      window_ok[1] = second_same_word || use_carry[1];
     end else if (second_reg_hit || second_carry_hit) begin
       use_carry[1] = !second_reg_hit;
       window_ok[1] = 1'b1;
-    end else if (slot_kind[1] == ENTRY_WINDOW && first_reg_hit
-                 && !write_reserved[WRITE_TO_READ-1][window_bank[1]]) begin
+    end else if (slot_kind[1] == ENTRY_WINDOW && first_reg_hit && !second_reserved) begin
       // slot 1 loads its word and slot 0 takes its pixel as carry
       need_read[1]  = 1'b1;
       convert_first = 1'b1;
@@ -1085,9 +1110,21 @@ module wld_replay
   logic [3:0] bank_full;
   logic [3:0] bank_full_after;
 
-  // A row freed in this cycle may be reused at once, because its bank sees
-  // the first write of the new row eight cycles later. The late free pulse
-  // only selects between flags kept in registers.
+  // The window's free pulse is taken into a register first, because it comes
+  // from the lane fetch logic beside the banks. A row freed in the cycle
+  // after its last lane read may be reused at once, since its bank sees the
+  // first write of the new row eight cycles later. A pulse that meets an
+  // image start or a flush is dropped, as the counts restart then.
+  logic [3:0] row_free;
+
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush || start_ready) begin
+      row_free <= '0;
+    end else begin
+      row_free <= window_lane_row_done;
+    end
+  end
+
   // Each bank keeps flags for rows_open + 1 >= R, rows_open >= R and
   // rows_open > R, where R is rows_per_bank. The next flags are compared for
   // every possible next count and selected once the issue is known.
@@ -1099,7 +1136,7 @@ module wld_replay
       for (int d = 0; d < 5; d++) begin
         open_compare[b][d] = (11'(rows_open[b]) + 11'd2 >= 11'(rows_per_bank) + 11'(d));
       end
-      if (window_lane_row_done[b]) begin
+      if (row_free[b]) begin
         bank_full[b]       = open_reach[b][2];
         bank_full_after[b] = open_reach[b][1];
       end else begin
@@ -1446,10 +1483,10 @@ module wld_replay
           carry_valid[b] <= carry_valid[b] && !drop_carry[b];
         end
         // a bank never opens two rows in one cycle
-        if (row_opened[b] && !window_lane_row_done[b]) begin
+        if (row_opened[b] && !row_free[b]) begin
           rows_open[b]  <= 9'(fast_add(32'(rows_open[b]), 32'd1, 1'b0));
           open_reach[b] <= open_compare[b][2:0];
-        end else if (!row_opened[b] && window_lane_row_done[b]) begin
+        end else if (!row_opened[b] && row_free[b]) begin
           rows_open[b]  <= 9'(fast_sub(32'(rows_open[b]), 32'd1));
           open_reach[b] <= open_compare[b][4:2];
         end else begin

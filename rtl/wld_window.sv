@@ -324,8 +324,12 @@ module wld_window
   logic [3:0][2:0]                  fifo_read;
   logic [3:0][2:0]                  fifo_write;
   logic [3:0]                       fifo_full;
+  logic [3:0]                       fifo_filled;
   logic [3:0]                       fifo_push;
   logic [3:0]                       fifo_pop;
+  logic [3:0]                       output_load;
+  logic [3:0]                       output_valid;
+  logic [3:0][32:0]                 output_data;
 
   // A lane register holds half a word, so a word is read twice. The second
   // read of the last word of a row is skipped when the row ends in its low
@@ -340,7 +344,9 @@ module wld_window
       lane_read_request[b]  = (!lane_loaded[b] || lane_last_push[b]) && !lane_pending[b] && lane_available[b];
       lane_address[b]       = lane_base[b] + lane_word[b];
       lane_row_last_half[b] = (lane_word[b] == last_word_index) && (lane_half[b] || !last_word_offset[2]);
-      fifo_pop[b]           = residual_valid[b] && residual_ready[b];
+      fifo_filled[b]        = (fifo_read[b] != fifo_write[b]);
+      output_load[b]        = !output_valid[b] || residual_ready[b];
+      fifo_pop[b]           = output_load[b] && fifo_filled[b];
     end
   end
 
@@ -429,8 +435,8 @@ module wld_window
   end
 
   // lane pixel queues
-  // The pointers carry a wrap bit and there is no count, so the lane's late
-  // ready reaches only the read pointer.
+  // The pointers carry a wrap bit and there is no count, so the lane's ready
+  // reaches only the read pointer and the output register.
   always_ff @(posedge clk) begin
     if (!rst_n || flush_local || image_start) begin
       fifo_read  <= '0;
@@ -456,14 +462,52 @@ module wld_window
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < LANES; b++) begin
-      residual_valid[b]    = (fifo_read[b] != fifo_write[b]);
-      residual_pixel[b]    = fifo_data[b][fifo_read[b][1:0]][31:0];
-      residual_row_last[b] = fifo_data[b][fifo_read[b][1:0]][32];
+  // lane output registers
+  // Each lane port is driven from flip-flops and the lane answers with a
+  // registered ready, so the queue logic of either end stays local.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_local || image_start) begin
+      output_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (output_load[b]) begin
+          output_valid[b] <= fifo_filled[b];
+        end
+      end
     end
   end
 
-  assign lanes_drained = (lane_loaded == '0) && (lane_pending == '0) && (fifo_read == fifo_write) && !hold_valid;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (fifo_pop[b]) begin
+        output_data[b] <= fifo_data[b][fifo_read[b][1:0]];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      residual_valid[b]    = output_valid[b];
+      residual_pixel[b]    = output_data[b][31:0];
+      residual_row_last[b] = output_data[b][32];
+    end
+  end
+
+  // drain flag to replay
+  // The flag leaves from a register. It is set only when nothing is granted
+  // and no word write follows, so it is never early, only a cycle late.
+  logic drained_now;
+
+  assign drained_now = (lane_loaded == '0) && (lane_pending == '0) && (fifo_read == fifo_write)
+                    && (output_valid == '0) && !hold_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_drained <= 1'b1;
+    end else begin
+      lanes_drained <= drained_now && (lane_read_grant == '0)
+                    && !(write_valid[0] && write_complete[0]) && !(write_valid[1] && write_complete[1]);
+    end
+  end
 
 endmodule
