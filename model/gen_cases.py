@@ -177,6 +177,39 @@ def crafted_predictor(width, height, modes, seed):
     return we.encode(width, height, transforms, we.CodedSpec(width, height, we.literal_tokens(residual)))
 
 
+def crafted_order(width, height, order, colors, seed):
+    """Transforms in the given bitstream order, with side images sized for
+    their place in it and a residual whose green bytes are all valid packed
+    indices."""
+    rng = random.Random(seed)
+    palette = random_pixels(rng, colors)
+    bundle = 3 if colors <= 2 else 2 if colors <= 4 else 1 if colors <= 16 else 0
+    current = width
+    transforms = []
+    for kind in order:
+        if kind == wl.COLOR_INDEXING:
+            transforms.append(we.Transform(wl.COLOR_INDEXING, palette=palette))
+            current = wl.div_round_up(current, bundle)
+        elif kind == wl.PREDICTOR:
+            transforms.append(we.Transform(wl.PREDICTOR, 2, predictor_image(rng, current, height, 2)))
+        elif kind == wl.CROSS_COLOR:
+            transforms.append(we.Transform(wl.CROSS_COLOR, 2, cross_image(rng, current, height, 2)))
+        else:
+            transforms.append(we.Transform(wl.SUBTRACT_GREEN))
+    choices = random_pixels(rng, 12)
+    residual = [rng.choice(choices) for _ in range(current * height)]
+    return we.encode(width, height, transforms, we.CodedSpec(current, height, we.greedy_tokens(residual, current)))
+
+
+def crafted_orders():
+    """Three orders that between them put every transform after every other
+    one in the lane chain, which applies the last one read first."""
+    X, P, I, G = wl.CROSS_COLOR, wl.PREDICTOR, wl.COLOR_INDEXING, wl.SUBTRACT_GREEN
+    return [crafted_order(29, 6, (X, P, I, G), 4, 49),
+            crafted_order(29, 6, (P, G, I, X), 16, 50),
+            crafted_order(29, 6, (P, G, X, I), 2, 51)]
+
+
 def crafted_cross_first():
     rng = random.Random(22)
     width, height = 19, 11
@@ -203,9 +236,9 @@ def crafted_all_lengths():
     return we.encode(width, height, [], we.CodedSpec(width, height, we.literal_tokens(pixels), lengths=lengths))
 
 
-def crafted_plain(width, height, seed, cache_bits=0):
+def crafted_plain(width, height, seed, cache_bits=0, colors=40):
     rng = random.Random(seed)
-    colors = random_pixels(rng, 40)
+    colors = random_pixels(rng, colors)
     pixels = [rng.choice(colors) for _ in range(width * height)]
     return we.encode(width, height, [], we.CodedSpec(width, height, we.greedy_tokens(pixels, width, cache_bits),
                                                      cache_bits=cache_bits))
@@ -225,22 +258,69 @@ def table_groups(rng, root_bits_of_group):
     return lengths, symbols
 
 
-def crafted_tables(width, height, root_bits_of_group, seed):
+def crafted_tables(width, height, root_bits_of_group, seed, row_copies=False):
     rng = random.Random(seed)
     lengths, symbols = table_groups(rng, root_bits_of_group)
     bits = 2
     blocks_wide = wl.div_round_up(width, bits)
     blocks = blocks_wide * wl.div_round_up(height, bits)
     groups = [(i % blocks_wide + i // blocks_wide) % len(root_bits_of_group) for i in range(blocks)]
-    tokens = []
-    for position in range(width * height):
+
+    def literal(position):
         x = position % width
         y = position // width
         group = groups[(y >> bits) * blocks_wide + (x >> bits)]
-        green, red, blue, alpha = (rng.choice(symbols[(group, code)]) for code in range(4))
-        tokens.append(("literal", (alpha << 24) | (red << 16) | (green << 8) | blue))
+        green, red, blue, alpha = (rng.choice([s for s in symbols[(group, code)] if s < 256]) for code in range(4))
+        return ("literal", (alpha << 24) | (red << 16) | (green << 8) | blue)
+
+    if not row_copies:
+        tokens = [literal(position) for position in range(width * height)]
+    else:
+        # The copies' prefixes go into the codes before any literal is drawn from them.
+        plan = row_copy_plan(width, height, lambda position: ("literal", 0))
+        plan_spec = we.CodedSpec(width, height, plan, entropy_bits=bits, entropy_groups=groups)
+        add_copy_symbols(we.token_symbols(plan_spec), lengths, symbols)
+        tokens = row_copy_plan(width, height, literal)
     spec = we.CodedSpec(width, height, tokens, entropy_bits=bits, entropy_groups=groups, lengths=lengths)
     return we.encode(width, height, [], spec)
+
+
+def row_copy_plan(width, height, literal):
+    """First row in literals, middle rows copied from the row above, last row
+    in short literal runs at every quarter with copies between them."""
+    tokens = [literal(position) for position in range(width)]
+    for _ in range(1, height - 1):
+        tokens.append(("copy", width, width))
+    row_start = (height - 1) * width
+    run = 16
+    x = 0
+    while x < width:
+        end = min(x + run, width)
+        tokens.extend(literal(row_start + column) for column in range(x, end))
+        following = min(x + width // 4, width - run) if end < width - run else width
+        if following > end:
+            tokens.append(("copy", following - end, width))
+        x = following
+    return tokens
+
+
+def add_copy_symbols(token_symbols, lengths, symbols):
+    """Puts the length and distance prefixes of the copies into the forced
+    codes, in place of literal symbols, so every root table keeps its size."""
+    needed = {}
+    for group, items in token_symbols:
+        for code, symbol, _, _ in items:
+            if code is not None and (code == wl.DISTANCE or symbol >= 256):
+                needed.setdefault((group, code), set()).add(symbol)
+    for (group, code), extra in needed.items():
+        chosen = [s for s in symbols[(group, code)] if s not in extra]
+        keep = len(symbols[(group, code)]) - len(extra)
+        if code != wl.DISTANCE and len([s for s in chosen[:keep] if s < 256]) == 0:
+            raise ValueError("group %d code %d has no literal symbol left" % (group, code))
+        chosen = chosen[:keep] + sorted(extra)
+        alphabet = (280, 256, 256, 256, 40)[code]
+        symbols[(group, code)] = chosen
+        lengths[(group, code)] = chain_lengths(alphabet, chosen)
 
 
 def long_code(alphabet, used, subtrees):
@@ -585,7 +665,7 @@ CASES = [
     ("cache_on", "10-bit color cache, 300 colors",
      lambda: [pillow_webp(many_colors(40, 30, 300, 8))]),
     ("meta_codes", "entropy image with several prefix-code groups",
-     lambda: [pillow_webp(regions(64, 9))]),
+     lambda: [pillow_webp(regions(32, 9))]),
     ("repeat_rows", "copies of shifted rows",
      lambda: [pillow_webp(repeated(60, 12, 37, 10), quality=75, method=4)]),
     ("back_to_back", "three images in one case",
@@ -597,7 +677,7 @@ CASES = [
     ("wl_symbols_cache", "literal-heavy workload, 10-bit cache, 13-bit codes",
      lambda: [pillow_webp(many_colors(512, 12, 3000, 15))]),
     ("palette_wide", "1,024-wide palette image with a predictor",
-     lambda: [pillow_webp(smooth_palette(1024, 8, 4))]),
+     lambda: [pillow_webp(smooth_palette(1024, 4, 4))]),
 
     # crafted
     ("all_four_transforms", "color indexing, predictor, cross-color, subtract-green",
@@ -608,6 +688,10 @@ CASES = [
      lambda: [crafted_predictor(24, 12, lambda i, rng: rng.randrange(14, 256), 44)]),
     ("cross_first", "cross-color, subtract-green, predictor, 4-bit cache",
      lambda: [crafted_cross_first()]),
+    ("transform_orders", "three images whose transform orders cover every pair",
+     lambda: crafted_orders()),
+    ("plain_24x6", "short image without transforms or cache",
+     lambda: [crafted_plain(24, 6, 48, colors=3)]),
     ("code_lengths_1_15", "green and red codes of every length 1 to 15",
      lambda: [crafted_all_lengths()]),
     ("cache_11", "11-bit color cache, software path",
@@ -615,7 +699,7 @@ CASES = [
     ("width_2049", "width 2,049, software path",
      lambda: [crafted_plain(2049, 2, 35)]),
     ("tables_at_limit", "1,536 root entries, full-width entropy image",
-     lambda: [crafted_tables(2048, 5, [(8, 8, 8, 8, 8), (7, 6, 5, 4, 4)], 36)]),
+     lambda: [crafted_tables(2048, 5, [(8, 8, 8, 8, 8), (7, 6, 5, 4, 4)], 36, row_copies=True)]),
     ("tables_over_limit", "1,537 root entries, software path",
      lambda: [crafted_tables(16, 8, [(8, 8, 8, 8, 8), (7, 6, 5, 5, 0)], 37)]),
     ("second_at_limit", "1,536 second-level entries, 15-bit codes",

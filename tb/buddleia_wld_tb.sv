@@ -47,6 +47,7 @@ module buddleia_wld_tb;
   localparam string TRAFFIC_CASE = "natural_small";   // side-image reads
   localparam string SPILL_CASE   = "width_682";       // spill writes and far reads
   localparam string FAR_CASE     = "far_window_2048";  // long far copies past a full window
+  localparam string SWEEP_CASE   = "plain_24x6";       // victim and clean image of every sweep step
 
   // ==========================================================================
   // Clocks and resets
@@ -1749,7 +1750,7 @@ module buddleia_wld_tb;
     if (!$value$plusargs("sweep_step=%d", step)) begin
       step = 1;
     end
-    load_case(CLEAN_CASE, ok);
+    load_case(SWEEP_CASE, ok);
     if (!ok) begin
       return;
     end
@@ -2174,7 +2175,7 @@ module buddleia_wld_tb;
       "crafted": begin
         choose_cases({"all_four_transforms,predictor_width_17,predictor_green_byte,cross_first,code_lengths_1_15,",
                       "tables_at_limit,second_at_limit,narrow_copies,cache_run,cache_dither,cache_between_images,",
-                      "width_100,width_682,copy_length_9,cache_pending_hit"});
+                      "width_100,width_682,copy_length_9,cache_pending_hit,transform_orders"});
         play_list();
       end
       "stalls": test_stalls();
