@@ -1293,8 +1293,11 @@ Run                  Contents
                      ``predictor_width_17``, ``predictor_green_byte``,
                      ``cross_first``, ``code_lengths_1_15``, ``tables_at_limit``,
                      ``second_at_limit``, ``narrow_copies``, ``cache_run``,
-                     ``cache_dither``, ``cache_between_images``, ``width_100``,
-                     ``width_682`` and ``copy_length_9``
+                     ``cache_dither``, ``cache_between_images``,
+                     ``cache_pending_hit``, ``width_100``, ``width_682``,
+                     ``copy_length_9`` and ``transform_orders`` (three images
+                     whose transform orders use all 12 hand-offs between the
+                     lanes' units)
 ``stalls``           Input gaps, ``px_tready`` low and AXI stalls of 20% to 50%
                      each and a shared-buffer latency of 8 to 64 cycles, all drawn
                      from the seed, on ``natural_cache``, ``palette_4``,
@@ -1303,8 +1306,8 @@ Run                  Contents
 ``software``         ``width_2049``, ``tables_over_limit``, ``second_over_limit``
                      and ``cache_11``
 ``corrupt``          ``error_invalid_code``, ``error_copy_before_start``,
-                     ``error_copy_past_end``, ``error_truncated`` and
-                     ``error_then_image``
+                     ``error_copy_past_end``, ``error_truncated``,
+                     ``error_missing_row`` and ``error_then_image``
 ``axi_error``        SLVERR and DECERR on R (``natural_small``) and on B
                      (``width_682``), each followed by ``cache_run``
 ``abort``            Abort in mid-burst, after both ``tlast`` with pixels held
@@ -1315,6 +1318,7 @@ Run                  Contents
 ``reset_sweep``      ``rst_n``, ``ahb_hresetn`` and both, at their minimum lengths,
                      in each of the 24 ``clk`` cycles after a START and after the
                      last beat of an image, each followed by a clean image
+                     (``plain_24x6``)
 ``ahb``              Interrupt enables and clears, ABORT on an idle engine, and
                      three STARTs of which one runs, one waits and the third is
                      refused
