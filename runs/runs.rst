@@ -22,6 +22,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 005   76bce22   route          225,396  -0.957    -5,225.6  -0.004     0         \-   28,857         005
 006a  553a7f4   place          \-       -0.878    -2,471.3  \-         \-        \-   \-             006
 006b  553a7f4   place          213,886  -0.528    -636.6    +0.016     \-        \-   \-             006
+007   553a7f4   global route   219,485  -0.442    -424.3    -0.003     0         \-   \-             007
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -33,4 +34,6 @@ and cd8ef5f. Its slack is after the clock tree and hold repair, with propagated
 clocks at SS and FF and placement parasitics, and its overflow is that of the
 global route. Run 006a is the placement of the pipelined RTL without
 timing-driven rounds, judged on its legalized database, and run 006b the same
-netlist with them.
+netlist with them. Run 007 starts from the run 006b placement. Its slack is
+that of the clock stage (SS, placement parasitics, propagated clocks), and it
+read -0.556 ns at global route.
