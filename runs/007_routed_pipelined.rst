@@ -107,3 +107,23 @@ Wire length                          2,050,152 um
 Setup WNS (SS, global-route RC)      -555.5 ps
 Hold WNS before repair               -76.7 ps
 ===================================  ==================================
+
+Repair on the global routes fixed 372 slew violations (646 buffers, 118 cells
+resized) and added 510 hold buffers, ending at +13 ps by its own count. After
+detailed placement and the incremental route of the changed nets, the reports
+at SS on global-route parasitics read as follows.
+
+===================================  ==================================
+Figure                               After the repair on global routes
+===================================  ==================================
+Setup WNS                            -806.8 ps, the table loader's state
+                                     register to ``pt_open``
+Hold WNS                             -60.1 ps, window registers into the
+                                     clock-gated inputs of residual bank 0
+``rst_n`` bound                      -65.7 ps
+===================================  ==================================
+
+The hold misses at the residual banks' inputs appeared after the incremental
+route, so the repair did not see them. Each bank is now clocked through its
+own buffer, which adds its delay and wire to the bank's latency; the bank
+inputs' hold was not analysed further in this run.
