@@ -119,7 +119,7 @@ Figure                               After the repair on global routes
 Setup WNS                            -806.8 ps, the table loader's state
                                      register to ``pt_open``
 Hold WNS                             -60.1 ps, window registers into the
-                                     clock-gated inputs of residual bank 0
+                                     inputs of residual bank 0
 ``rst_n`` bound                      -65.7 ps
 ===================================  ==================================
 
