@@ -48,12 +48,12 @@ of that run. Runs are described in runs/.
 | Global route | no overflow | 0 overflow, 25.8% usage, 2,050,152 um | run 007, 553a7f4 |
 | Detailed route | no router violation | 1 (M4 spacing at a token bank's pins), 0 antenna violations | run 005, 76bce22 |
 | GDS | streamed with the platform's layer map | written, 1,189,167 fillers | run 005, 76bce22 |
-| `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 553a7f4 |
-| `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 553a7f4 |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 553a7f4 |
-| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 47 s in all | lock, design, bench, 553a7f4 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | coverage, 553a7f4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20, 4 survivors | mutants, 553a7f4 |
+| `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 41611f9 |
+| `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 41611f9 |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 41611f9 |
+| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 32.9 s in all on a quiet machine, 42 s with the flow running beside it | lock, design, bench, 41611f9 |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% | coverage, 41611f9 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20, 4 survivors | mutants, 41611f9 |
 | Routed timing (sign-off, extracted) | setup and hold met at every corner | func setup -1,042.7 ps (SS), -404.3 (TT), -58.5 (FF); func hold -8.8 ps worst; shift hold -402.9 ps (SS) | sign-off of run 005, 76bce22 |
 | Gate-level simulation | every run on both netlists | synthesized netlist of 553a7f4: every run fails from two random starts (AXI valids high in reset); of fefc089: 12 of 12 from every start; final netlist of the pipelined RTL not simulated yet | gatesim, efa36e1 and fefc089 |
 | IR drop, DRC, LVS, clocks, electrical, B0 ECO | signed off | not judged on a routed database of the pipelined RTL yet; run 007 is being routed at this commit | |
@@ -108,13 +108,20 @@ Open (each stands in signoff/pending or below):
 - The bound on ``rst_n`` still counts the reference latency of its input
   delay (614.9 ps), so the reset's wires miss it by 11.2 ps in run 007.
 - The hand-off views have not been built, and the B0 ECO has not been started.
-- The bench takes 47 s for its 12 runs on the pipelined RTL, over the 40 s aim.
-- Four mutants survive on the pipelined RTL: replay's `far_idle` stuck at 1
-  (argued equivalent: the copy's own queue entry holds every use of it), a lane's
-  transform route `route_from[t][u] && unit_out_valid[u]` stuck at 0 in lane 0,
-  the first stage of lane 3's reset synchronizer left unreset, and a bit of
-  `abort_settle`'s reset value, which only shortens the first abort after a
-  reset. The second and third need better tests.
+- Four mutants survive on the current RTL: replay's `far_idle` stuck at 1, whose
+  earlier equivalence argument does not hold across images (a far copy of the
+  next image may start while the current one still issues; not yet shown
+  reachable), replay's `ahead_bank[1]` stuck at 0 in `carry_select` (new with
+  commit b9e78c4), a bit of `abort_settle`'s reset value, which shortens only
+  the first abort after a reset, and the first stage of lane 3's reset
+  synchronizer left unreset, argued equivalent (the lane leaves reset one edge
+  earlier, which section 7.2 of the specification allows, and makes the same
+  idle update). The lane route survivor is killed by `transform_orders`.
+- Commit b9e78c4 registers the window's lane ports at both ends and the
+  row-free pulse into replay. Timed without placement, the endpoints below
+  +100 ps fell from 3,958 to 553, and synthesis gives 191,673 cells. Its
+  placement (run 008) was still running at this commit, and
+  `lane_pixel_cycles` still prints 2.00 with no cycle of margin.
 
 ## 3. Tools
 
