@@ -194,3 +194,14 @@ is built, and its coverage is listed below.
 |       | 5 / 9 = 2.22, and replay has no spare  |          |                                    | against 2.00, one cycle inside the     |
 |       | rate to recover.                       |          |                                    | limit (specification, section 10).     |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR18  | A far copy of the next image hangs the | high     | Each far job carries a tag of its  | ``far_next_image`` in ``test=crafted`` |
+|       | engine. The lookahead runs into the    |          | image and starts only once that    | (two 2,048-wide images, the second     |
+|       | next image while the current one still |          | image is active, and jobs queued   | opening with 4,096-pixel copies and a  |
+|       | issues, and a far-copy job of the next |          | for the next image do not hold     | copy 7,000 pixels back). It hung       |
+|       | image started against the current      |          | back its START (section 3.4).      | before the fix and passes now.         |
+|       | image's width and spill frontier, then |          | Built.                             |                                        |
+|       | held the next START forever (or read   |          |                                    |                                        |
+|       | the current image's spilled row when   |          |                                    |                                        |
+|       | it had one). Found by a surviving      |          |                                    |                                        |
+|       | mutant of far_idle.                    |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+

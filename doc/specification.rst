@@ -275,7 +275,11 @@ history.
 
 A far copy takes a read job from a 2-entry queue, which computes the source
 address (row times ``SPILL_PITCH``) and reads only the wanted pixels into the
-far buffer. Its reads follow rules 3 and 4 of section 6.
+far buffer. Its reads follow rules 3 and 4 of section 6. The lookahead runs
+into the next image while the current one still issues, so each job carries a
+tag of its image and starts only once that image is active, against that
+image's width and spill frontier. Jobs queued for the next image do not hold
+back its START (case ``far_next_image``).
 
 3.5  Wavefront and previous row
 ------------------------------------------------------------------------------

@@ -608,6 +608,20 @@ def crafted_far_window():
     return we.encode(width, height, transforms, we.CodedSpec(width, height, tokens))
 
 
+def crafted_far_next():
+    """Image A issues two long distance-1 copies while image B, 2,048 wide and
+    taller than the window, reaches a far copy within its first tokens."""
+    rng = random.Random(47)
+    width = 2048
+    first = [("literal", rng.getrandbits(32)), ("copy", 4095, 1), ("copy", 4096, 1)]
+    second = [("literal", rng.getrandbits(32)), ("copy", 4096, 1), ("copy", 4096, 1),
+              ("copy", 16, 3 * width + 856)]
+    second += [("literal", p) for p in random_pixels(rng, 64)]
+    second += [("copy", 2 * width - 80 - 1, 1)]
+    return [we.encode(width, 4, [], we.CodedSpec(width, 4, first)),
+            we.encode(width, 6, [], we.CodedSpec(width, 6, second))]
+
+
 class MissingRow:
     """Image whose table stream ends before its last entropy row."""
 
@@ -738,6 +752,8 @@ CASES = [
      lambda: [crafted_palette_workload()]),
     ("far_window_2048", "2,048 wide, far copies up to 4,096 long past a full window",
      lambda: [crafted_far_window()]),
+    ("far_next_image", "far copy of the next image while the first still issues",
+     lambda: crafted_far_next()),
     ("error_missing_row", "table stream ends before the last entropy row",
      lambda: [crafted_missing_row()]),
 ]

@@ -973,6 +973,7 @@ module wld_replay
   logic              pipe_empty;
   logic              spill_idle;
   logic              far_idle;
+  logic              far_current_idle;
 
   // Even and odd far pixels sit in separate halves, so the two pixels at
   // the read pointer need one 16-way select each.
@@ -1255,7 +1256,7 @@ module wld_replay
   // lanes, and lookups wait for the clear.
   assign start_drained  = head_valid && (head.kind == ENTRY_START) && !flush
                        && pipe_empty && cache_insert_idle && (insert_outstanding == '0)
-                       && spill_idle && far_idle;
+                       && spill_idle && far_current_idle;
   assign clear_go       = start_drained && !clear_issued;
   assign start_ready    = start_drained && clear_issued && (clear_settle == '0)
                        && lanes_idle && window_lanes_drained;
@@ -1922,6 +1923,9 @@ module wld_replay
   far_state_t  far_state;
   logic [1:0][64:0] far_job;
   logic [1:0]  far_job_count;
+  logic [1:0]  far_job_image;
+  logic        far_push_image;
+  logic        far_active_image;
   logic        far_job_pop;
   logic        far_job_start;
   logic [13:0] job_row;
@@ -1982,14 +1986,35 @@ module wld_replay
     end
   end
 
+  // image tags of far jobs
+  // The lookahead runs into the next image while the current one still
+  // issues, so each job carries a tag of its image and starts only once that
+  // image is active. Untagged, a job of the next image planned against the
+  // current image's width and spill frontier, and could wait on it forever.
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      far_push_image   <= 1'b0;
+      far_active_image <= 1'b0;
+    end else begin
+      if (look_advance && look[STAGE_FAR].valid && look[STAGE_FAR].kind == ENTRY_START) begin
+        far_push_image <= !far_push_image;
+      end
+      if (start_ready) begin
+        far_active_image <= !far_active_image;
+      end
+    end
+  end
+
   always_ff @(posedge unit_clock) begin
     if (far_job_pop) begin
-      far_job[0] <= far_job[1];
+      far_job[0]       <= far_job[1];
+      far_job_image[0] <= far_job_image[1];
     end
     if (far_job_push) begin
       far_job[far_job_pop ? 2'(far_job_count) - 2'd1 : 2'(far_job_count)]
         <= {far_job_divided, look[STAGE_FAR].row, look[STAGE_FAR].column, far_job_offset,
             look[STAGE_FAR].length_minus_one};
+      far_job_image[far_job_pop ? 2'(far_job_count) - 2'd1 : 2'(far_job_count)] <= far_push_image;
     end
   end
 
@@ -2011,7 +2036,7 @@ module wld_replay
   // Distances below 8192 come already divided from the lookahead, so only
   // longer ones wait for the sequential divider.
   assign far_job_start     = (far_state == FAR_IDLE) && (far_job_count != '0) && image_active && !flush
-                          && !far_divider_busy;
+                          && (far_job_image[0] == far_active_image) && !far_divider_busy;
   assign far_divider_start = far_job_start && !job_divided;
   assign far_job_pop       = far_job_start;
 
@@ -2300,6 +2325,10 @@ module wld_replay
 
   assign far_idle = (far_state == FAR_IDLE) && (far_job_count == '0) && (far_bursts_open == '0)
                  && !far_ar_valid && (far_count == '0);
+
+  // Jobs already queued for the next image must not hold back its start
+  assign far_current_idle = (far_state == FAR_IDLE) && (far_bursts_open == '0) && !far_ar_valid && (far_count == '0)
+                         && ((far_job_count == '0) || (far_job_image[0] != far_active_image));
 
   // ==========================================================================
   // Errors and quiet

@@ -16,6 +16,8 @@ module buddleia_wld_tb;
   parameter real HCLK_PHASE_NS     = 0.731;
   parameter int  MEMORY_LATENCY    = 32;
   parameter int  SWEEP_CYCLES      = 24;      // clk cycles covered after a start or a done
+  parameter int  ABORT_LEAD_FIRST  = 10;      // bs_ release to ABORT write after a core reset, clk cycles
+  parameter int  ABORT_LEAD_STEPS  = 16;      // leads swept, each at three hclk phases
   parameter int  WATCHDOG_US       = 3000;
   parameter real DRIVE_DELAY_NS    = 0.2;     // inputs change this long after their clock edge
 
@@ -48,6 +50,7 @@ module buddleia_wld_tb;
   localparam string SPILL_CASE   = "width_682";       // spill writes and far reads
   localparam string FAR_CASE     = "far_window_2048";  // long far copies past a full window
   localparam string SWEEP_CASE   = "plain_24x6";       // victim and clean image of every sweep step
+  localparam string SOFTWARE_CASE = "cache_11";        // software-path image ahead of a queued START
 
   // ==========================================================================
   // Clocks and resets
@@ -2074,6 +2077,88 @@ module buddleia_wld_tb;
       $display("ABORT, START, ABORT done at cycle %0d, images %0d", cycle, int'(count_after[15:0]) - image_count_mark);
     end
 
+    // First abort after a core reset, taken just after a queued START
+    // The software-path image holds pass 1 while its bit stream is paused, so a second START waits. The
+    // bit stream is released a swept number of cycles before the ABORT, and the second image gets no word
+    // until the check is over. An abort that took the second START cannot end before that image's tlast,
+    // so IMAGE_COUNT must not rise by 2 while its words are withheld.
+    load_case(SOFTWARE_CASE, ok);
+    if (ok) begin
+      int taken;
+      taken = 0;
+      for (int step = 0; step < 3 * ABORT_LEAD_STEPS; step++) begin
+        logic [31:0] status;
+        int          rise;
+        int          lead;
+        realtime     hclk_edge;
+        lead = ABORT_LEAD_FIRST + step / 3;
+        pulse_resets(1'b1, 1'b0, 0);
+        u_bs_source.paused = 1'b1;
+        arm_case(1'b0);
+        configure_case();
+        mark_image_count();
+        start_image("abort after a core reset");
+        limit = cycle + 4000;
+        do begin
+          reg_read(REG_STATUS, status);
+        end while ((status[STATUS_PENDING] || !status[STATUS_BUSY]) && cycle < limit);
+        command(COMMAND_START, error);
+        if (error) begin
+          fail($sformatf("abort after a core reset: START refused behind a busy image, STATUS %h", status));
+        end
+
+        // The clk edge that releases bs_ is taken at one of three phases to hclk, so the ABORT reaches
+        // the core at every cycle offset from the START that pass 1 takes.
+        do begin
+          @(posedge hclk);
+          hclk_edge = $realtime;
+          @(posedge clk);
+        end while ($rtoi(($realtime - hclk_edge) * 3.0 / clk_period_ns) != step % 3);
+        #(DRIVE_DELAY_NS);
+        u_bs_source.paused = 1'b0;
+        wait_clk(lead);
+        command(COMMAND_ABORT, error);
+        if (error) begin
+          fail($sformatf("abort after a core reset, lead %0d: ABORT refused", lead));
+        end
+
+        // second image withheld
+        limit = cycle + 400;
+        rise = 0;
+        while (cycle < limit && rise < 2) begin
+          reg_read(REG_IMAGE_COUNT, value);
+          rise = int'(value[15:0]) - image_count_mark;
+        end
+        if (rise >= 2) begin
+          fail($sformatf("abort after a core reset, lead %0d: IMAGE_COUNT rose by %0d with the second image's pt_ words withheld",
+                         lead, rise));
+        end
+
+        push_streams();
+        wait_irq_bit_kept(IRQ_ABORTED, int'(case_bound()), $sformatf("abort after a core reset, lead %0d", lead));
+        wait_idle(int'(case_bound()), "abort after a core reset", idle);
+        reg_read(REG_IMAGE_COUNT, value);
+        rise = int'(value[15:0]) - image_count_mark;
+        if (rise == 2) begin
+          taken++;
+          if (u_bs_source.remaining() != 0 || u_pt_source.remaining() != 0) begin
+            fail($sformatf("abort after a core reset, lead %0d: second image taken but not drained", lead));
+          end
+        end else if (rise != 1) begin
+          fail($sformatf("abort after a core reset, lead %0d: IMAGE_COUNT rose by %0d", lead, rise));
+        end
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+      if (taken == 0 || taken == 3 * ABORT_LEAD_STEPS) begin
+        fail($sformatf("abort after a core reset: the second START was taken in %0d of %0d steps", taken,
+                       3 * ABORT_LEAD_STEPS));
+      end
+      $display("abort after a core reset: second START taken in %0d of %0d steps, done at cycle %0d", taken,
+               3 * ABORT_LEAD_STEPS, cycle);
+      pulse_resets(1'b1, 1'b0, 0);
+      play_case(CLEAN_CASE);
+    end
+
     // Abort with no image open, then an image that must not be swallowed
     command(COMMAND_ABORT, error);
     wait_idle(2000, "abort when idle", idle);
@@ -2175,7 +2260,7 @@ module buddleia_wld_tb;
       "crafted": begin
         choose_cases({"all_four_transforms,predictor_width_17,predictor_green_byte,cross_first,code_lengths_1_15,",
                       "tables_at_limit,second_at_limit,narrow_copies,cache_run,cache_dither,cache_between_images,",
-                      "width_100,width_682,copy_length_9,cache_pending_hit,transform_orders"});
+                      "width_100,width_682,copy_length_9,cache_pending_hit,transform_orders,far_next_image"});
         play_list();
       end
       "stalls": test_stalls();
