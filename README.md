@@ -108,15 +108,18 @@ Open (each stands in signoff/pending or below):
 - The bound on ``rst_n`` still counts the reference latency of its input
   delay (614.9 ps), so the reset's wires miss it by 11.2 ps in run 007.
 - The hand-off views have not been built, and the B0 ECO has not been started.
-- Four mutants survive on the current RTL: replay's `far_idle` stuck at 1, whose
-  earlier equivalence argument does not hold across images (a far copy of the
-  next image may start while the current one still issues; not yet shown
-  reachable), replay's `ahead_bank[1]` stuck at 0 in `carry_select` (new with
-  commit b9e78c4), a bit of `abort_settle`'s reset value, which shortens only
-  the first abort after a reset, and the first stage of lane 3's reset
-  synchronizer left unreset, argued equivalent (the lane leaves reset one edge
-  earlier, which section 7.2 of the specification allows, and makes the same
-  idle update). The lane route survivor is killed by `transform_orders`.
+- At commit 41611f9 four mutants survived (28 of 30 and 18 of 20 caught):
+  replay's `far_idle` stuck at 1, replay's `ahead_bank[1]` stuck at 0 in
+  `carry_select` (new with commit b9e78c4), a bit of `abort_settle`'s reset
+  value, and the first stage of lane 3's reset synchronizer left unreset,
+  argued equivalent (the lane leaves reset one edge earlier, which section 7.2
+  of the specification allows, and makes the same idle update). The case
+  built for `far_idle` found a real hang, a far copy of the next image started
+  against the current image (DR18), fixed in efa0f08. A sweep of an ABORT
+  against a START taken inside pass 1 fails on a planted fault but not on the
+  `abort_settle` mutant, whose path appears unreachable. The mutation run on
+  the fixed RTL was still running at this commit. The lane route survivor is
+  killed by `transform_orders`.
 - Commit b9e78c4 registers the window's lane ports at both ends and the
   row-free pulse into replay. Timed without placement, the endpoints below
   +100 ps fell from 3,958 to 553, and synthesis gives 191,673 cells. Its
