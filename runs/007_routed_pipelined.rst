@@ -127,3 +127,33 @@ The hold misses at the residual banks' inputs appeared after the incremental
 route, so the repair did not see them. Each bank is now clocked through its
 own buffer, which adds its delay and wire to the bank's latency; the bank
 inputs' hold was not analysed further in this run.
+
+3  Detailed route
+==============================================================================
+
+The detailed router started from 69,300 violations after its first pass and
+reached 1 after its eighth, which it kept through the remaining iterations. It
+took 88.6 minutes on 12 threads with a peak of 29.1 GB; the whole route stage
+took 9,843 s.
+
+===================================  ==================================
+Figure                               Detailed route
+===================================  ==================================
+Router violations left               1 (M4 spacing, below)
+Wire length                          1,714,245 um (M3 670,049, M2
+                                     419,046, M4 328,350, M5 165,734,
+                                     M6 122,665, M7 8,399)
+Vias                                 2,441,613
+Antenna violations (check_antennas)  0 nets, 0 pins
+Cells                                221,650, 3,275 of them SLVT
+===================================  ==================================
+
+The violation left is the one of run 005, at the same place: a wire of the
+color cache's bank 2 read data against a pin of token bank 1.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_token_buffer.u_token_bank1.u_macro
+             net:u_color_cache.u_cache_bank2.read_data\[0\]
+       bbox = (79.1300, 44.1600) - (79.1870, 44.2080) on Layer M4
