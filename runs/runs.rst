@@ -22,7 +22,8 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 005   76bce22   route          225,396  -0.957    -5,225.6  -0.004     0         \-   28,857         005
 006a  553a7f4   place          \-       -0.878    -2,471.3  \-         \-        \-   \-             006
 006b  553a7f4   place          213,886  -0.528    -636.6    +0.016     \-        \-   \-             006
-007   553a7f4   global route   219,485  -0.442    -424.3    -0.003     0         \-   \-             007
+007   553a7f4   route          221,650  -0.442    -424.3    -0.003     0         1    \-             007
+008   3b63540   place          216,107  -0.252    -352.8    +0.017     \-        \-   \-             008
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
