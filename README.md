@@ -17,7 +17,7 @@ carries configuration and status. The block is one flat ASAP7 level,
 `buddleia_wld`, with 14 SRAM macros, timed at 1.067 GHz (`clk`) and 400 MHz
 (`hclk`) in mode `func` and 100 MHz in mode `shift`.
 
-![Placed block, run 006b: the 14 macros in their columns, cells in blue, the M7 bands hatched](runs/006_placement.png)
+![Routed block, run 007: M3 to M7 of the GDS, the 14 macros in their columns](runs/007_routed.png)
 
 The design is **not signed off**. The RTL, its testbench and model, the
 constraints and the whole flow from synthesis to GDS exist at full size. The
@@ -38,7 +38,7 @@ of that run. Runs are described in runs/.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.067 GHz (0.937 ns) | placed setup WNS -528.2 ps, TNS -636.6 ns, 4,687 failing endpoints (SS, ideal clocks); after the tree and repair -442.3 ps, 5,473 endpoints; at global route -555.5 ps | runs 006b and 007, 553a7f4 |
-| Placed WNS for the trial netlist | no worse than -47 ps | -528.2 ps, open | run 006b, 553a7f4 |
+| Placed WNS for the trial netlist | no worse than -47 ps | -252.0 ps, TNS -352.8 ns, 4,300 failing endpoints, open | run 008, 3b63540 |
 | Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -3.3 ps, shift -0.2 ps after hold repair at SS and FF on placement parasitics, 4,300 hold buffers in func; -76.7 ps at global route before its repair | run 007, 553a7f4 |
 | Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 187,408 after synthesis | run 006, 553a7f4 |
 | SLVT share | at most 28% of cells | 1.5% (3,234 of 219,485) after the clock stage | run 007, 553a7f4 |
@@ -46,8 +46,8 @@ of that run. Runs are described in runs/.
 | Clock skew, insertion | 47 ps, 500 ps (project's targets) | 382.2 ps and 832.4 ps at SS, 234.7 ps and 508.4 ps at FF | run 005, 76bce22 |
 | Outline | 1.5:1 at 53% utilization | 375.840 x 250.560 um die, 52.95% at the floorplan | run 004, 76bce22 |
 | Global route | no overflow | 0 overflow, 25.8% usage, 2,050,152 um | run 007, 553a7f4 |
-| Detailed route | no router violation | 1 (M4 spacing at a token bank's pins), 0 antenna violations | run 005, 76bce22 |
-| GDS | streamed with the platform's layer map | written, 1,189,167 fillers | run 005, 76bce22 |
+| Detailed route | no router violation | 1 (M4 spacing at token bank 1's pins, as in run 005), 0 antenna violations, 1,714,245 um | run 007, 553a7f4 |
+| GDS | streamed with the platform's layer map | written | run 007, 553a7f4 |
 | `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 41611f9 |
 | `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 41611f9 |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 41611f9 |
