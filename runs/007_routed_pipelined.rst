@@ -157,3 +157,67 @@ color cache's bank 2 read data against a pin of token bank 1.
        srcs: inst:u_token_buffer.u_token_bank1.u_macro
              net:u_color_cache.u_cache_bank2.read_data\[0\]
        bbox = (79.1300, 44.1600) - (79.1870, 44.2080) on Layer M4
+
+4  Fill, stream-out and the project's checks
+==============================================================================
+
+The final stage placed the fill and wrote the GDS with the platform's layer
+map in 90 s; the picture (007_routed.png) shows M3 to M7 of that GDS. The
+project's layout check (scripts/check_layout.tcl) read the final database at
+both corners.
+
+======================  ==========================  ==========================
+Check                   SS                          FF
+======================  ==========================  ==========================
+SLVT share              1.5% (3,275 of 221,650)     same
+Hold buffers            5,819, 1.97% of cell area   same
+M7 bands, reservation   2 bands, 127.4 um; 0 nets   same
+Clock skew (47 ps)      282.2 ps, fails             165.1 ps, fails
+Insertion (500 ps)      736.4 ps, fails             441.5 ps, passes
+======================  ==========================  ==========================
+
+Against run 005 (382.2 ps and 832.4 ps at SS) the SRAM buffers and the hclk
+delay line took about 100 ps off both, but the gated branches are still not
+balanced.
+
+5  Sign-off
+==============================================================================
+
+The whole sign-off was started on the final database and GDS from a copy of
+the repository at commit efa36e1, whose RTL, constraints and flow are exactly
+those of this run (its synthesis key equals the stored one), on 12 cores.
+That copy stands outside the project's folder, so lock was not applicable
+there; it passes in the project. The groups that had ended when this record
+was written are listed below; the rest were still running.
+
+============  ==============================================================
+Check         Result on run 007
+============  ==============================================================
+design        14 of 14 items
+bench         16 of 16 items
+coverage      3 of 3 items
+mutants       both bars met
+size          cells over the ceiling (pending)
+structure     the four ``px_tkeep`` entries of [[allow]] match no finding
+              in this netlist, which keeps the constant outputs as
+              listed under other names (10 constant outputs listed)
+equiv         every item passed (scan_en and scan_mode at 0); fails only on
+              its stale pending row
+placement     every item passed; fails only on its stale pending row
+gatesim       the final netlist passes its 12 runs; the synthesized netlist
+              fails all 12 from two random starts with m_axi_wvalid and
+              arvalid high in reset, the fault fixed in fefc089
+rtl           13 of 440 outputs, 6,258 of 26,370 registers and the chip
+              enables of the four residual banks differ from the RTL or are
+              not matched
+============  ==============================================================
+
+The rtl check matched no partner for 1,525 registers of the netlist and 1,761
+of the RTL. The synthesized netlist already names these registers by number
+(``_193537_`` and so on, clocked by a lane's gated clock), so synthesis loses
+their names, and the check then counts everything in their cones as
+different: 5,941 of the points are unmatched, 334 differ and 85 are
+undecided. Of the points that differ, the first are replay's far-copy
+address registers. Whether these are more than the lost names was not traced
+in this run, so the rtl check stands as a miss of the flow's synthesis and is
+listed.
