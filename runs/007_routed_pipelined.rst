@@ -204,9 +204,10 @@ structure     the four ``px_tkeep`` entries of [[allow]] match no finding
 equiv         every item passed (scan_en and scan_mode at 0); fails only on
               its stale pending row
 placement     every item passed; fails only on its stale pending row
-gatesim       the final netlist passes its 12 runs; the synthesized netlist
-              fails all 12 from two random starts with m_axi_wvalid and
-              arvalid high in reset, the fault fixed in fefc089
+gatesim       the final netlist passes its 12 runs from every start (48
+              of 48); the synthesized netlist fails all 12 from two random
+              starts with m_axi_wvalid and arvalid high in reset, the fault
+              fixed in fefc089
 rtl           13 of 440 outputs, 6,258 of 26,370 registers and the chip
               enables of the four residual banks differ from the RTL or are
               not matched
