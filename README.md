@@ -20,14 +20,15 @@ carries configuration and status. The block is one flat ASAP7 level,
 ![Routed block, run 007: M3 to M7 of the GDS, the 14 macros in their columns](runs/007_routed.png)
 
 The design is **not signed off**. The RTL, its testbench and model, the
-constraints and the whole flow from synthesis to GDS exist at full size. The
-first full pass (run 005) took an older placement through the clock tree,
-routing, fill and stream-out. Run 007 takes the pipelined RTL (commit 553a7f4,
-placement of run 006b) through the new clock stage and global routing;
-detailed routing, fill and the whole sign-off of it were still running at this
-commit. Placed and routed timing still misses the target, and the RTL is not
-frozen. The figures below come from the commits and runs named in each row;
-this README was written at the commit that carries it.
+constraints and the whole flow from synthesis to GDS exist at full size. Run
+007 took the pipelined RTL of commit 553a7f4 (placement of run 006b) through
+the clock tree, routing, fill and stream-out, and the whole sign-off was
+started on it; its groups that had ended are in runs/007, the rest was still
+running at this commit, so runs/signoff.csv holds only the front checks. The
+RTL has since gained registered window lane ports (run 008, placed at
+-252.0 ps) and two functional fixes, so placed timing still misses its target
+and the RTL is not frozen. The figures below come from the commits and runs
+named in each row; this README was written at the commit that carries it.
 
 ## 1. Targets and measured results
 
@@ -42,8 +43,8 @@ of that run. Runs are described in runs/.
 | Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -3.3 ps, shift -0.2 ps after hold repair at SS and FF on placement parasitics, 4,300 hold buffers in func; -76.7 ps at global route before its repair | run 007, 553a7f4 |
 | Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 187,408 after synthesis | run 006, 553a7f4 |
 | SLVT share | at most 28% of cells | 1.5% (3,234 of 219,485) after the clock stage | run 007, 553a7f4 |
-| Hold buffers | under 10% of cell area | 1.67% (4,989) | run 005, 76bce22 |
-| Clock skew, insertion | 47 ps, 500 ps (project's targets) | 382.2 ps and 832.4 ps at SS, 234.7 ps and 508.4 ps at FF | run 005, 76bce22 |
+| Hold buffers | under 10% of cell area | 1.97% (5,819) | run 007, 553a7f4 |
+| Clock skew, insertion | 47 ps, 500 ps (project's targets) | 282.2 ps and 736.4 ps at SS, 165.1 ps and 441.5 ps at FF | run 007, 553a7f4 |
 | Outline | 1.5:1 at 53% utilization | 375.840 x 250.560 um die, 52.95% at the floorplan | run 004, 76bce22 |
 | Global route | no overflow | 0 overflow, 25.8% usage, 2,050,152 um | run 007, 553a7f4 |
 | Detailed route | no router violation | 1 (M4 spacing at token bank 1's pins, as in run 005), 0 antenna violations, 1,714,245 um | run 007, 553a7f4 |
@@ -55,8 +56,9 @@ of that run. Runs are described in runs/.
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | coverage, 41611f9 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20, 4 survivors | mutants, 41611f9 |
 | Routed timing (sign-off, extracted) | setup and hold met at every corner | func setup -1,042.7 ps (SS), -404.3 (TT), -58.5 (FF); func hold -8.8 ps worst; shift hold -402.9 ps (SS) | sign-off of run 005, 76bce22 |
-| Gate-level simulation | every run on both netlists | synthesized netlist of 553a7f4: every run fails from two random starts (AXI valids high in reset); of fefc089: 12 of 12 from every start; final netlist of the pipelined RTL not simulated yet | gatesim, efa36e1 and fefc089 |
-| IR drop, DRC, LVS, clocks, electrical, B0 ECO | signed off | not judged on a routed database of the pipelined RTL yet; run 007 is being routed at this commit | |
+| Gate-level simulation | every run on both netlists | final netlist of run 007: 12 of 12 from every start; its synthesized netlist fails every run from two random starts (AXI valids high in reset), fixed in fefc089 (12 of 12) | sign-off of run 007, and gatesim at fefc089 |
+| RTL against final netlist | every register and output matches | 13 outputs, 6,258 registers and 4 macro inputs unmatched or different, most behind 1,525 registers that synthesis leaves unnamed | sign-off of run 007, efa36e1 |
+| IR drop, DRC, LVS, clocks, electrical, routed slack, B0 ECO | signed off | still running on run 007 at this commit; B0 ECO not started | |
 
 ## 2. What is closed and what is open
 
@@ -100,11 +102,16 @@ Open (each stands in signoff/pending or below):
   worst, between replay's enable register and its clock gate, because the
   gated trees hang below clock gates high in the register tree (run 005:
   381.0 ps of skew and 832.4 ps of insertion at SS).
-- Run 007 is the first routing of the pipelined RTL, and its detailed route,
-  fill and sign-off were still running at this commit. Its netlist predates
-  fefc089, which forces the AXI master's valids low in reset (the synthesized
-  netlist of 553a7f4 failed every gate-level run from random start states).
-  Run 005 (RTL of 76bce22) remains the only streamed GDS.
+- Run 007 is the first routed and streamed database of the pipelined RTL
+  (1 router violation, the same M4 spacing at token bank 1's pins as run 005).
+  Its sign-off had not ended at this commit: size, structure, equiv, gatesim,
+  placement and rtl are judged (runs/007, section 5), slack, electrical,
+  clocks, crossings, power, IR, DRC and LVS are not. Its netlist predates
+  fefc089 (AXI valids in reset) and efa0f08 (far copy of the next image).
+- Synthesis leaves 1,525 registers unnamed (numbered cells on the lanes'
+  gated clocks), so the rtl check cannot match them and counts their cones as
+  different; whether anything more differs (334 points, first replay's
+  far-copy address) is not traced yet.
 - The bound on ``rst_n`` still counts the reference latency of its input
   delay (614.9 ps), so the reset's wires miss it by 11.2 ps in run 007.
 - The hand-off views have not been built, and the B0 ECO has not been started.
