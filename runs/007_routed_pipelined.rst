@@ -208,6 +208,9 @@ gatesim       the final netlist passes its 12 runs from every start (48
               of 48); the synthesized netlist fails all 12 from two random
               starts with m_axi_wvalid and arvalid high in reset, the fault
               fixed in fefc089
+power         every item passed; fails only on its stale pending row
+crossings     every item passed; fails only on its stale pending row
+grid          every item passed; fails only on its stale pending row
 rtl           13 of 440 outputs, 6,258 of 26,370 registers and the chip
               enables of the four residual banks differ from the RTL or are
               not matched

@@ -105,8 +105,8 @@ Open (each stands in signoff/pending or below):
 - Run 007 is the first routed and streamed database of the pipelined RTL
   (1 router violation, the same M4 spacing at token bank 1's pins as run 005).
   Its sign-off had not ended at this commit: size, structure, equiv, gatesim,
-  placement and rtl are judged (runs/007, section 5), slack, electrical,
-  clocks, crossings, power, IR, DRC and LVS are not. Its netlist predates
+  placement, power, crossings, grid and rtl are judged (runs/007, section 5),
+  slack, electrical, clocks, IR, DRC and LVS are not. Its netlist predates
   fefc089 (AXI valids in reset) and efa0f08 (far copy of the next image).
 - Synthesis leaves 1,525 registers unnamed (numbered cells on the lanes'
   gated clocks), so the rtl check cannot match them and counts their cones as
