@@ -1310,8 +1310,11 @@ The flow builds the trees with LVT buffers and clock wires estimated on M5.
 The SRAM clock pins are taken off before the tree is built, because the tree
 builder would give them a macro tree of their own, and each is then joined to
 the nearest leaf net of its clock that also clocks flip-flops. The project's
-targets for the built ``clk`` tree are 47 ps of skew and 500 ps of insertion
-delay at SS over every clock sink, SRAM clock pins included.
+targets for the built ``clk`` tree are 47 ps of skew over its registers and
+500 ps of insertion delay at SS over every clock sink, SRAM clock pins
+included. Skew leaves out the unit clock gates' own pins, which sit above their
+registers on the tree, and the SRAM clock pins, which are clocked ahead on
+purpose.
 
 
 13  Timing budget

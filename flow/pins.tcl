@@ -9,6 +9,7 @@ proc place_design_pins {} {
     set edges {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "FIRM"} continue
         set name [$bterm getName]
         set found 0
         foreach {pattern edge layer} $pin_sides {

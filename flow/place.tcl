@@ -50,9 +50,17 @@ write_db $out/${design}_repaired.odb
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-# Setup is repaired after the clock tree only. At this size one pass of
-# repair_timing over the failing endpoints of the placement did not finish in
-# 7 minutes.
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# SLVT is free from here on, and its share of cells is counted at the end of
+# the flow. On run 010's placement this step took 62 s and moved the worst
+# slack from -253.2 to -5.4 ps with 245 Vt swaps and 5 larger cells.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 detailed_placement
 optimize_mirroring
 check_placement -verbose

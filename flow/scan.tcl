@@ -121,9 +121,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ----------------------------------------------------------------------------
 
 # The chains are ordered by location, so the cells get a first, untimed
-# placement here, and the pins follow it.
+# placement here.
 global_placement -skip_io -density $place_density
-place_design_pins
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -195,5 +194,47 @@ foreach {root count} [list clk $clk_chains hclk $hclk_chains] {
     }
 }
 close $chain_file
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The scan ports are made in this session, so STA cannot find them, and
+# place_pins took no edge constraint for them (STA-0366). In run 010 they all
+# sat in the south-west corner, up to 347 um from their chains (scan_out[13]
+# at -53.7 ps). Each is now drawn on the south edge below its chain's end, on
+# the nearest free track, and place_pins leaves such firm pins where they are.
+foreach {pattern edge scan_layer} $pin_sides {
+    if {[string match $pattern "scan_in\[0\]"]} break
+}
+set layer [[ord::get_db_tech] findLayer $scan_layer]
+set reference [lindex [[lindex [[$block findBTerm rst_n] getBPins] 0] getBoxes] 0]
+set pin_width  [expr {[$reference xMax] - [$reference xMin]}]
+set pin_height [expr {[$reference yMax] - [$reference yMin]}]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] track_origin track_count track_step
+set edge_y [[$block getDieArea] yMin]
+set taken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach {port pin_name} {scan_in SI scan_out QN} {
+        set bterm [$block findBTerm "$port\[$chain\]"]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq $pin_name} {
+                set end_box [[$iterm getInst] getBBox]
+            }
+        }
+        set track [expr {round((([$end_box xMin] + [$end_box xMax]) / 2.0 - $track_origin) / $track_step)}]
+        while {$track in $taken} {
+            incr track 2
+        }
+        lappend taken $track [expr {$track - 1}] [expr {$track + 1}]
+        set x [expr {$track_origin + $track * $track_step}]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x - $pin_width / 2}] $edge_y \
+            [expr {$x + $pin_width / 2}] [expr {$edge_y + $pin_height}]
+        $bpin setPlacementStatus FIRM
+    }
+}
+
+place_design_pins
 
 write_db $out/$design.odb

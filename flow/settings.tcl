@@ -41,8 +41,9 @@ set cell_lefs     [list \
 # ----------------------------------------------------------------------------
 
 # Flip-flops, clock gates and clock buffers are LVT. Logic maps to LVT and
-# RVT. SLVT is kept out of synthesis and placement and is left to timing
-# repair after the clock tree, where the share of cells is counted.
+# RVT. SLVT is kept out of synthesis and global placement and is left to the
+# setup repairs after placement and after the clock tree. Its share of cells
+# is counted on the final layout.
 set synth_vts     {L R}
 set flop_vt       L
 set barred_vts    {SL}
@@ -118,3 +119,8 @@ set hclk_chains       1
 set place_density     0.60
 set presize_margin_ps 200
 set presize_passes    5
+
+# Setup repair after legalization covers a tenth of the failing endpoints in
+# at most ten passes, like the one after the clock tree.
+set place_repair_tns    10
+set place_repair_passes 10

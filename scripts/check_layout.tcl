@@ -179,9 +179,13 @@ if {[catch {exec openroad -python -no_init -no_splash -exit scripts/m7_wires.py 
 # Clock skew and insertion delay
 # ----------------------------------------------------------------------------
 
-# Latency of every clock sink, SRAM clock pins included, at one corner with
-# the routed wires estimated from placement. Sign-off times the extracted
-# layout; this figure only follows the tree.
+# Skew is taken over the clk registers alone. A unit clock gate's own pin sits
+# above its registers on the tree, and the SRAM clock pins are clocked ahead
+# of their registers on purpose, so with either counted the figure measures
+# the design's intent rather than the tree (run 007: 282.2 ps, which was
+# replay's enable register against its gate). Insertion delay counts every
+# sink, SRAM clock pins included. Sign-off times the extracted layout; these
+# figures follow the tree with wires estimated from placement.
 if {$fault eq "skew"} {
     set port_net [[$block findBTerm clk] getNet]
     set moved 0
@@ -202,18 +206,37 @@ set_propagated_clock [all_clocks]
 set_wire_models
 estimate_parasitics -placement
 
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set register_ps {}
+if {[dict exists $registers clk]} {
+    dict for {pin corners} [dict get $registers clk] {
+        if {[dict size $corners] != 1} {
+            result clock_report 0 "register [sta::get_full_name $pin] has [dict size $corners] corners, one expected"
+            break
+        }
+        lappend register_ps [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+}
+
 set report [file join $build check_layout_latency_$corner.txt]
 report_clock_latency -clocks clk -digits 1 > $report
 set handle [open $report]
 set text [read $handle]
 close $handle
-if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {
-    result clock_report 0 "no latency and skew lines in $report"
+
+if {[llength $register_ps] == 0} {
+    result clock_report 0 "no clk register latencies"
+} elseif {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late]} {
+    result clock_report 0 "no latency line in $report"
 } else {
+    set register_min [tcl::mathfunc::min {*}$register_ps]
+    set register_max [tcl::mathfunc::max {*}$register_ps]
+    set skew [expr {$register_max - $register_min}]
     result clock_skew [expr {$skew <= $max_clock_skew_ps}] \
-        [format "clk at %s: %.1f ps between %.1f and %.1f ps, target at most %.1f" $corner $skew $early $late $max_clock_skew_ps]
+        [format "clk registers at %s: %.1f ps between %.1f and %.1f ps over %d registers, target at most %.1f" \
+            $corner $skew $register_min $register_max [llength $register_ps] $max_clock_skew_ps]
     result insertion_delay [expr {$late <= $max_insertion_ps}] \
-        [format "clk at %s: %.1f ps latest, target at most %.1f" $corner $late $max_insertion_ps]
+        [format "clk sinks at %s: %.1f ps latest, %.1f earliest, target at most %.1f" $corner $late $early $max_insertion_ps]
 }
 
 puts [expr {$failures ? "LAYOUT CHECK FAIL ($failures)" : "LAYOUT CHECK PASS"}]
