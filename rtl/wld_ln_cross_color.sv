@@ -35,6 +35,7 @@ module wld_ln_cross_color (
   logic [11:0] column;
   logic [1:0]  entry_index;
   logic [11:0] beat_mask;
+  logic [11:0] block_mask;
   logic [2:0]  occupancy;
   logic        accept;
   logic        output_pop;
@@ -42,8 +43,8 @@ module wld_ln_cross_color (
   logic        entry_done;
 
   assign last_column  = in_data[32];
-  assign entry_index  = 2'(column >> block_bits);
   assign beat_mask    = (12'd4 << block_bits) - 12'd1;
+  assign block_mask   = (12'd1 << block_bits) - 12'd1;
   assign in_ready     = (occupancy < 3'(FIFO_DEPTH)) && entry_valid && !entry_done;
   assign accept       = in_valid && in_ready;
   assign entry_pop    = entry_done;
@@ -62,13 +63,20 @@ module wld_ln_cross_color (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      column    <= '0;
-      occupancy <= '0;
+      column      <= '0;
+      entry_index <= '0;
+      occupancy   <= '0;
     end else begin
       if (accept && last_column) begin
         column <= '0;
       end else if (accept) begin
         column <= column + 12'd1;
+      end
+      // Elements are counted by block, so stage a takes no shift of the column
+      if (accept && last_column) begin
+        entry_index <= '0;
+      end else if (accept && ((column & block_mask) == block_mask)) begin
+        entry_index <= entry_index + 2'd1;
       end
       if (accept && !output_pop) begin
         occupancy <= occupancy + 3'd1;

@@ -105,7 +105,6 @@ module wld_ln_predictor #(
   logic        following_low_inside;
   logic        top_row;
   logic        row_closing;
-  logic [31:0] buffer [2][8];
   logic        current;
   logic        have_current;
   logic        have_next;
@@ -113,6 +112,11 @@ module wld_ln_predictor #(
   logic        words_left;
   logic        more_after_next;
   logic        read_waiting;
+
+  // The word buffers are packed, so synthesis keeps them as registers. As an
+  // unpacked array they become a memory whose read ports take the next row
+  // state as address, which puts stage1_valid ahead of every neighbour read.
+  logic [1:0][7:0][31:0] buffer;
 
   logic        last_column;
   logic        stage1_valid;
@@ -168,10 +172,26 @@ module wld_ln_predictor #(
 
   assign beat_mask = (12'd4 << block_bits) - 12'd1;
 
+  // The neighbours are read for the state with and without the move, and
+  // stage1_valid only picks one, to keep it off the word select
+  logic [2:0]             moved_position;
+  logic                   moved_current;
+  (* keep *) logic [31:0] top_kept;
+  (* keep *) logic [31:0] top_moved;
+  (* keep *) logic [31:0] top_right_kept;
+  (* keep *) logic [31:0] top_right_moved;
+
+  assign moved_position  = last_1 ? 3'd0 : column_plus[2:0];
+  assign moved_current   = current ^ ends_word_1;
+  assign top_kept        = buffer[current][column[2:0]];
+  assign top_moved       = buffer[moved_current][moved_position];
+  assign top_right_kept  = (column[2:0] == 3'd7) ? buffer[!current][0] : buffer[current][column[2:0] + 3'd1];
+  assign top_right_moved = (moved_position == 3'd7) ? buffer[!moved_current][0]
+                                                    : buffer[moved_current][moved_position + 3'd1];
+
   always_ff @(posedge clk) begin
-    top_ready             <= buffer[current_now][position_now];
-    top_right_ready       <= (position_now == 3'd7) ? buffer[!current_now][0]
-                                                    : buffer[current_now][position_now + 3'd1];
+    top_ready             <= stage1_valid ? top_moved : top_kept;
+    top_right_ready       <= stage1_valid ? top_right_moved : top_right_kept;
     entry_select          <= 4'd1 << 2'(column_now >> block_bits);
     entry_last            <= ((column_now & beat_mask) == beat_mask);
     word_end              <= (position_now == 3'd7);
@@ -688,11 +708,20 @@ module wld_ln_predictor #(
     buffer_3    <= buffer_2;
   end
 
-  // Word buffers, each finished pixel written over the pixel above it
+  // Word buffers, each finished pixel written over the pixel above it. The
+  // buffer of a returning word is worked out with and without the move.
+  (* keep *) logic read_buffer_kept;
+  (* keep *) logic read_buffer_moved;
+  logic            read_buffer;
+
+  assign read_buffer_kept  = current ^ have_current;
+  assign read_buffer_moved = current ^ ends_word_1 ^ (have_current && !last_1);
+  assign read_buffer       = stage1_valid ? read_buffer_moved : read_buffer_kept;
+
   always_ff @(posedge clk) begin
     if (read_response && read_waiting) begin
       for (int i = 0; i < 8; i++) begin
-        buffer[have_current_now ? !current_now : current_now][i] <= read_data[32*i +: 32];
+        buffer[read_buffer][i] <= read_data[32*i +: 32];
       end
     end
     if (stage3_valid) begin
