@@ -519,30 +519,32 @@ module wld_side_rows
     end
   end
 
-  // Candidate bursts: index 0 kept, 1 kept and released, 2 granted,
-  // 3 granted and released
+  // Candidate bursts and rooms: index 0 kept, 1 kept and released, 2 granted,
+  // 3 granted and released. The keep holds the room arithmetic ahead of the
+  // grant and the release, which only pick one.
   logic [3:0]          candidate [FETCHERS][4];
   logic [FETCHERS-1:0] candidate_row_end [4];
+  (* keep *) logic [FETCHERS-1:0][3:0][4:0] room_candidate;
 
   always_comb begin
     for (int f = 0; f < FETCHERS; f++) begin
-      logic [4:0] kept_room;
-      logic [4:0] granted_room;
       logic [2:0] kept_left;
       logic [2:0] kept_boundary;
       logic [2:0] granted_boundary;
 
-      kept_room        = fetch_room[f];
-      granted_room     = kept_room - {2'b00, burst_length[f]};
-      kept_left        = saturated_plus_one(fetch_left_minus_one[f]);
-      kept_boundary    = boundary_of(fetch_address[f][7:0]);
-      granted_boundary = boundary_of(granted_address[f][7:0]);
+      room_candidate[f][0] = fetch_room[f];
+      room_candidate[f][1] = fetch_room[f] + 5'd1;
+      room_candidate[f][2] = fetch_room[f] - {2'b00, burst_length[f]};
+      room_candidate[f][3] = fetch_room[f] - {2'b00, burst_length[f]} + 5'd1;
+      kept_left            = saturated_plus_one(fetch_left_minus_one[f]);
+      kept_boundary        = boundary_of(fetch_address[f][7:0]);
+      granted_boundary     = boundary_of(granted_address[f][7:0]);
 
-      candidate[f][0] = burst_of(saturated({3'd0, kept_room}), kept_left, kept_boundary, use_ring);
-      candidate[f][1] = burst_of(saturated({3'd0, kept_room + 5'd1}), kept_left, kept_boundary, use_ring);
-      candidate[f][2] = burst_of(saturated({3'd0, granted_room}), granted_left_saturated[f], granted_boundary,
-                                 use_ring);
-      candidate[f][3] = burst_of(saturated({3'd0, granted_room + 5'd1}), granted_left_saturated[f],
+      candidate[f][0] = burst_of(saturated({3'd0, room_candidate[f][0]}), kept_left, kept_boundary, use_ring);
+      candidate[f][1] = burst_of(saturated({3'd0, room_candidate[f][1]}), kept_left, kept_boundary, use_ring);
+      candidate[f][2] = burst_of(saturated({3'd0, room_candidate[f][2]}), granted_left_saturated[f],
+                                 granted_boundary, use_ring);
+      candidate[f][3] = burst_of(saturated({3'd0, room_candidate[f][3]}), granted_left_saturated[f],
                                  granted_boundary, use_ring);
       for (int c = 0; c < 4; c++) begin
         candidate_row_end[c][f] = (((c < 2) ? kept_left : granted_left_saturated[f]) == candidate[f][c][2:0]);
@@ -634,10 +636,26 @@ module wld_side_rows
   // on a grant, because abort resets them and the next image restarts them.
   // A request is made only while none is offered, so the master's ready moves
   // only side_ar_valid. The master takes one request every two edges anyway.
-  assign request_free = !side_ar_valid
-                     && (tag_count < ($clog2(TAG_DEPTH) + 1)'(TAG_DEPTH));
-  assign issue        = choose_any && request_free && !abort_active;
-  assign fetch_grant  = fetch_pick & {FETCHERS{request_free}};
+  //
+  // The free flag is registered from the next request and tag state, so that
+  // side_ar_valid, which runs to the master, is not ahead of the fetcher
+  // updates. A tag is freed by the last beat, and a request never follows its
+  // own issue at the next edge.
+  logic request_free_next;
+
+  assign request_free_next = !issue
+                          && !(side_ar_valid && !side_ar_ready)
+                          && (!tag_count[$clog2(TAG_DEPTH)] || (beat_valid && beat_last));
+  assign issue             = choose_any && request_free && !abort_active;
+  assign fetch_grant       = fetch_pick & {FETCHERS{request_free}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_free <= 1'b1;
+    end else begin
+      request_free <= request_free_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -653,8 +671,11 @@ module wld_side_rows
     end
   end
 
+  // The request loads on every edge in which one could be made, because the
+  // master reads it only behind side_ar_valid. This keeps the issue decision
+  // off the 40 enables.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (request_free) begin
       side_ar_addr <= {chosen_address, 4'h0};
       side_ar_len  <= {5'd0, chosen_length - 3'd1};
     end
@@ -694,12 +715,7 @@ module wld_side_rows
           fetch_room[f] <= use_ring ? 5'(RING_DEPTH) : 5'(QUEUE_DEPTH);
         end
       end else begin
-        case ({fetch_grant[f], reservation_release[f]})
-          2'b01:   fetch_room[f] <= fetch_room[f] + 5'd1;
-          2'b10:   fetch_room[f] <= fetch_room[f] - {2'b00, burst_length[f]};
-          2'b11:   fetch_room[f] <= fetch_room[f] - {2'b00, burst_length[f]} + 5'd1;
-          default: fetch_room[f] <= fetch_room[f];
-        endcase
+        fetch_room[f] <= room_candidate[f][{fetch_grant[f], reservation_release[f]}];
       end
     end
   end
