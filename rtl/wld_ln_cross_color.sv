@@ -86,6 +86,9 @@ module wld_ln_cross_color (
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) entry_index == 2'(column >> block_bits))
+    else $error("element index differs from the block of the column");
+
   // ==========================================================================
   // Pipeline
   // ==========================================================================

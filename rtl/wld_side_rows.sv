@@ -657,6 +657,10 @@ module wld_side_rows
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   request_free == (!side_ar_valid && !tag_count[$clog2(TAG_DEPTH)]))
+    else $error("request_free differs from the request and tag state");
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_ar_valid  <= 1'b0;
