@@ -281,11 +281,8 @@ module wld_token_builder
   logic        stage2_error;
 
   logic        stage3_valid;
-  logic [1:0]  stage3_kind;
-  logic [31:0] stage3_payload;
-  logic [19:0] stage3_distance;
-  logic [11:0] stage3_length_minus_one;
-  logic [24:0] stage3_decoded_before;
+  logic [33:0] stage3_token;
+  logic        stage3_before_start;
   logic        stage3_end;
   logic        stage3_error;
 
@@ -351,21 +348,42 @@ module wld_token_builder
     end
   end
 
-  // Push with copy check
-  logic        push;
-  logic        copy_before_start;
-  logic [33:0] push_token;
+  // The copy check and the token are settled here, a stage ahead of the
+  // push, so the queue write sees only flops. The near check compares against
+  // the row distance and the column offset in one carry-save step instead of
+  // waiting for their sum.
+  logic        before_far;
+  logic        before_near;
+  logic        before_one;
+  logic        before_start;
+  logic [33:0] stage2_token;
 
-  assign copy_before_start = (stage3_kind == TOKEN_COPY)
-                           && sum_below({7'd0, stage3_decoded_before}, 32'd0, 1'b0, {12'd0, stage3_distance});
-  assign push              = stage3_valid && !flush && !copy_before_start && !stage3_error;
+  assign before_far  = sum_below({7'd0, stage2_decoded_before}, 32'd0, 1'b0, {12'd0, stage2_far_distance});
+  assign before_near = sum_below({7'd0, stage2_decoded_before}, ~32'(stage2_column_offset), 1'b1,
+                                 {16'd0, stage2_row_distance});
+  assign before_one  = stage2_decoded_before == 25'd0;
 
   always_comb begin
-    push_token = {stage3_kind, stage3_payload};
-    if (stage3_kind == TOKEN_COPY) begin
-      push_token = {TOKEN_COPY, stage3_length_minus_one, stage3_distance};
+    if (stage2_far) begin
+      before_start = before_far;
+    end else if (near_distance[17] || (near_distance == 18'd0)) begin
+      before_start = before_one;
+    end else begin
+      before_start = before_near;
     end
   end
+
+  always_comb begin
+    stage2_token = {stage2_kind, stage2_payload};
+    if (stage2_kind == TOKEN_COPY) begin
+      stage2_token = {TOKEN_COPY, stage2_length_minus_one, mapped_distance};
+    end
+  end
+
+  // Push
+  logic push;
+
+  assign push = stage3_valid && !flush && !stage3_before_start && !stage3_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -403,11 +421,8 @@ module wld_token_builder
     stage2_end              <= stage1_end;
     stage2_error            <= stage1_error;
 
-    stage3_kind             <= stage2_kind;
-    stage3_payload          <= stage2_payload;
-    stage3_distance         <= mapped_distance;
-    stage3_length_minus_one <= stage2_length_minus_one;
-    stage3_decoded_before   <= stage2_decoded_before;
+    stage3_token            <= stage2_token;
+    stage3_before_start     <= (stage2_kind == TOKEN_COPY) && before_start;
     stage3_end              <= stage2_end;
     stage3_error            <= stage2_error;
   end
@@ -418,7 +433,7 @@ module wld_token_builder
 
   logic [FIFO_DEPTH-1:0][33:0] fifo;
   logic [2:0]                  read_pointer;
-  logic [2:0]                  write_pointer;
+  logic [FIFO_DEPTH-1:0]       write_select;
   logic [3:0]                  fifo_count;
   logic                        pop;
   logic [3:0]                  tokens_in_flight;
@@ -442,35 +457,38 @@ module wld_token_builder
                          && !stage3_valid;
 
   // An abort keeps only the token already offered, so the link keeps its
-  // valid until the transfer completes.
+  // valid until the transfer completes. The write slot is kept one-hot, so
+  // each slot's enable is the push and one flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer  <= 3'd0;
-      write_pointer <= 3'd0;
-      fifo_count    <= 4'd0;
+      read_pointer <= 3'd0;
+      write_select <= FIFO_DEPTH'(1);
+      fifo_count   <= 4'd0;
     end else if (abort_active) begin
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      write_pointer <= read_pointer + 3'd1;
-      fifo_count    <= (token_valid && !pop) ? 4'd1 : 4'd0;
+      write_select <= FIFO_DEPTH'(1) << (read_pointer + 3'd1);
+      fifo_count   <= (token_valid && !pop) ? 4'd1 : 4'd0;
       if (!token_valid) begin
-        write_pointer <= read_pointer;
+        write_select <= FIFO_DEPTH'(1) << read_pointer;
       end
     end else begin
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_select <= {write_select[FIFO_DEPTH-2:0], write_select[FIFO_DEPTH-1]};
       end
       fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_pointer] <= push_token;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+      if (push && write_select[slot]) begin
+        fifo[slot] <= stage3_token;
+      end
     end
   end
 
@@ -1022,9 +1040,9 @@ module wld_token_builder
 
       if (stage3_valid && !flush && stage3_error) begin
         build_error      <= 1'b1;
-        build_error_code <= stage3_payload[3:0];
+        build_error_code <= stage3_token[3:0];
         halted           <= 1'b1;
-      end else if (stage3_valid && !flush && copy_before_start) begin
+      end else if (stage3_valid && !flush && stage3_before_start) begin
         build_error      <= 1'b1;
         build_error_code <= ERROR_COPY_BEFORE_START;
         halted           <= 1'b1;
