@@ -476,14 +476,18 @@ module wld_table_loader
   // Palette staging
   // ==========================================================================
 
-  // A palette word waits in a register of its own until the two-color stage
+  // A palette word waits in a slot of its own until the two-color stage
   // takes it, so the side rows' ready never reaches the record handshake.
+  // The stage offers its colors straight from the two word slots, and the
+  // handshake moves only the slot and half selects. The side rows' ready
+  // carries their reset, so it must reach as few flops as possible.
   logic        palette_second;
   logic        palette_space;
   logic        palette_load;
-  logic [63:0] palette_word;
+  logic [1:0][63:0] palette_words;
+  logic        palette_slot;
+  logic        palette_half;
   logic        palette_word_two;
-  logic [31:0] palette_upper;
   logic        palette_opening;
   logic        palette_word_opens;
 
@@ -513,7 +517,7 @@ module wld_table_loader
 
   always_ff @(posedge clk) begin
     if (accept && (state == STATE_PALETTE)) begin
-      palette_word       <= pt_word_data;
+      palette_words[!palette_slot] <= pt_word_data;
       palette_word_two   <= colors_left >= 9'd2;
       palette_word_opens <= palette_opening;
     end
@@ -542,16 +546,25 @@ module wld_table_loader
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      palette_slot <= 1'b0;
+    end else if (palette_load) begin
+      palette_slot <= !palette_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (palette_valid && palette_ready && palette_second) begin
-      palette_color <= palette_upper;
+      palette_half  <= 1'b1;
       palette_index <= palette_index + 8'd1;
     end
     if (palette_load) begin
-      palette_color <= palette_word[31:0];
-      palette_upper <= palette_word[63:32];
+      palette_half  <= 1'b0;
       palette_index <= palette_word_opens ? 8'd0 : palette_index + 8'd1;
     end
   end
+
+  assign palette_color = palette_half ? palette_words[palette_slot][63:32] : palette_words[palette_slot][31:0];
 
   // ==========================================================================
   // Missing entropy row
