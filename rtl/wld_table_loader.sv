@@ -481,15 +481,15 @@ module wld_table_loader
   // The stage offers its colors straight from the two word slots, and the
   // handshake moves only the slot and half selects. The side rows' ready
   // carries their reset, so it must reach as few flops as possible.
-  logic        palette_second;
-  logic        palette_space;
-  logic        palette_load;
+  logic             palette_second;
+  logic             palette_space;
+  logic             palette_load;
   logic [1:0][63:0] palette_words;
-  logic        palette_slot;
-  logic        palette_half;
-  logic        palette_word_two;
-  logic        palette_opening;
-  logic        palette_word_opens;
+  logic             palette_slot;
+  logic             palette_half;
+  logic             palette_word_two;
+  logic             palette_opening;
+  logic             palette_word_opens;
 
   assign palette_space = !palette_valid || (palette_ready && !palette_second);
   assign palette_load  = palette_word_valid && palette_space;
