@@ -1485,8 +1485,12 @@ Run                  Contents
 ``software``         ``width_2049``, ``tables_over_limit``, ``second_over_limit``
                      and ``cache_11``
 ``corrupt``          ``error_invalid_code``, ``error_copy_before_start``,
-                     ``error_copy_past_end``, ``error_truncated``,
-                     ``error_missing_row`` and ``error_then_image``
+                     ``error_copy_before_near`` (the same error through
+                     distance-map codes, one row up after five pixels, and as
+                     the first token two codes that land at or left of the
+                     current pixel), ``error_copy_past_end``,
+                     ``error_truncated``, ``error_missing_row`` and
+                     ``error_then_image``
 ``axi_error``        SLVERR and DECERR on R (``natural_small``) and on B
                      (``width_682``), each followed by ``cache_run``
 ``abort``            Abort in mid-burst, after both ``tlast`` with pixels held

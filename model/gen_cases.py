@@ -468,6 +468,22 @@ def crafted_bad_copy(past_end):
     return we.encode(width, height, [], we.CodedSpec(width, height, tokens, plain_distances=True))
 
 
+def crafted_near_bad_copy(code):
+    """Copy before the start through a distance-map code. Without a code it is
+    one row up after five pixels, at width 16. With one it is the first token
+    at width 4, where the code lands at or left of the current pixel and reads
+    as distance 1."""
+    rng = random.Random(27)
+    if code is None:
+        width, height = 16, 4
+        tokens = we.literal_tokens(random_pixels(rng, 5)) + [("copy", 4, width)]
+    else:
+        width, height = 4, 4
+        tokens = [("copy", 4, 1, code)]
+    tokens.extend(we.literal_tokens(random_pixels(rng, 8)))
+    return we.encode(width, height, [], we.CodedSpec(width, height, tokens))
+
+
 def crafted_truncated():
     data = crafted_plain(16, 8, 27)
     payload = wl.find_vp8l(data)
@@ -891,6 +907,9 @@ CASES = [
      lambda: [crafted_invalid_code()]),
     ("error_copy_before_start", "copy distance beyond the decoded pixels",
      lambda: [crafted_bad_copy(False)]),
+    ("error_copy_before_near", "map-coded copies beyond the decoded pixels",
+     lambda: [crafted_near_bad_copy(None), crafted_near_bad_copy(28), crafted_near_bad_copy(44),
+              crafted_plain(12, 5, 38)]),
     ("error_copy_past_end", "copy length beyond the last pixel",
      lambda: [crafted_bad_copy(True)]),
     ("error_truncated", "stream cut in the middle of the pixel data",

@@ -1552,7 +1552,8 @@ module buddleia_wld_tb;
 
   // Decode errors and AXI error responses
   task automatic test_corrupt();
-    choose_cases({"error_invalid_code,error_copy_before_start,error_copy_past_end,error_truncated,error_then_image,",
+    choose_cases({"error_invalid_code,error_copy_before_start,error_copy_before_near,error_copy_past_end,",
+                  "error_truncated,error_then_image,",
                   "error_missing_row"});
     foreach (case_list[index]) begin
       play_case(case_list[index]);
