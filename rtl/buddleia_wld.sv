@@ -790,6 +790,8 @@ module buddleia_wld #(
   logic [LANES-1:0]        lane_pixel_row_last;
   logic [LANES-1:0]        lane_pixel_image_first;
   logic [LANES-1:0]        lane_busy;
+  logic                    output_idle;
+  logic                    output_quiet;
 
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
     logic lane_rst_n;
@@ -918,8 +920,6 @@ module buddleia_wld #(
     .pixel_row         (lane_pixel_row),
     .pixel_row_last    (lane_pixel_row_last),
     .pixel_image_first (lane_pixel_image_first),
-    .lane_busy         (lane_busy),
-    .side_quiet        (side_quiet),
     .px_tdata          (px_tdata),
     .px_tkeep          (px_tkeep),
     .px_tid            (px_tid),
@@ -928,9 +928,15 @@ module buddleia_wld #(
     .px_tvalid         (px_tvalid),
     .px_tready         (px_tready),
     .image_done        (image_done),
-    .lanes_idle        (lanes_idle),
-    .lanes_quiet       (lanes_quiet)
+    .output_idle       (output_idle),
+    .output_quiet      (output_quiet)
   );
+
+  // Lane and output flags
+  // Every term is a flop, or side rows' own quiet, so each flag is one gate
+  // placed near the unit that reads it.
+  assign lanes_idle  = output_idle && (lane_busy == '0);
+  assign lanes_quiet = output_quiet && side_quiet && (lane_busy == '0);
 
   // ==========================================================================
   // Shared-buffer master

@@ -442,6 +442,30 @@ module wld_lane
   assign pixel_row         = output_head[46:33];
   assign pixel_image_first = output_head[47];
 
-  assign lane_busy = unit_busy[0] || unit_busy[1] || unit_busy[2] || unit_busy[3] || input_valid || output_valid;
+  // ==========================================================================
+  // Busy flag
+  // ==========================================================================
+
+  // lane_busy leaves a flop because it crosses the die to replay and core
+  // control. An idle lane takes work only from a residual or, while its image
+  // is active, from a read of the row above, so a flag that also holds those
+  // two from the cycle before is low only when the lane is empty now.
+  logic work_held;
+
+  assign work_held = unit_busy[0] || unit_busy[1] || unit_busy[2] || unit_busy[3] || input_valid || output_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_busy <= 1'b0;
+    end else begin
+      lane_busy <= work_held || input_push || active;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !lane_busy |-> !work_held)
+    else $error("lane %0d holds work under a low lane_busy", LANE);
+
+  assert property (@(posedge clk) disable iff (!rst_n) image_cfg_valid |-> !work_held && !residual_valid)
+    else $error("lane %0d holds work of the last image at an image start", LANE);
 
 endmodule

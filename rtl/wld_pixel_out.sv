@@ -27,10 +27,6 @@ module wld_pixel_out
   input  logic [LANES-1:0]        pixel_row_last,
   input  logic [LANES-1:0]        pixel_image_first,
 
-  // Unit state
-  input  logic [LANES-1:0]        lane_busy,
-  input  logic                    side_quiet,
-
   // Pixel stream
   output logic [127:0]            px_tdata,
   output logic [15:0]             px_tkeep,
@@ -41,8 +37,8 @@ module wld_pixel_out
   input  logic                    px_tready,
 
   output logic                    image_done,
-  output logic                    lanes_idle,
-  output logic                    lanes_quiet
+  output logic                    output_idle,
+  output logic                    output_quiet
 );
 
   // ==========================================================================
@@ -299,7 +295,28 @@ module wld_pixel_out
   // Idle and quiet
   // ==========================================================================
 
-  assign lanes_idle  = !active && (lane_busy == '0);
-  assign lanes_quiet = lanes_idle && side_quiet && !output_valid && (beat_held == '0);
+  // Both flags leave flops for the trip to replay and core control. The quiet
+  // flop also drops for a pixel taken or an image started in the cycle before,
+  // the only ways out of the quiet state, so a high flag is never stale.
+  logic [LANES-1:0] accepted;
+  logic             quiet_now;
+
+  for (genvar k = 0; k < LANES; k++) begin : gen_accepted
+    assign accepted[k] = pixel_valid[k] && pixel_ready[k];
+  end
+
+  assign quiet_now   = !active && !output_valid && (beat_held == '0);
+  assign output_idle = !active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_quiet <= 1'b1;
+    end else begin
+      output_quiet <= quiet_now && (accepted == '0) && !image_cfg_valid;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) output_quiet |-> quiet_now)
+    else $error("pixel output holds beats under a high output_quiet");
 
 endmodule

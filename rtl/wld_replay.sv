@@ -977,6 +977,7 @@ module wld_replay
   logic [1:0]        issue_count;
   logic              lookup_ok;
   logic              start_ready;
+  logic              start_load;
   logic              pipe_empty;
   logic              spill_idle;
   logic              far_idle;
@@ -1142,7 +1143,7 @@ module wld_replay
   logic [3:0] row_free;
 
   always_ff @(posedge unit_clock) begin
-    if (!rst_n || flush || start_ready) begin
+    if (!rst_n || flush || start_load) begin
       row_free <= '0;
     end else begin
       row_free <= window_lane_row_done;
@@ -1294,6 +1295,19 @@ module wld_replay
                        && lanes_idle && window_lanes_drained;
   assign start_consumed = start_ready;
 
+  // The image state loads one cycle after the start decision, from a flop,
+  // because it spans some 500 flip-flops and the decision waits on flags from
+  // across the die. The head, the spill base and the width it steps with
+  // still load at the decision, as the head takes the first entry in the
+  // cycle after it. Nothing issues before image_active rises with the load.
+  always_ff @(posedge unit_clock) begin
+    if (!rst_n || flush) begin
+      start_load <= 1'b0;
+    end else begin
+      start_load <= start_ready;
+    end
+  end
+
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
       clear_issued      <= 1'b0;
@@ -1386,7 +1400,7 @@ module wld_replay
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
       image_active <= 1'b0;
-    end else if (start_ready) begin
+    end else if (start_load) begin
       image_active <= 1'b1;
     end else if ((issue[0] && first_is_last)
                  || (issue[1] && row_end[1] && last_row[1])) begin
@@ -1406,18 +1420,23 @@ module wld_replay
 
   always_ff @(posedge unit_clock) begin
     if (start_ready) begin
+      words_minus_one <= next_cfg.coded_width_minus_one[10:3];
+      wrap_threshold  <= next_wrap_threshold;
+      spill_base      <= cfg_spill_base;
+      spill_pitch     <= cfg_spill_pitch;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (start_load) begin
       destination      <= destination_start;
       destination_next <= step_position(destination_start, next_cfg.coded_width_minus_one,
                                         next_cfg.coded_width_minus_one[10:3], next_wrap_threshold);
       height_minus_one <= next_cfg.height_minus_one;
-      words_minus_one  <= next_cfg.coded_width_minus_one[10:3];
-      wrap_threshold   <= next_wrap_threshold;
       coded_width      <= next_coded_width;
       rows_per_bank    <= next_rows_per_bank;
       cache_on         <= (next_cfg.cache_bits != '0);
       spill_on         <= !next_fits;
-      spill_base       <= cfg_spill_base;
-      spill_pitch      <= cfg_spill_pitch;
       image_cfg        <= next_cfg;
     end else if (issue_count == 2'd2) begin
       destination      <= step_position(destination_next, width_minus_one, words_minus_one, wrap_threshold);
@@ -1433,13 +1452,13 @@ module wld_replay
       image_cfg_valid    <= 1'b0;
       window_image_start <= 1'b0;
     end else begin
-      image_cfg_valid    <= start_ready;
-      window_image_start <= start_ready;
+      image_cfg_valid    <= start_load && !flush;
+      window_image_start <= start_load && !flush;
     end
   end
 
   always_ff @(posedge unit_clock) begin
-    if (start_ready) begin
+    if (start_load) begin
       window_row_last_offset         <= next_cfg.coded_width_minus_one[2:0];
       window_words_per_row_minus_one <= next_cfg.coded_width_minus_one[10:3];
       window_ring_words              <= next_ring_words;
@@ -1503,7 +1522,7 @@ module wld_replay
   end
 
   always_ff @(posedge unit_clock) begin
-    if (!rst_n || flush || start_ready) begin
+    if (!rst_n || flush || start_load) begin
       reg_valid   <= '0;
       carry_valid <= '0;
       for (int k = 0; k < WRITE_TO_READ; k++) begin
@@ -1858,7 +1877,7 @@ module wld_replay
   logic [8:0]  spill_plan_index;
 
   always_ff @(posedge unit_clock) begin
-    if (!rst_n || start_ready) begin
+    if (!rst_n || start_load) begin
       spill_plan_valid <= 1'b0;
     end else begin
       spill_plan_valid <= !spill_address_go;
@@ -1955,10 +1974,10 @@ module wld_replay
   end
 
   always_ff @(posedge unit_clock) begin
-    if (!rst_n || start_ready) begin
+    if (!rst_n || start_load) begin
       spill_row         <= '0;
       spill_beat_index  <= '0;
-      spill_row_address <= cfg_spill_base;
+      spill_row_address <= spill_base;
       frontier_row      <= '0;
       frontier_beat     <= '0;
     end else begin
@@ -2092,7 +2111,7 @@ module wld_replay
       if (look_advance && look[STAGE_FAR].valid && look[STAGE_FAR].kind == ENTRY_START) begin
         far_push_image <= !far_push_image;
       end
-      if (start_ready) begin
+      if (start_load) begin
         far_active_image <= !far_active_image;
       end
     end
