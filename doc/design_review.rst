@@ -232,8 +232,8 @@ is built, and its coverage is listed below.
 3  Review of the RTL
 ==============================================================================
 
-A reading of the RTL found the fault below, and the bench confirmed it. It is
-fixed as listed.
+A reading of the RTL found the first fault below, and the bench confirmed it.
+The second is a timing fault of the placed block. Both are fixed as listed.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | Id    | Failing case                           | Severity | Fix                                | Covered by                             |
@@ -266,4 +266,21 @@ fixed as listed.
 |       | still ended with DONE, and BUSY fell,  |          |                                    |                                        |
 |       | while its palette words waited in the  |          |                                    |                                        |
 |       | table stream.                          |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR20  | The lanes' busy flag fails setup.      | high     | Each lane's busy register also     | Assertions in the lanes and the pixel  |
+|       | Each lane's flag was an OR of its      |          | holds the residual taken and the   | output run in every bench run. All     |
+|       | stage valids and passed the pixel      |          | active image of the cycle before,  | runs pass, with figures of 2.00, 2.00  |
+|       | output on its way to replay's image    |          | and the pixel output's quiet       | and 0.87. The lane flag without the    |
+|       | start and the core control's quiet     |          | register drops for a pixel taken   | active image fails in                  |
+|       | flags. In placement run 010 the start  |          | or an image started, so a flag     | ``test=workload`` (lane 1), the quiet  |
+|       | reached replay's image registers at    |          | never reads idle over work         | register without its two terms fails   |
+|       | 1,139 ps against 886, and the quiet    |          | (section 3.8). Replay loads the    | in every run, and a start that ignores |
+|       | flag the core control at 1,021 ps      |          | image state one cycle after its    | the lanes fails the image-start        |
+|       | against 881. A flag taken from a       |          | start decision. Built.             | assertion in ``test=crafted`` and      |
+|       | register instead reads one cycle old,  |          |                                    | ``test=stalls``. A lane flag without   |
+|       | so a lane that takes a residual or     |          |                                    | the residual term passes every run,    |
+|       | asks for a row-above word in that      |          |                                    | since no case hands a residual to an   |
+|       | cycle reads idle, and an image can     |          |                                    | empty lane after an abort has ended    |
+|       | start, or an abort end, while the lane |          |                                    | its image. No placed run has been made |
+|       | still holds work.                      |          |                                    | since.                                 |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+

@@ -410,6 +410,32 @@ unchanged until it is accepted, also during an abort, which drops the second
 beat of the queue. DONE is raised one cycle after the accepted beats that end a
 row reach the image height.
 
+3.8  Image start
+------------------------------------------------------------------------------
+
+Replay decides to start an image when the image's START entry is at its head,
+its own pipeline, cache inserts, spills and far copies are done, the cache clear
+of rule 6 in section 6 has been issued and has settled, the window has reported
+its lane registers empty (section 3.6), the pixel output is idle and no lane is
+busy. The new image's state loads one cycle after that decision, and
+``image_cfg_valid`` and the window's image start follow one cycle later again.
+Only the head, the width that steps it and the spill base and pitch load at the
+decision itself, because the head takes the image's first entry in the next
+cycle. Nothing of the new image issues before the load.
+
+The busy and quiet flags cross the die, so each leaves a register in its own
+unit. A lane's busy register holds the lane's work in a cycle, the residual
+taken in that cycle and the lane's active image. An empty lane takes new work
+only from a residual, or from a read of the row above while its image is
+active, so a low flag means that the lane is empty in the same cycle. The flag
+falls two cycles after DONE at the earliest. The pixel output reports idle from
+its image register. Its quiet register also drops for a pixel taken or an image
+started in the cycle before, so a high flag means that no beat is held in the
+same cycle. Each lane asserts that it holds no work under a low flag, and that
+it holds no work and is offered no residual in the cycle of
+``image_cfg_valid``. The pixel output asserts that it holds no beat under a
+high quiet flag.
+
 
 4  Memories
 ==============================================================================
@@ -1121,9 +1147,11 @@ pending when the ABORT is written is cancelled. The abort then runs these steps:
    image's data stays in it. With no image open, nothing is drained.
 4. The core control checks the units' quiet flags of the abort's third cycle.
    The flags are registered before they are combined, so the check is made in
-   the fifth cycle at the earliest. When every unit is quiet, ``BUSY`` and
-   ``ABORTING`` fall, ``ABORTED`` is set and ``IMAGE_COUNT`` counts each
-   covered image once.
+   the fifth cycle at the earliest. The lanes and the pixel output form their
+   flags in registers of their own (section 3.8), which can report quiet a
+   cycle later than the state they cover but never earlier. When every unit is
+   quiet, ``BUSY`` and ``ABORTING`` fall, ``ABORTED`` is set and
+   ``IMAGE_COUNT`` counts each covered image once.
 
 Each consumer of the abort has its own copy of the core control's abort
 register. The color cache, the window and the lanes take it through a local
