@@ -419,22 +419,25 @@ of rule 6 in section 6 has been issued and has settled, the window has reported
 its lane registers empty (section 3.6), the pixel output is idle and no lane is
 busy. The new image's state loads one cycle after that decision, and
 ``image_cfg_valid`` and the window's image start follow one cycle later again.
-Only the head, the width that steps it and the spill base and pitch load at the
-decision itself, because the head takes the image's first entry in the next
-cycle. Nothing of the new image issues before the load.
+The head, the width that steps it, the spill base and pitch and the image's
+active flag are still loaded at the decision, because the head takes the
+image's first entry in the next cycle. Nothing issues in that cycle, as the
+head is empty, and far copies of the new image wait for its tag, which changes
+with the load.
 
 The busy and quiet flags cross the die, so each leaves a register in its own
 unit. A lane's busy register holds the lane's work in a cycle, the residual
 taken in that cycle and the lane's active image. An empty lane takes new work
 only from a residual, or from a read of the row above while its image is
 active, so a low flag means that the lane is empty in the same cycle. The flag
-falls two cycles after DONE at the earliest. The pixel output reports idle from
-its image register. Its quiet register also drops for a pixel taken or an image
-started in the cycle before, so a high flag means that no beat is held in the
-same cycle. Each lane asserts that it holds no work under a low flag, and that
-it holds no work and is offered no residual in the cycle of
-``image_cfg_valid``. The pixel output asserts that it holds no beat under a
-high quiet flag.
+falls two cycles after the pixel output's ``image_done`` at the earliest. The
+pixel output reports idle from its image register. Its quiet register also
+drops for a pixel taken or an image started in the cycle before, so a high flag
+means that no beat is held in the same cycle. Each lane asserts that it holds
+no work under a low flag, and that it holds no work and is offered no residual
+in the cycle of ``image_cfg_valid``. The pixel output asserts that it holds no
+beat under a high quiet flag, and replay that ``image_cfg_valid`` lasts one
+cycle.
 
 
 4  Memories

@@ -1297,9 +1297,11 @@ module wld_replay
 
   // The image state loads one cycle after the start decision, from a flop,
   // because it spans some 500 flip-flops and the decision waits on flags from
-  // across the die. The head, the spill base and the width it steps with
-  // still load at the decision, as the head takes the first entry in the
-  // cycle after it. Nothing issues before image_active rises with the load.
+  // across the die. The head, the spill base, the width the head steps with
+  // and image_active still take the decision, as the head loads the first
+  // entry in the next cycle and image_active keeps the unit clock running.
+  // Nothing issues in that cycle, since the head is empty, and far jobs wait
+  // for the image tag that flips with the load.
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
       start_load <= 1'b0;
@@ -1400,7 +1402,7 @@ module wld_replay
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
       image_active <= 1'b0;
-    end else if (start_load) begin
+    end else if (start_ready) begin
       image_active <= 1'b1;
     end else if ((issue[0] && first_is_last)
                  || (issue[1] && row_end[1] && last_row[1])) begin
@@ -1456,6 +1458,10 @@ module wld_replay
       window_image_start <= start_load && !flush;
     end
   end
+
+  // The pulse is a unit_clock flop, so a gated edge would stretch it
+  assert property (@(posedge clk) disable iff (!rst_n) image_cfg_valid |=> !image_cfg_valid)
+    else $error("image_cfg_valid held for two cycles");
 
   always_ff @(posedge unit_clock) begin
     if (start_load) begin
