@@ -267,20 +267,24 @@ The second is a timing fault of the placed block. Both are fixed as listed.
 |       | while its palette words waited in the  |          |                                    |                                        |
 |       | table stream.                          |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
-| DR20  | The lanes' busy flag fails setup.      | high     | Each lane's busy register also     | Assertions in the lanes and the pixel  |
-|       | Each lane's flag was an OR of its      |          | holds the residual taken and the   | output run in every bench run. All     |
-|       | stage valids and passed the pixel      |          | active image of the cycle before,  | runs pass, with figures of 2.00, 2.00  |
-|       | output on its way to replay's image    |          | and the pixel output's quiet       | and 0.87. The lane flag without the    |
-|       | start and the core control's quiet     |          | register drops for a pixel taken   | active image fails in                  |
-|       | flags. In placement run 010 the start  |          | or an image started, so a flag     | ``test=workload`` (lane 1), the quiet  |
-|       | reached replay's image registers at    |          | never reads idle over work         | register without its two terms fails   |
-|       | 1,139 ps against 886, and the quiet    |          | (section 3.8). Replay loads the    | in every run, and a start that ignores |
-|       | flag the core control at 1,021 ps      |          | image state one cycle after its    | the lanes fails the image-start        |
-|       | against 881. A flag taken from a       |          | start decision. Built.             | assertion in ``test=crafted`` and      |
-|       | register instead reads one cycle old,  |          |                                    | ``test=stalls``. A lane flag without   |
-|       | so a lane that takes a residual or     |          |                                    | the residual term passes every run,    |
-|       | asks for a row-above word in that      |          |                                    | since no case hands a residual to an   |
-|       | cycle reads idle, and an image can     |          |                                    | empty lane after an abort has ended    |
-|       | start, or an abort end, while the lane |          |                                    | its image. No placed run has been made |
-|       | still holds work.                      |          |                                    | since.                                 |
+| DR20  | The lanes' busy flag fails setup. Each | high     | Each lane's busy register also     | Assertions in the lanes, the pixel     |
+|       | lane's flag was an OR of its stage     |          | holds the residual taken and the   | output and replay run in every bench   |
+|       | valids and passed the pixel output on  |          | active image of the cycle before,  | run. All runs pass, with figures of    |
+|       | its way to replay's image start and    |          | and the pixel output's quiet       | 2.00, 2.00 and 0.87. The lane flag     |
+|       | the core control's quiet flags. In     |          | register drops for a pixel taken   | without the active image fails in      |
+|       | placement run 010 the start reached    |          | or an image started, so a flag     | ``test=workload`` (lane 1), the quiet  |
+|       | replay's image registers at 1,139 ps   |          | never reads idle over work         | register without its two terms fails   |
+|       | against 886, and the quiet flag the    |          | (section 3.8). Replay loads the    | in every run, a start that ignores the |
+|       | core control at 1,021 ps against 881.  |          | image state one cycle after its    | lanes fails the image-start assertion  |
+|       | A flag taken from a register instead   |          | start decision. Built.             | in ``test=crafted`` and                |
+|       | reads one cycle old, so a lane that    |          |                                    | ``test=stalls``, and a two-cycle       |
+|       | takes a residual or asks for a         |          |                                    | ``image_cfg_valid`` fails in every     |
+|       | row-above word in that cycle reads     |          |                                    | run. Two changes pass every run: a     |
+|       | idle, and an image can start, or an    |          |                                    | lane flag without the residual term,   |
+|       | abort end, while the lane still holds  |          |                                    | since no case hands a residual to an   |
+|       | work.                                  |          |                                    | empty lane after an abort has ended    |
+|       |                                        |          |                                    | its image, and ``image_active`` raised |
+|       |                                        |          |                                    | at the load, since no case starts an   |
+|       |                                        |          |                                    | image with replay's queue empty. No    |
+|       |                                        |          |                                    | placed run has been made since.        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
