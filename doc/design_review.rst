@@ -232,8 +232,8 @@ is built, and its coverage is listed below.
 3  Review of the RTL
 ==============================================================================
 
-A reading of the RTL found the fault below, and the bench confirmed it. It is
-fixed as listed.
+A reading of the RTL found the first fault below, and the bench confirmed it.
+The second is a timing fault of the placed block. Both are fixed as listed.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | Id    | Failing case                           | Severity | Fix                                | Covered by                             |
@@ -266,4 +266,25 @@ fixed as listed.
 |       | still ended with DONE, and BUSY fell,  |          |                                    |                                        |
 |       | while its palette words waited in the  |          |                                    |                                        |
 |       | table stream.                          |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR20  | The lanes' busy flag fails setup. Each | high     | Each lane's busy register also     | Assertions in the lanes, the pixel     |
+|       | lane's flag was an OR of its stage     |          | holds the residual taken and the   | output and replay run in every bench   |
+|       | valids and passed the pixel output on  |          | active image of the cycle before,  | run. All runs pass, with figures of    |
+|       | its way to replay's image start and    |          | and the pixel output's quiet       | 2.00, 2.00 and 0.87. The lane flag     |
+|       | the core control's quiet flags. In     |          | register drops for a pixel taken   | without the active image fails in      |
+|       | placement run 010 the start reached    |          | or an image started, so a flag     | ``test=workload`` (lane 1), the quiet  |
+|       | replay's image registers at 1,139 ps   |          | never reads idle over work         | register without its two terms fails   |
+|       | against 886, and the quiet flag the    |          | (section 3.8). Replay loads the    | in every run, a start that ignores the |
+|       | core control at 1,021 ps against 881.  |          | image state one cycle after its    | lanes fails the image-start assertion  |
+|       | A flag taken from a register instead   |          | start decision. Built.             | in ``test=crafted`` and                |
+|       | reads one cycle old, so a lane that    |          |                                    | ``test=stalls``, and a two-cycle       |
+|       | takes a residual or asks for a         |          |                                    | ``image_cfg_valid`` fails in every     |
+|       | row-above word in that cycle reads     |          |                                    | run. Two changes pass every run: a     |
+|       | idle, and an image can start, or an    |          |                                    | lane flag without the residual term,   |
+|       | abort end, while the lane still holds  |          |                                    | since no case hands a residual to an   |
+|       | work.                                  |          |                                    | empty lane after an abort has ended    |
+|       |                                        |          |                                    | its image, and ``image_active`` raised |
+|       |                                        |          |                                    | at the load, since no case starts an   |
+|       |                                        |          |                                    | image with replay's queue empty. No    |
+|       |                                        |          |                                    | placed run has been made since.        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
