@@ -16,8 +16,9 @@ Sections and rules named below are those of the Buddleia-WLD specification.
 Bench runs are named by their plusargs (``test=workload``) and bench cases by
 their folders under ``tests/cases/``. The last column gives what was run on the
 RTL of this version and what was not. Every bench run named there ended in
-``BENCH PASS``. The figures are those of the workload run (specification,
-section 10). The models are described in section 17 of the specification.
+``BENCH PASS``, except ``test=abort`` on DR20. The figures are those of the
+workload run (specification, section 10). The models are described in section 17
+of the specification.
 
 
 1  Review of the plan
@@ -232,8 +233,8 @@ is built, and its coverage is listed below.
 3  Review of the RTL
 ==============================================================================
 
-A reading of the RTL found the fault below, and the bench confirmed it. It is
-fixed as listed.
+A reading of the RTL found DR19, and the bench confirmed it. It is fixed as
+listed. The bench found DR20, which is open.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | Id    | Failing case                           | Severity | Fix                                | Covered by                             |
@@ -266,4 +267,22 @@ fixed as listed.
 |       | still ended with DONE, and BUSY fell,  |          |                                    |                                        |
 |       | while its palette words waited in the  |          |                                    |                                        |
 |       | table stream.                          |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR20  | Abort while a pixel beat waits. In     | high     | None yet. A reading of the pixel   | The abort at an image boundary in      |
+|       | ``test=abort``, ``px_tready`` was held |          | output suggests the cause: with    | ``test=abort`` fails at its first      |
+|       | low with the last beat of the first    |          | both entries of its output queue   | step, with the ABORT written 0 cycles  |
+|       | image of ``cache_between_images``      |          | full, the abort clears the full    | into the hold. Steps 4 to 7 passed in  |
+|       | (lane 3, row 3) on the port and the    |          | flag while the write pointer is on | a run that went on past a failing      |
+|       | second image taken, and the ABORT      |          | the entry shown on the port, so    | step. The run stops the sweep at a     |
+|       | reached the core in the hold. Seven    |          | the next edge loads that entry     | failing step and goes on with its      |
+|       | cycles after the ABORT write the beat  |          | with the empty lane selection.     | other aborts, which pass.              |
+|       | on the port became all zeros with      |          | Open.                              |                                        |
+|       | ``px_tvalid`` still high (cycle        |          |                                    |                                        |
+|       | 10,372), and that beat was taken when  |          |                                    |                                        |
+|       | ``px_tready`` rose. The next decode of |          |                                    |                                        |
+|       | the case got wrong lane-3 beats and    |          |                                    |                                        |
+|       | ended only one of its two images.      |          |                                    |                                        |
+|       | Interface section 7 requires the       |          |                                    |                                        |
+|       | offered beat to stay until it is       |          |                                    |                                        |
+|       | taken.                                 |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+

@@ -1473,10 +1473,16 @@ Run                  Contents
                      use all 12 hand-offs between the lanes' units),
                      ``far_next_image``, ``palette_tiny`` (eight color-indexing
                      images of 1 to 24 pixels with 2 to 256 colors, back to
-                     back) and ``palette_late`` (the same images with the
+                     back), ``palette_late`` (the same images with the
                      table stream held for 500 cycles after each PALETTE
                      header and again halfway through its color words, while
-                     the bit stream flows on)
+                     the bit stream flows on) and ``image_starts`` (18 images
+                     of 1 x 1 to 17 x 3 back to back, with and without a
+                     color cache and under changing transforms). The run then
+                     plays ``image_starts`` again with ``px_tready`` held low
+                     for 40 to 80 cycles as each image comes within two beats
+                     of its end, so the lanes finish late while the next
+                     image is already taken
 ``stalls``           Input gaps, ``px_tready`` low and AXI stalls of 20% to 50%
                      each and a shared-buffer latency of 8 to 64 cycles, all drawn
                      from the seed, on ``natural_cache``, ``palette_4``,
@@ -1492,7 +1498,14 @@ Run                  Contents
 ``abort``            Abort in mid-burst, after both ``tlast`` with pixels held
                      back, with a START queued behind a busy image, in one write
                      with a START, as ABORT, START and ABORT back to back, with
-                     no image open and while the START is crossing. The first
+                     no image open and while the START is crossing. An abort
+                     at the boundary of the two images of
+                     ``cache_between_images`` holds ``px_tready`` low for 48
+                     cycles once the first image is two beats from its end,
+                     with the second START pending, and writes the ABORT 0 to
+                     70 cycles into the hold in 8 steps. Every legal outcome
+                     is accepted, and the image left over is then decoded. The
+                     first
                      abort after a core reset is also swept over 16 ``clk``
                      cycles around the take of a queued START, at three phases
                      of ``hclk``, so that it reaches the core in the cycle after
@@ -1520,8 +1533,9 @@ leaves both input streams drained to ``tlast`` or untouched. Inputs change
 
 The runs ``workload``, ``encoder``, ``crafted``, ``stalls`` with seeds 1 and 2,
 ``software``, ``corrupt``, ``axi_error``, ``abort``, ``resets``, ``reset_sweep``
-with seed 3 and ``ahb`` were run with Verilator on the RTL of this version, and
-each ended in ``BENCH PASS``. No other seed was run, and no coverage or
+with seed 3 and ``ahb`` were run with Verilator on the RTL of this version. Each
+ended in ``BENCH PASS`` except ``abort``, whose abort at an image boundary fails
+in its first step (design review, DR20). No other seed was run, and no coverage or
 gate-level simulation is recorded in this version.
 
 The mutation check of the sign-off was run on this RTL and bench with its

@@ -785,6 +785,47 @@ def crafted_far_next():
             we.encode(width, 6, [], we.CodedSpec(width, 6, second))]
 
 
+def crafted_start(width, height, order, seed, colors=4, cache_bits=0):
+    """Small image with the transforms in the given bitstream order and side
+    images of 4-pixel blocks, coded with copies and, if asked, a color cache."""
+    rng = random.Random(seed)
+    palette = random_pixels(rng, colors)
+    bundle = 3 if colors <= 2 else 2 if colors <= 4 else 1 if colors <= 16 else 0
+    current = width
+    transforms = []
+    for kind in order:
+        if kind == wl.COLOR_INDEXING:
+            transforms.append(we.Transform(wl.COLOR_INDEXING, palette=palette))
+            current = wl.div_round_up(current, bundle)
+        elif kind == wl.PREDICTOR:
+            transforms.append(we.Transform(wl.PREDICTOR, 2, predictor_image(rng, current, height, 2)))
+        elif kind == wl.CROSS_COLOR:
+            transforms.append(we.Transform(wl.CROSS_COLOR, 2, cross_image(rng, current, height, 2)))
+        else:
+            transforms.append(we.Transform(wl.SUBTRACT_GREEN))
+    choices = random_pixels(rng, 5)
+    residual = [rng.choice(choices) for _ in range(current * height)]
+    tokens = we.greedy_tokens(residual, current, cache_bits)
+    return we.encode(width, height, transforms, we.CodedSpec(current, height, tokens, cache_bits=cache_bits))
+
+
+def crafted_starts():
+    """Small images back to back, 1 x 1 to 17 x 3, each starting while the
+    lanes may still hold the image before. Sizes alternate between single
+    pixels, single columns, single rows and blocks, and transforms and cache
+    sizes change at every image. The first image takes bits in the bit
+    stream, and the first side image is a cross-color image of a row, so
+    that a flipped bit in the first word of either is seen."""
+    X, P, I, G = wl.CROSS_COLOR, wl.PREDICTOR, wl.COLOR_INDEXING, wl.SUBTRACT_GREEN
+    plan = [(2, 2, (), 0, 0), (1, 1, (), 0, 0), (1, 1, (G,), 0, 2), (6, 1, (X,), 0, 3), (1, 6, (P,), 0, 0),
+            (2, 2, (I,), 2, 0), (1, 1, (I, P), 4, 0), (5, 1, (), 0, 1), (1, 9, (G, X), 0, 4),
+            (3, 3, (I, P, X, G), 4, 0), (2, 2, (), 0, 10), (17, 1, (P, G), 0, 0), (1, 17, (X, P), 0, 2),
+            (9, 2, (I,), 16, 3), (17, 3, (G, P, X), 0, 5), (4, 4, (), 0, 0), (17, 3, (), 0, 0),
+            (1, 1, (), 0, 0)]
+    return [crafted_start(width, height, order, 80 + number, colors or 4, cache_bits)
+            for number, (width, height, order, colors, cache_bits) in enumerate(plan)]
+
+
 class MissingRow:
     """Image whose table stream ends before its last entropy row."""
 
@@ -932,6 +973,8 @@ CASES = [
      lambda: crafted_palette_late()),
     ("palette_late", "tiny palette images, table stream held after each palette header",
      lambda: crafted_palette_late()),
+    ("image_starts", "18 small images back to back, 1 x 1 to 17 x 3",
+     lambda: crafted_starts()),
 ]
 
 

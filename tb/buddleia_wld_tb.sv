@@ -51,6 +51,8 @@ module buddleia_wld_tb;
   localparam string FAR_CASE     = "far_window_2048";  // long far copies past a full window
   localparam string SWEEP_CASE   = "plain_24x6";       // victim and clean image of every sweep step
   localparam string SOFTWARE_CASE = "cache_11";        // software-path image ahead of a queued START
+  localparam string STARTS_CASE  = "image_starts";     // small images back to back, also with late lanes
+  localparam string BOUNDARY_CASE = "cache_between_images";  // two images for the abort at their boundary
 
   // ==========================================================================
   // Clocks and resets
@@ -1397,6 +1399,58 @@ module buddleia_wld_tb;
     end
   end
 
+  // px_tready held low as each image of a case nears its last beat
+  // A hold starts once the beats accepted come within two of the end of an image, counted over all lanes
+  // together, so the lanes finish late while pass 1 and replay already hold the next image.
+  localparam int LATE_HOLD_CYCLES = 40;
+
+  longint late_points [$];
+
+  initial begin
+    forever begin
+      wait (late_points.size() != 0);
+      @(posedge clk);
+      if (late_points.size() != 0 && longint'(u_px_sink.received) >= late_points[0]) begin
+        void'(late_points.pop_front());
+        u_px_sink.hold_ready_low = 1'b1;
+        wait_clk(LATE_HOLD_CYCLES + int'($urandom_range(40)));
+        u_px_sink.hold_ready_low = 1'b0;
+      end
+    end
+  end
+
+  task automatic play_case_late(input string name);
+    bit         ok;
+    bit         finished;
+    logic [3:0] seen;
+    longint     total;
+    load_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    arm_case(1'b1);
+
+    total = 0;
+    foreach (images[index]) begin
+      longint beats;
+      beats = longint'(images[index].height) * longint'((images[index].width + 3) / 4);
+      late_points.push_back((beats > 2) ? total + beats - 2 : total);
+      total += beats;
+    end
+
+    configure_case();
+    run_images(int'(meta[3]), case_bound(), seen, finished);
+    late_points.delete();
+    wait (!u_px_sink.hold_ready_low);
+    if (finished) begin
+      close_case(seen, meta[6][3:0], meta[7], 1'b1);
+    end else begin
+      recover_after_hang();
+    end
+    $display("case %-28s images %0d  beats %0d  px_tready held near each image end  at cycle %0d", name, meta[3],
+             u_px_sink.received, cycle);
+  endtask
+
   task automatic test_far_window();
     bit         ok;
     bit         finished;
@@ -2116,6 +2170,8 @@ module buddleia_wld_tb;
       $display("ABORT, START, ABORT done at cycle %0d, images %0d", cycle, int'(count_after[15:0]) - image_count_mark);
     end
 
+    abort_at_boundary();
+
     // First abort after a core reset, taken just after a queued START
     // The software-path image holds pass 1 while its bit stream is paused, so a second START waits. The
     // bit stream is released a swept number of cycles before the ABORT, and the second image gets no word
@@ -2237,6 +2293,163 @@ module buddleia_wld_tb;
     end
   endtask
 
+  // ABORT at the boundary of two images
+  // The second START waits behind the first image, and px_tready is held low once the first image is two beats
+  // from its end, so its lanes finish late while the second image is already taken. The ABORT is written a
+  // swept number of cycles after the hold starts and reaches the core before, during or after the turn from
+  // one image to the next. Either image may have ended by then, so every legal outcome is accepted and the
+  // image left over is decoded afterwards.
+  localparam int BOUNDARY_STEPS       = 8;
+  localparam int BOUNDARY_STEP_CYCLES = 10;
+  localparam int BOUNDARY_HOLD_CYCLES = 48;
+
+  task automatic abort_at_boundary();
+    bit          ok;
+    bit          error;
+    bit          idle;
+    bit          finished;
+    logic [3:0]  seen;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      limit;
+    int          first_beats;
+    int          first_lane_beats [LANES];
+    int          covered;
+    int          second_taken;
+
+    load_case(BOUNDARY_CASE, ok);
+    if (!ok) begin
+      return;
+    end
+    first_beats = images[0].height * ((images[0].width + 3) / 4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_lane_beats[lane] = 0;
+    end
+    for (int row = 0; row < images[0].height; row++) begin
+      first_lane_beats[row % LANES] += (images[0].width + 3) / 4;
+    end
+    covered = 0;
+    second_taken = 0;
+
+    for (int step = 0; step < BOUNDARY_STEPS; step++) begin
+      int rise;
+      int errors_before;
+      errors_before = total_errors();
+      arm_case(1'b1);
+      configure_case();
+      mark_image_count();
+      start_image("abort at an image boundary");
+      limit = cycle + 4000;
+      do begin
+        reg_read(REG_STATUS, status);
+      end while ((status[STATUS_PENDING] || !status[STATUS_BUSY]) && cycle < limit);
+      command(COMMAND_START, error);
+      if (error) begin
+        fail($sformatf("abort at an image boundary, step %0d: second START refused, STATUS %h", step, status));
+      end
+
+      // hold near the end of the first image, ABORT swept across it
+      limit = cycle + case_bound();
+      while (u_px_sink.received < first_beats - 2 && cycle < limit) begin
+        @(posedge clk);
+      end
+      u_px_sink.hold_ready_low = 1'b1;
+      fork
+        begin
+          wait_clk(BOUNDARY_HOLD_CYCLES);
+          u_px_sink.hold_ready_low = 1'b0;
+        end
+        begin
+          wait_clk(step * BOUNDARY_STEP_CYCLES);
+          command(COMMAND_ABORT, error);
+        end
+      join
+      if (error) begin
+        fail($sformatf("abort at an image boundary, step %0d: ABORT refused", step));
+      end
+
+      // outcome
+      wait_irq_bit_kept(IRQ_ABORTED, int'(case_bound()), $sformatf("abort at an image boundary, step %0d", step));
+      wait_idle(int'(case_bound()), "abort at an image boundary", idle);
+      wait_clk(64);
+      reg_read(REG_IRQ_STATUS, value);
+      reg_read(REG_IMAGE_COUNT, status);
+      rise = int'(status[15:0]) - image_count_mark;
+      if (value[IRQ_ERROR] || value[IRQ_SOFTWARE]) begin
+        fail($sformatf("abort at an image boundary, step %0d: IRQ_STATUS %h", step, value));
+      end
+      if (value[IRQ_DONE] && u_px_sink.received < first_beats) begin
+        fail($sformatf("abort at an image boundary, step %0d: DONE with %0d of the first image's %0d beats", step,
+                       u_px_sink.received, first_beats));
+      end
+      if (!value[IRQ_DONE]) begin
+        covered++;
+      end
+      if (rise == 2) begin
+        second_taken++;
+        if (u_bs_source.remaining() != 0 || u_pt_source.remaining() != 0) begin
+          fail($sformatf("abort at an image boundary, step %0d: second image taken but not drained", step));
+        end
+      end else if (rise == 1) begin
+        if (u_pt_source.last_accepted != 1 || u_px_sink.received > first_beats) begin
+          fail($sformatf("abort at an image boundary, step %0d: second START cancelled, yet %0d pt_ tlast and %0d beats",
+                         step, u_pt_source.last_accepted, u_px_sink.received));
+        end
+      end else begin
+        fail($sformatf("abort at an image boundary, step %0d: IMAGE_COUNT rose by %0d", step, rise));
+      end
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // image left over, or the whole case again
+      u_px_sink.clear();
+      u_px_sink.strict = 1'b1;
+      if (u_bs_source.remaining() == 0 && u_pt_source.remaining() == 0) begin
+        foreach (px_beats[index]) begin
+          u_px_sink.expect_beat(int'(px_beats[index][165:164]), px_beats[index]);
+        end
+        push_streams();
+        run_images(2, case_bound(), seen, finished);
+      end else begin
+        int skipped [LANES];
+        for (int lane = 0; lane < LANES; lane++) begin
+          skipped[lane] = 0;
+        end
+        foreach (px_beats[index]) begin
+          int lane;
+          lane = int'(px_beats[index][165:164]);
+          if (skipped[lane] < first_lane_beats[lane]) begin
+            skipped[lane]++;
+          end else begin
+            u_px_sink.expect_beat(lane, px_beats[index]);
+          end
+        end
+        run_images(1, case_bound(), seen, finished);
+      end
+      if (finished) begin
+        close_case(seen, 4'b0001, 32'd0, 1'b0);
+        if (u_px_sink.outstanding() != 0) begin
+          fail($sformatf("abort at an image boundary, step %0d: %0d beats of the image after the abort never came",
+                         step, u_px_sink.outstanding()));
+        end
+      end else begin
+        recover_after_hang();
+      end
+
+      // A failing step is reported once. The steps after it would repeat the fault and its long recovery.
+      if (total_errors() != errors_before) begin
+        $display("abort at an image boundary: step %0d of %0d failed, ABORT written %0d cycles into the px_tready hold",
+                 step, BOUNDARY_STEPS, step * BOUNDARY_STEP_CYCLES);
+        return;
+      end
+    end
+    if (covered == 0 || covered == BOUNDARY_STEPS) begin
+      fail($sformatf("abort at an image boundary: the first image ended by the abort in %0d of %0d steps", covered,
+                     BOUNDARY_STEPS));
+    end
+    $display("abort at an image boundary: first image cut in %0d and second image taken in %0d of %0d steps, done at cycle %0d",
+             covered, second_taken, BOUNDARY_STEPS, cycle);
+  endtask
+
   task automatic wait_irq_bit_kept(input int bit_index, input int bound, input string what);
     logic [31:0] value;
     longint      limit;
@@ -2309,8 +2522,11 @@ module buddleia_wld_tb;
         choose_cases({"all_four_transforms,predictor_width_17,predictor_green_byte,predictor_width_1,predictor_width_2,",
                       "cross_first,code_lengths_1_15,tables_at_limit,second_at_limit,aligned_words,narrow_copies,cache_run,",
                       "cache_dither,cache_between_images,carry_between_images,width_100,width_682,copy_length_9,cache_pending_hit,",
-                      "transform_orders,far_next_image,palette_tiny,palette_late"});
+                      "transform_orders,far_next_image,palette_tiny,palette_late,image_starts"});
         play_list();
+        if (!$test$plusargs("cases=")) begin
+          play_case_late(STARTS_CASE);
+        end
       end
       "stalls": test_stalls();
       "software": test_software();
