@@ -2302,6 +2302,7 @@ module buddleia_wld_tb;
   localparam int BOUNDARY_STEPS       = 8;
   localparam int BOUNDARY_STEP_CYCLES = 10;
   localparam int BOUNDARY_HOLD_CYCLES = 48;
+  localparam int BOUNDARY_BOUND       = 20000;   // cycles for the image left over, about 30 times its need
 
   task automatic abort_at_boundary();
     bit          ok;
@@ -2408,7 +2409,7 @@ module buddleia_wld_tb;
           u_px_sink.expect_beat(int'(px_beats[index][165:164]), px_beats[index]);
         end
         push_streams();
-        run_images(2, case_bound(), seen, finished);
+        run_images(2, BOUNDARY_BOUND, seen, finished);
       end else begin
         int skipped [LANES];
         for (int lane = 0; lane < LANES; lane++) begin
@@ -2423,7 +2424,7 @@ module buddleia_wld_tb;
             u_px_sink.expect_beat(lane, px_beats[index]);
           end
         end
-        run_images(1, case_bound(), seen, finished);
+        run_images(1, BOUNDARY_BOUND, seen, finished);
       end
       if (finished) begin
         close_case(seen, 4'b0001, 32'd0, 1'b0);
