@@ -1505,8 +1505,7 @@ Run                  Contents
                      with the second START pending, and writes the ABORT 0 to
                      70 cycles into the hold in 8 steps. Every legal outcome
                      is accepted, and the image left over is then decoded. The
-                     first
-                     abort after a core reset is also swept over 16 ``clk``
+                     first abort after a core reset is also swept over 16 ``clk``
                      cycles around the take of a queued START, at three phases
                      of ``hclk``, so that it reaches the core in the cycle after
                      the take as well
@@ -1535,8 +1534,8 @@ The runs ``workload``, ``encoder``, ``crafted``, ``stalls`` with seeds 1 and 2,
 ``software``, ``corrupt``, ``axi_error``, ``abort``, ``resets``, ``reset_sweep``
 with seed 3 and ``ahb`` were run with Verilator on the RTL of this version. Each
 ended in ``BENCH PASS`` except ``abort``, whose abort at an image boundary fails
-in its first step (design review, DR20). No other seed was run, and no coverage or
-gate-level simulation is recorded in this version.
+in its first step (design review, DR20). No other seed was run, and no coverage
+or gate-level simulation is recorded in this version.
 
 The mutation check of the sign-off was run on this RTL and bench with its
 default draw, and the bench catches 28 of 30 mutants in all and 20 of 20 in
