@@ -16,7 +16,7 @@ Sections and rules named below are those of the Buddleia-WLD specification.
 Bench runs are named by their plusargs (``test=workload``) and bench cases by
 their folders under ``tests/cases/``. The last column gives what was run on the
 RTL of this version and what was not. Every bench run named there ended in
-``BENCH PASS``, except ``test=abort`` on DR21. The figures are those of the
+``BENCH PASS``. The figures are those of the
 workload run (specification, section 10). The models are described in section 17
 of the specification.
 
@@ -234,7 +234,7 @@ is built, and its coverage is listed below.
 ==============================================================================
 
 A reading of the RTL found DR19, and the bench confirmed it. DR20 is a timing
-fault of the placed block. Both are fixed as listed. The bench found DR21.
+fault of the placed block. The bench found DR21. All three are fixed as listed.
 
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | Id    | Failing case                           | Severity | Fix                                | Covered by                             |
@@ -289,15 +289,15 @@ fault of the placed block. Both are fixed as listed. The bench found DR21.
 |       |                                        |          |                                    | image with replay's queue empty. No    |
 |       |                                        |          |                                    | placed run has been made since.        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
-| DR21  | Abort while a pixel beat waits. In     | high     | None yet. A reading of the pixel   | The abort at an image boundary in      |
-|       | ``test=abort``, ``px_tready`` was held |          | output suggests the cause: with    | ``test=abort`` fails at its first      |
-|       | low with the last beat of the first    |          | both entries of its output queue   | step, with the ABORT written 0 cycles  |
-|       | image of ``cache_between_images``      |          | full, the abort clears the full    | into the hold. Steps 4 to 7 passed in  |
-|       | (lane 3, row 3) on the port and the    |          | flag while the write pointer is on | a run that went on past a failing      |
-|       | second image taken, and the ABORT      |          | the entry shown on the port, so    | step. The run stops the sweep at a     |
-|       | reached the core in the hold. Seven    |          | the next edge loads that entry     | failing step and goes on with its      |
-|       | cycles after the ABORT write the beat  |          | with the empty lane selection.     | other aborts, which pass.              |
-|       | on the port became all zeros with      |          | Open.                              |                                        |
+| DR21  | Abort while a pixel beat waits. In     | high     | An abort that drops the second     | The abort at an image boundary in      |
+|       | ``test=abort``, ``px_tready`` was held |          | queue entry also moves the write   | ``test=abort`` failed at its first     |
+|       | low with the last beat of the first    |          | pointer off the entry on the port, | step before the fix and passes all     |
+|       | image of ``cache_between_images``      |          | so the waiting beat stays until it | eight steps after it, and every bench  |
+|       | (lane 3, row 3) on the port and the    |          | is taken and an emptied queue      | run ends in ``BENCH PASS``.            |
+|       | second image taken, and the ABORT      |          | keeps its pointers equal. Built.   |                                        |
+|       | reached the core in the hold. Seven    |          |                                    |                                        |
+|       | cycles after the ABORT write the beat  |          |                                    |                                        |
+|       | on the port became all zeros with      |          |                                    |                                        |
 |       | ``px_tvalid`` still high (cycle        |          |                                    |                                        |
 |       | 10,372), and that beat was taken when  |          |                                    |                                        |
 |       | ``px_tready`` rose. The next decode of |          |                                    |                                        |

@@ -251,7 +251,9 @@ module wld_pixel_out
         output_valid <= output_pop ? (output_full || take) : (output_valid || take);
         output_full  <= !output_pop && (output_full || (output_valid && take));
       end
-      if (take) begin
+      // Dropping the second entry moves the write pointer off the entry on
+      // the port, which would otherwise load over the waiting beat.
+      if (take || (abort_active && output_full)) begin
         output_write_pointer <= !output_write_pointer;
       end
     end
