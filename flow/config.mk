@@ -8,4 +8,4 @@ PLATFORM    := $(FLOW_HOME)/platforms/asap7
 THREADS     := 8
 
 # Detailed routing is most of a run, and runs alone on the machine.
-ROUTE_THREADS := 12
+ROUTE_THREADS := 8

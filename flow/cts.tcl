@@ -16,6 +16,32 @@ read_constraints constraints/flow.sdc
 set_wire_models
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# This placement was made with clk and hclk near the south-west corner. They
+# move to the middle of the south edge, below the roots of their trees, as
+# the floorplan of later commits places them: from the corner, the clk root
+# wire was buffered by repair_clock_nets after balancing (run 009).
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set pin_offset 0.0
+foreach name $clock_pins {
+    set bterm [$block findBTerm $name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    set layer [[$box getTechLayer] getName]
+    place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+        -location [list [expr {$middle + $pin_offset}] [expr {[$die yMin] / double($dbu)}]] \
+        -force_to_die_boundary
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    puts [format "cts: %s pin at %.3f um on %s" $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $layer]
+    set pin_offset [expr {$pin_offset - $clock_pin_span / 4.0}]
+}
+
 # Clock buffers are LVT, so SLVT stays barred until timing repair.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
@@ -145,6 +171,15 @@ close $sram_report
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Unit clock gates
+# ----------------------------------------------------------------------------
+
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+
+# ----------------------------------------------------------------------------
 # hclk delay line
 # ----------------------------------------------------------------------------
 
@@ -152,8 +187,6 @@ repair_clock_nets
 # clocked hundreds of picoseconds before their clk neighbours failed hold on
 # the paths between the domains. Buffers at the root of the small hclk tree
 # bring its mean arrival at SS up to that of clk.
-read_constraints constraints/flow.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_arrival [mean_clock_arrival clk slow]
 set fabric_root [[$block findBTerm hclk] getNet]

@@ -15,6 +15,15 @@ set clock_cluster_size    30
 set clock_cluster_reach   50
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# clk and hclk stand at the middle of the south edge (placed there by cts.tcl
+# on this branch).
+set clock_pins            {clk hclk}
+set clock_pin_span        20.0
+
+# Unit clock gates move up the tree by one buffer a round.
+set clock_gate_rounds     6
+set clock_gate_step_ps    30
+
 # hclk is delayed at its root to the mean arrival of clk.
 set hclk_delay_step       20
 set hclk_delay_limit      64
