@@ -9,6 +9,7 @@ set out $build/final
 file mkdir $out
 
 read_db $build/route/$design.odb
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -17,6 +18,25 @@ read_db $build/route/$design.odb
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# buffer_ports gives a port a new net and leaves the old name on the net
+# behind its buffer. Where synthesis drove several equal outputs from one net
+# (px_tkeep[8] to [11]), that net keeps a port bit's name, and a Verilog
+# netlist then reads it as the port itself: sign-off found a loop and two
+# drivers on px_tkeep[8] in run 012. Such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq $net} continue
+    $net rename "${name}_core"
+    incr renamed
+}
+puts "final: $renamed nets renamed off port names"
 
 # ----------------------------------------------------------------------------
 # Views
