@@ -27,6 +27,8 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 009   df8e4b0   place, tree    216,425  -0.308    -386.7    +0.016     \-        \-   \-             009
 010   ed4fdd6   place          222,875  -0.253    -113.6    +0.017     \-        \-   \-             010
 011   f3f78e4   scan           \-       \-        \-        \-         \-        \-   \-             010
+012   f04ac6e   route, GDS     228,728  -0.055    -3.335    -0.018     0         0    \-             012
+013   ec929c8   place, tree    221,854  -0.010    -0.038    +0.017     \-        \-   \-             013
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -45,3 +47,9 @@ read -0.556 ns at global route.
 Run 009 also built the clock trees alone on its placement (no repair), and
 run 009p the same with only the clock pins moved to the middle of the south
 edge. Run 011 was stopped in placement (runs/010, section 3).
+
+Run 012 takes run 010's placement (RTL of ed4fdd6) through the clock tree,
+routing and stream-out with the back-end scripts of branch commit f04ac6e,
+and its slack is at global route after repair (SS, global-route parasitics).
+Run 013's slack is that of its placement after setup repair. Its clock stage
+read -3.6 ps of setup and -4.7 ps of hold (runs/013).

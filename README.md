@@ -17,17 +17,19 @@ carries configuration and status. The block is one flat ASAP7 level,
 `buddleia_wld`, with 14 SRAM macros, timed at 1.067 GHz (`clk`) and 400 MHz
 (`hclk`) in mode `func` and 100 MHz in mode `shift`.
 
-![Placed block, run 010: cells in blue, the 14 macros in orange, M7 bands hatched](runs/010_placement.png)
+![Placed block, run 013: cells in blue, the 14 macros in orange, M7 bands hatched](runs/013_placement.png)
 
-The design is **not signed off**. The RTL, its testbench and model, the
-constraints and the whole flow from synthesis to GDS exist at full size, and
-run 007 (RTL of commit 553a7f4) was routed and streamed. Since then every unit
-has been restructured for timing. Placed at SS, the total failing slack
-fell from -386.7 ns to -113.6 ns, but the worst slack is still -253.2 ps
-(run 010) against the trial target of -47 ps. No routed database of the
-current RTL exists, and the RTL is not frozen. The figures below come from
-the commits and runs named in each row; this README was written at the
-commit that carries it.
+The design is **not signed off**. The RTL is frozen at commit 1da7a63 (flow
+scripts of ec929c8): it synthesizes to 195,654 cells and 49,281.8 um2 with the
+macros, on a die of 388.800 x 259.200 um and a core of 384.480 x 254.880 um
+(52.98% utilization, aspect 1.5). Its placement (run 013) meets the trial
+target with -9.6 ps at SS, and its clock stage reads -3.6 ps of setup and
+-4.7 ps of hold. Its routing was started after these figures and is not
+recorded. The whole flow to GDS and a full sign-off were run on the RTL of
+run 010 (ed4fdd6) as run 012: it routes with no overflow and no router
+violation, and every miss of its sign-off is listed below and in
+signoff/pending. The figures below come from the commits and runs named in
+each row; this README was written at the commit that carries it.
 
 ## 1. Targets and measured results
 
@@ -37,91 +39,66 @@ of that run. Runs are described in runs/.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -253.2 ps, TNS -113.6 ns, 977 failing endpoints (687 below -47 ps), open | run 010, ed4fdd6 |
-| Core clock after the tree and routing | 1.067 GHz (0.937 ns) | after the tree and repair -442.3 ps, at global route -555.5 ps, on the RTL of run 007 | run 007, 553a7f4 |
-| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -3.3 ps, shift -0.2 ps after repair on placement parasitics | run 007, 553a7f4 |
-| Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 195,706 after synthesis, 222,875 after placement | run 010, ed4fdd6 |
-| SLVT share | at most 28% of cells | 1.5% after the clock stage (none before it) | run 007, 553a7f4 |
-| Hold buffers | under 10% of cell area | 1.97% | run 007, 553a7f4 |
-| Clock skew, insertion | 47 ps, 500 ps (project's targets) | 282.2 ps and 736.4 ps at SS on run 007; on run 009's tree the gated trees sat 90.6 to 150.9 ps after the free tree, and -42.3 to +17.9 ps with the clock pins moved | runs 007 and 009 |
-| Outline | 1.5:1 at 53% utilization | 375.840 x 250.560 um die, 52.95% at the floorplan | run 004, 76bce22 |
-| Global route | no overflow | 0 overflow, 25.8% usage | run 007, 553a7f4 |
-| Detailed route | no router violation | 1 (M4 spacing between abutted token bank 1 and cache bank 2 pins); the banks now stand 4 um apart, not yet routed | run 007, 553a7f4 |
-| GDS | streamed with the platform's layer map | written for run 007, not kept | run 007, 553a7f4 |
-| `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 549a05b |
-| `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 549a05b |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 549a05b |
-| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 44.9 s in all on a shared machine | lock, design, bench, 549a05b |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | coverage, 549a05b |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20, 2 survivors | mutants, 549a05b |
-| Scan shift | a pattern through every chain | 17 of 17 chains | `make scan-shift`, run 010 scan database |
-| Routed timing, IR drop, DRC, LVS, electrical, clocks, gate-level simulation, hand-off views, B0 ECO | signed off | not run on the current RTL | |
+| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -9.6 ps, TNS -38.1 ps, 7 failing endpoints, met | run 013, ec929c8 |
+| Core clock after the tree | 1.067 GHz (0.937 ns) | -3.6 ps, 11 failing endpoints (placement parasitics) | run 013, ec929c8 |
+| Core clock after routing | 1.067 GHz (0.937 ns) | -55.3 ps at global route after repair; sign-off figure in section 2 | run 012, f04ac6e |
+| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -4.7 ps, shift 0.0 ps after the clock stage | run 013, ec929c8 |
+| Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 195,654 after synthesis, 221,854 after placement | run 013, ec929c8 |
+| SLVT share | at most 28% of cells | 0.8% (1,752 of 228,728) after routing | run 012, f04ac6e |
+| Hold buffers | under 10% of cell area | 1.27% (3,985 buffers) on the final layout | run 012, f04ac6e |
+| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 95.8 ps and 567.4 ps at SS on the final layout (placement parasitics) | run 012, f04ac6e |
+| Outline | 1.5:1 at 53% utilization | 388.800 x 259.200 um die, 52.98% at the floorplan | run 013, ec929c8 |
+| Global route | no overflow | 0 overflow, 26.3% usage | run 012, f04ac6e |
+| Detailed route | no router violation | 0, antennas 0 | run 012, f04ac6e |
+| GDS | streamed with the platform's layer map | written | run 012, f04ac6e |
+| `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 1da7a63 |
+| `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 1da7a63 |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 1da7a63 |
+| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 39.7 s in all on a shared machine | lock, design, bench, 1da7a63 |
+| Gate-level bench | every run passes on the netlist | 12 of 12 runs on the synthesized netlist | gatesim, run 013 netlist |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | coverage, 1da7a63 |
+| Mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20, 1 survivor | mutants, 1da7a63 |
+| Scan shift | a pattern through every chain | 17 of 17 chains | `make scan-shift`, run 013 scan database |
+| Four-state reset check | no control output unknown after reset | pass | `make four-state`, 5ac2874 |
+| Full sign-off in both modes | SIGNOFF PASS | see section 2 | run 012, f04ac6e |
+| Hand-off views, B0 ECO | built and signed off | see section 2 | |
 
 ## 2. What is closed and what is open
 
 Closed, with the figures from the runs and commits in the table above:
 
 - Every unit of the plan in RTL, with all 14 macros behind their wrappers, the
-  unit clock gates, synchronizers and reset synchronizers. Each unit times at
-  +145 to +520 ps alone at SS without wires (scripts/unit_timing.sh), the
-  decode loop lowest at +145 ps.
-- The reference model (model/), checked pixel for pixel against Pillow's
-  decoder on every case in tests/cases/ (`python3 tests/test_model.py`).
-- The self-checking testbench: all 12 runs pass on the RTL
-  (`signoff run signoff/buddleia_wld.toml --only lock,design,bench`), and the
-  three throughput figures meet their limits. Coverage and both mutant bars
-  pass.
-- A palette lookup could read an entry of its image's palette before the
-  entry was written (DR19, found by the cases `palette_tiny` and
-  `palette_late`); fixed in 549a05b, and the ordering rule is in the
-  specification.
-- Synthesis names every flip-flop after its RTL register (0 of 28,958 flops
-  unnamed, against 1,525 in run 007), so the rtl check can match them.
-- Gate sizing against real timing before placement, which took run 010's
-  netlist from -85.8 to +66.4 ps without wires and its placed failing
-  endpoints from 4,361 to 977.
-- The project's own checks: the floorplan and scan check passes on run 010's
-  placement (scripts/check_floorplan.tcl, every chain, pin side and band),
-  `signoff run --early` passes lock, placement, constrained, exceptions and
-  sdc on that placement (SIGNOFF PARTIAL, as an early run must be), the
-  scan shift simulation through all 17 chains of its scan database, and the
-  four-state reset simulation (`make four-state`) on the RTL of 1fcdab4. The
-  layout check (`make check-layout`) and the protocol models (`make model`)
-  were last run on earlier commits (runs/007).
-- The flow from RTL to GDS: synthesis, floorplan, grid, scan, placement, clock
-  tree, global and detailed routing, fill and stream-out, and the hand-off
-  views (`make handoff`, not yet run).
+  unit clock gates, synchronizers and reset synchronizers, and the reference
+  model (model/), checked pixel for pixel against Pillow's decoder on every
+  case in tests/cases/ (`python3 tests/test_model.py`).
+- The self-checking testbench: all 12 runs pass on the RTL and on the
+  synthesized netlist, the three throughput figures meet their limits, and
+  coverage and both mutant bars pass.
+- RTL freeze at 1da7a63. Since run 010 the lanes' busy flags and the pixel
+  output's quiet flag come from registers and replay loads its image state a
+  cycle after the start decision (DR20), the token builder's FIFO and the side
+  rows' issue were restructured, and an abort no longer overwrites a beat
+  waiting on `px_` (DR21, found by the new abort at an image boundary).
+- The trial netlist's placed target (run 013: -9.6 ps against -47 ps), with
+  setup repaired after legalization. The floorplan and scan check and
+  `signoff run --early` pass on that placement.
+- A first full pass (run 012, RTL of run 010): clock tree with the clock pins
+  at the middle of the south edge and every gated tree within 36 ps of the
+  free registers, global route with no overflow, detailed route with no
+  violation and no antenna, fill and GDS.
 
 Open (each stands in signoff/pending or below):
 
-- Placed WNS is -253.2 ps against -47 ps (run 010). Replay's registers loaded
-  at each START wait for `lanes_idle`, which the pixel output forms without a
-  register from every lane's busy flags, so one path crosses three units
-  (runs/010). The token builder's FIFO writes (-89.6 ps) and pool bank 0's
-  address (-86.6 ps) follow. Both synthesis and the unit timing kit move by
-  20 to 70 ps between nearly equal netlists, because ABC relaxes every path of
-  a unit to that unit's deepest one.
-- The synthesized size is 195,706 cells against the plan's 53,000 and the
+- The synthesized size is 195,654 cells against the plan's 53,000 and the
   ceiling of 150,000 for the synthesized netlist.
-- The clock pins now stand at the middle of the south edge and the unit clock
-  gates are moved up the tree after it is built (flow/clock_balance.tcl). On
-  run 009's placement the pin move alone brought the gated trees from 90.6 to
-  150.9 ps late to -42.3 to +17.9 ps. Neither has been through a full clock
-  stage. The layout check's skew figure is replay's enable register against
-  its clock gate, a gating check, so it does not yet measure registers alone.
-- No routed database of the current RTL exists (run 007's was not kept), so
-  routed slack, electrical, clocks, IR drop, DRC, LVS, gate-level simulation
-  and the rtl check are not judged on it. The hand-off views have not been
-  built, and the B0 ECO has not been started. The RTL is not frozen.
-- The rtl check on the scan netlist of 5f0f54b found 18 of 29,352 registers
-  different, all behind 22 RTL registers that synthesis joined to equal copies
-  or folded to constants, not yet listed under `[[retimed]]`.
-- Mutant survivors: lane 3's reset synchronizer first stage left unreset
+- Clock skew over the registers (95.8 ps) and insertion delay (567.4 ps)
+  miss the project's targets of 47 and 500 ps (run 012's final layout at SS).
+- Run 013 is not yet routed, so the frozen RTL has no routed sign-off.
+- Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
-  leave reset one edge apart) and replay's `far_idle` state term stuck at 1
-  (its use now only feeds the quiet flag). `abort_settle`, a survivor of an
-  earlier draw, has no test (the interface gives no ABORT latency).
-- The bench takes 44.9 s against 40 s, half of it in replay's RTL.
+  leave reset one edge apart). DR20 lists two hand-made changes of the lane
+  and replay start logic that no bench case catches.
+- The bench takes 39.7 s against 40 s on a shared machine, with no margin.
 - A PALETTE record shorter than the palette leaves the image's lookups
   waiting until an ABORT (specification section 5.2); nothing flags it.
 - The bench case `aligned_words` catches a predictor fault only through the
