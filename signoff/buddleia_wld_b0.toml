@@ -1,0 +1,299 @@
+# ============================================================================
+# buddleia_wld_b0.toml
+# Sign-off configuration of revision B0
+# ============================================================================
+
+include  = "signoff/buddleia_wld.limits.toml"
+design   = "design.json"
+
+# The flat block of over 200,000 cells needs longer tool time-outs.
+patience = 4
+
+[vars]
+flow = "build/flow"
+
+# B0 keeps the A0 netlist of synthesis, so both are proved against it.
+[files]
+synth = "$flow/synth/buddleia_wld.v"
+odb   = "$flow/eco/buddleia_wld.odb"
+gds   = "$flow/eco/buddleia_wld.gds"
+
+# ============================================================================
+# Frozen A0 layout
+# ============================================================================
+
+[frozen]
+start  = "$flow/final/buddleia_wld.odb"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "B0 is a hold and transition ECO on the routed A0 database"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["eco/b0_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["eco/b0_shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis, and both scan inputs are 0 in functional mode"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Shift mode bypasses the reset synchronizers, so both resets reach the flip-flops through the scan_mode muxes.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ahb_hresetn"]
+reason = "in shift the resets are held inactive and the reset synchronizers are bypassed by scan_mode"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.start_request", "u_cdc.abort_request", "u_cdc.start_acknowledge", "u_cdc.abort_acknowledge",
+          "u_cdc.event_request", "u_cdc.event_acknowledge"]
+reason = "four-phase handshakes of start, abort and the finished-image events"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_control.core_busy", "u_core_control.core_start_pending", "u_core_control.core_aborting"]
+reason = "status levels read by the register file, each a single bit from one register"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb_hresetn"]
+to     = ["u_cdc.u_host_reset_sync.first_stage"]
+reason = "the host reset seen in the core, where it clears the core's half of every handshake; its other loads are in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.second_stage"]
+to     = ["u_cdc.u_core_reset_sync.first_stage"]
+reason = "the core reset seen in the register file, where it clears the host's half of every handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_spill_base", "u_cdc.held_spill_pitch", "u_cdc.sent_kinds", "u_cdc.sent_count",
+          "u_cdc.sent_error_code", "u_cdc.sent_error_resp", "u_cdc.sent_reason"]
+reason = "start configuration and event words held stable while their request is up, sampled on the synchronized request"
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+
+# scan_en holds the scan inputs off the flip-flops in func, but their paths
+# are still timed: the hclk chain takes the AHB budget and the clk chains the
+# stream budget.
+[[timing.port]]
+name      = ["scan_in[16]", "scan_out[16]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only HTRANS[1] is read"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awsize", "m_axi_awburst", "m_axi_arsize", "m_axi_arburst"]
+reason = "every burst is INCR with 16-byte beats"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The accelerator feeds the block through taps 40 um apart along each M9
+# strap. The points below are written by scripts/power_sources.tcl from the
+# grid of the pdn stage.
+[power]
+sources.VDD = [
+    ["M9", 135.360, 127.151],
+    ["M9", 135.360, 167.151],
+    ["M9", 135.360, 207.151],
+    ["M9", 135.360, 247.151],
+    ["M9", 135.360, 47.151],
+    ["M9", 135.360, 7.151],
+    ["M9", 135.360, 87.151],
+    ["M9", 15.360, 127.151],
+    ["M9", 15.360, 167.151],
+    ["M9", 15.360, 207.151],
+    ["M9", 15.360, 247.151],
+    ["M9", 15.360, 47.151],
+    ["M9", 15.360, 7.151],
+    ["M9", 15.360, 87.151],
+    ["M9", 175.360, 127.151],
+    ["M9", 175.360, 167.151],
+    ["M9", 175.360, 207.151],
+    ["M9", 175.360, 247.151],
+    ["M9", 175.360, 47.151],
+    ["M9", 175.360, 7.151],
+    ["M9", 175.360, 87.151],
+    ["M9", 215.360, 127.151],
+    ["M9", 215.360, 167.151],
+    ["M9", 215.360, 207.151],
+    ["M9", 215.360, 247.151],
+    ["M9", 215.360, 47.151],
+    ["M9", 215.360, 7.151],
+    ["M9", 215.360, 87.151],
+    ["M9", 255.360, 127.151],
+    ["M9", 255.360, 167.151],
+    ["M9", 255.360, 207.151],
+    ["M9", 255.360, 247.151],
+    ["M9", 255.360, 47.151],
+    ["M9", 255.360, 7.151],
+    ["M9", 255.360, 87.151],
+    ["M9", 295.360, 127.151],
+    ["M9", 295.360, 167.151],
+    ["M9", 295.360, 207.151],
+    ["M9", 295.360, 247.151],
+    ["M9", 295.360, 47.151],
+    ["M9", 295.360, 7.151],
+    ["M9", 295.360, 87.151],
+    ["M9", 335.360, 127.151],
+    ["M9", 335.360, 167.151],
+    ["M9", 335.360, 207.151],
+    ["M9", 335.360, 247.151],
+    ["M9", 335.360, 47.151],
+    ["M9", 335.360, 7.151],
+    ["M9", 335.360, 87.151],
+    ["M9", 55.360, 127.151],
+    ["M9", 55.360, 167.151],
+    ["M9", 55.360, 207.151],
+    ["M9", 55.360, 247.151],
+    ["M9", 55.360, 47.151],
+    ["M9", 55.360, 7.151],
+    ["M9", 55.360, 87.151],
+    ["M9", 95.360, 127.151],
+    ["M9", 95.360, 167.151],
+    ["M9", 95.360, 207.151],
+    ["M9", 95.360, 247.151],
+    ["M9", 95.360, 47.151],
+    ["M9", 95.360, 7.151],
+    ["M9", 95.360, 87.151],
+]
+sources.VSS = [
+    ["M9", 12.160, 127.151],
+    ["M9", 12.160, 167.151],
+    ["M9", 12.160, 207.151],
+    ["M9", 12.160, 247.151],
+    ["M9", 12.160, 47.151],
+    ["M9", 12.160, 7.151],
+    ["M9", 12.160, 87.151],
+    ["M9", 132.160, 127.151],
+    ["M9", 132.160, 167.151],
+    ["M9", 132.160, 207.151],
+    ["M9", 132.160, 247.151],
+    ["M9", 132.160, 47.151],
+    ["M9", 132.160, 7.151],
+    ["M9", 132.160, 87.151],
+    ["M9", 172.160, 127.151],
+    ["M9", 172.160, 167.151],
+    ["M9", 172.160, 207.151],
+    ["M9", 172.160, 247.151],
+    ["M9", 172.160, 47.151],
+    ["M9", 172.160, 7.151],
+    ["M9", 172.160, 87.151],
+    ["M9", 212.160, 127.151],
+    ["M9", 212.160, 167.151],
+    ["M9", 212.160, 207.151],
+    ["M9", 212.160, 247.151],
+    ["M9", 212.160, 47.151],
+    ["M9", 212.160, 7.151],
+    ["M9", 212.160, 87.151],
+    ["M9", 252.160, 127.151],
+    ["M9", 252.160, 167.151],
+    ["M9", 252.160, 207.151],
+    ["M9", 252.160, 247.151],
+    ["M9", 252.160, 47.151],
+    ["M9", 252.160, 7.151],
+    ["M9", 252.160, 87.151],
+    ["M9", 292.160, 127.151],
+    ["M9", 292.160, 167.151],
+    ["M9", 292.160, 207.151],
+    ["M9", 292.160, 247.151],
+    ["M9", 292.160, 47.151],
+    ["M9", 292.160, 7.151],
+    ["M9", 292.160, 87.151],
+    ["M9", 332.160, 127.151],
+    ["M9", 332.160, 167.151],
+    ["M9", 332.160, 207.151],
+    ["M9", 332.160, 247.151],
+    ["M9", 332.160, 47.151],
+    ["M9", 332.160, 7.151],
+    ["M9", 332.160, 87.151],
+    ["M9", 372.160, 127.151],
+    ["M9", 372.160, 167.151],
+    ["M9", 372.160, 207.151],
+    ["M9", 372.160, 247.151],
+    ["M9", 372.160, 47.151],
+    ["M9", 372.160, 7.151],
+    ["M9", 372.160, 87.151],
+    ["M9", 52.160, 127.151],
+    ["M9", 52.160, 167.151],
+    ["M9", 52.160, 207.151],
+    ["M9", 52.160, 247.151],
+    ["M9", 52.160, 47.151],
+    ["M9", 52.160, 7.151],
+    ["M9", 52.160, 87.151],
+    ["M9", 92.160, 127.151],
+    ["M9", 92.160, 167.151],
+    ["M9", 92.160, 207.151],
+    ["M9", 92.160, 247.151],
+    ["M9", 92.160, 47.151],
+    ["M9", 92.160, 7.151],
+    ["M9", 92.160, 87.151],
+]
