@@ -88,6 +88,28 @@ image: place
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(DESIGN).def $(FLOW_BUILD)/place/$(DESIGN).png
 
 # ----------------------------------------------------------------------------
+# Revision B0
+# ----------------------------------------------------------------------------
+
+ECO_THREADS ?= $(THREADS)
+OPENROAD_ECO := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+
+.PHONY: eco signoff-b0
+
+# The ECO reads the routed A0 database and writes B0 beside it, with the
+# record of every instance it touched.
+eco: final
+	@$(STAGE) $(FLOW_BUILD)/eco flow/settings.tcl flow/settings_backend.tcl flow/timing.tcl flow/stream.py \
+	    constraints/func.sdc constraints/shift.sdc constraints/flow.sdc \
+	    eco/b0_margins.sdc eco/b0_flow.sdc eco/b0_shift.sdc eco/b0_repair.tcl eco/b0_route.tcl eco/record.tcl \
+	    $(FLOW_BUILD)/final/key -- \
+	    bash -c "for step in func_placed func_routed shift; do env STEP=\$$step $(OPENROAD_ECO) eco/b0_repair.tcl || exit 1; done && \
+	        $(OPENROAD_ECO) eco/b0_route.tcl && $(OPENROAD_ECO) eco/record.tcl"
+
+signoff-b0: eco
+	signoff run signoff/buddleia_wld_b0.toml
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
