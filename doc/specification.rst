@@ -1429,6 +1429,96 @@ it touches, and B0 is proved equivalent to the frozen RTL and signed off again.
 Where unreset datapath flip-flops leave registers without one-to-one matches,
 the proof may use sequential equivalence with automatic initialization.
 
+15.1  Constraints
+------------------------------------------------------------------------------
+
+Each B0 mode file (``eco/b0_func.sdc``, ``eco/b0_shift.sdc``) sources the A0
+file of its mode and then ``eco/b0_margins.sdc``, which sets the two values
+below again. Every other constraint is read from the A0 files, so the two
+revisions cannot drift apart. The ECO repairs against ``eco/b0_flow.sdc``,
+which is the A0 flow file with the same two values.
+
+The values that differ between the revisions are listed below.
+
+==================================  ======  ======
+Constraint                          A0      B0
+==================================  ======  ======
+Hold uncertainty, ``clk`` and       5 ps    10 ps
+``hclk``
+Max transition, data nets           100 ps  75 ps
+Max transition, clock nets          100 ps  100 ps
+==================================  ======  ======
+
+The design limit becomes 75 ps, and both clocks keep 100 ps on their clock
+paths, which OpenSTA applies to the clock pins in place of the design limit.
+The clock tree is frozen, so its limit stays that of A0.
+
+15.2  ECO
+------------------------------------------------------------------------------
+
+``make eco`` reads the routed A0 database (``final``) and writes B0 to the
+``eco`` folder of the same build. It runs the OpenROAD sessions below in
+order. Each mode is repaired in sessions of its own, because the port delays
+that count from the mean clock arrival cannot be replaced within one session.
+
+=============================  ==================================================
+Session                        Work
+=============================  ==================================================
+``b0_repair.tcl func_placed``  Driver sizing on global-route parasitics, then
+                               buffering and hold repair on placement parasitics,
+                               against ``eco/b0_flow.sdc``
+``b0_repair.tcl func_routed``  Driver sizing and hold repair on the global routes
+                               of the changed nets
+``b0_repair.tcl shift``        Hold repair against ``eco/b0_shift.sdc``
+``b0_route.tcl``               Detailed routing of the changed nets, fill,
+                               database, netlist and GDS
+``record.tcl``                 Record of touched instances, checked against the
+                               limits
+=============================  ==================================================
+
+Each repair session reads the parasitics from the global routes kept in the
+database. Driver sizing gives each driver of a net over its transition limit
+a faster Vt or a larger size of its own function, the first that clears every
+pin of the net at both corners. A Vt swap keeps the footprint and the pins, so
+the net keeps its wires. Nets that sizing cannot mend, most of them driven by
+flip-flops, are buffered by ``repair_design``. The first session buffers and
+repairs hold on placement parasitics, because on global-route parasitics every
+change is routed again at once, which is far too slow for thousands of misses.
+Placement parasitics read fewer transition misses than the global routes, and
+the second session takes what they leave. Repairs run outside the incremental
+global route, which wraps only the legalization of new and resized cells.
+
+In each repair session the clock nets with the buffers that drive them and the
+port nets are marked dont_touch. Flip-flops, clock gates and SRAMs are not
+marked, because the repair stops with an error when a buffer it places before
+a load meets a dont_touch pin. The masters of flip-flops and clock gates are
+barred instead, so that none is resized. Hold repair must not break setup. Fill is taken out, and every
+cell that the repair did not add or resize is locked while the new cells are
+legalized, so that no A0 cell moves. A net whose pins changed loses its wires, gets new guides from
+the incremental global route, and is routed again.
+
+The record (``eco/touched.txt``) lists each instance that was added, removed,
+resized or moved, with its master and place in both revisions. Fill cells are
+left out. The share of touched instances is taken over the A0 cells without
+taps, macros and fill. ``record.tcl`` stops the build when the share exceeds
+4%, when SLVT cells exceed 28% of the B0 cells, or when an SRAM, flip-flop,
+clock-tree cell or pin differs from A0.
+
+15.3  Sign-off
+------------------------------------------------------------------------------
+
+``signoff/buddleia_wld_b0.toml`` judges B0 with the locked limits of A0, the
+B0 mode files and a frozen table whose start is the A0 database. It keeps the
+ports, the logic, the clock tree, the pins, their order and the outline. The
+synthesized netlist is the A0 one, so both revisions are proved against the
+same RTL. ``make signoff-b0`` builds B0 and runs it.
+
+The configuration cannot tighten the locked limits. A second ``max_slew_ns``
+is refused, and the locked clock entries bind before any added one, so the
+sign-off holds the B0 mode files to the A0 bars only. The 10 ps and 75 ps
+values are therefore held by ``eco/b0_margins.sdc`` alone, and a B0 limits
+file is needed for the sign-off to judge them.
+
 
 16  Verification plan
 ==============================================================================

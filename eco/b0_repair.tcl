@@ -267,8 +267,10 @@ proc place_new_cells {} {
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $start_placement $name]} continue
-        if {[lindex [dict get $start_placement $name] 0] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $start_placement $name] || [lindex [dict get $start_placement $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setLocation {*}[$inst getLocation]
+            continue
+        }
         dict set statuses $name [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -293,25 +295,31 @@ proc repair_hold {} {
 # paths. Shift mode times the same nets at its own period, so only func
 # repairs them.
 #
-# The first func session buffers and repairs hold on placement parasitics.
-# On global-route parasitics every change is routed again at once, and the
-# transition repair on run 010's clock-tree database had mended none of its
-# misses after 15 minutes. Placement parasitics read fewer misses than the
-# global routes, but aiming under the limit to make up for it buffered 7,700
-# nets of run 010's routed netlist that the routes did not need, and lost
-# 45 ps of setup. The second func session and shift then size and repair hold
-# on the global routes of the changed nets, where few misses are left.
+# Sizing runs on the global routes. Buffering and hold repair run on
+# placement parasitics: on global-route parasitics the transition repair of
+# run 010's clock-tree database had mended none of its misses after 15
+# minutes inside an incremental global route, and hold repair stopped with
+# EST-0104 inside it and outside. Placement parasitics read fewer misses than
+# the global routes, but aiming under the limit to make up for it buffered
+# 7,700 nets of run 010's routed netlist that the routes did not need, and
+# lost 45 ps of setup. The second func session and shift repair what the new
+# global routes of the changed nets still show.
 if {$step ne "shift"} {
     size_for_transition
     estimate_parasitics -global_routing
     report_figures sized
 }
-global_route -start_incremental
+estimate_parasitics -placement
 if {$step eq "func_placed"} {
-    estimate_parasitics -placement
     repair_design
 }
 repair_hold
+
+# Only legalization runs inside the incremental global route, which routes
+# the nets of the cells it places. Each new or resized cell is set
+# in place once more first, so that its nets count as changed even where
+# it needs no move.
+global_route -start_incremental
 place_new_cells
 global_route -end_incremental -congestion_report_file $out/congestion_$step.rpt -allow_congestion
 estimate_parasitics -global_routing
