@@ -1467,8 +1467,8 @@ Session                        Work
 ``b0_repair.tcl func_placed``  Driver sizing on global-route parasitics, then
                                buffering and hold repair on placement parasitics,
                                against ``eco/b0_flow.sdc``
-``b0_repair.tcl func_routed``  Driver sizing and hold repair on the global routes
-                               of the changed nets
+``b0_repair.tcl func_routed``  Driver sizing on the new global routes, and hold
+                               repair of what they show
 ``b0_repair.tcl shift``        Hold repair against ``eco/b0_shift.sdc``
 ``b0_route.tcl``               Detailed routing of the changed nets, fill,
                                database, netlist and GDS
@@ -1481,12 +1481,13 @@ database. Driver sizing gives each driver of a net over its transition limit
 a faster Vt or a larger size of its own function, the first that clears every
 pin of the net at both corners. A Vt swap keeps the footprint and the pins, so
 the net keeps its wires. Nets that sizing cannot mend, most of them driven by
-flip-flops, are buffered by ``repair_design``. The first session buffers and
-repairs hold on placement parasitics, because on global-route parasitics every
-change is routed again at once, which is far too slow for thousands of misses.
-Placement parasitics read fewer transition misses than the global routes, and
-the second session takes what they leave. Repairs run outside the incremental
-global route, which wraps only the legalization of new and resized cells.
+flip-flops, are buffered by ``repair_design``. Buffering and hold repair run
+on placement parasitics, because on global-route parasitics the transition
+repair was far too slow for thousands of misses and hold repair stopped with
+EST-0104. Placement parasitics read fewer misses than the global routes, and
+the later sessions take what the new routes still show. Repairs run outside
+the incremental global route, which wraps only the legalization of new and
+resized cells.
 
 In each repair session the clock nets with the buffers that drive them and the
 port nets are marked dont_touch. Flip-flops, clock gates and SRAMs are not
