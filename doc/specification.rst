@@ -1491,12 +1491,13 @@ resized cells.
 
 In each repair session the clock nets with the buffers that drive them and the
 port nets are marked dont_touch. Flip-flops, clock gates and SRAMs are not
-marked, because the repair stops with an error when a buffer it places before
-a load meets a dont_touch pin. The masters of flip-flops and clock gates are
-barred instead, so that none is resized. Hold repair must not break setup. Fill is taken out, and every
-cell that the repair did not add or resize is locked while the new cells are
-legalized, so that no A0 cell moves. A net whose pins changed loses its wires, gets new guides from
-the incremental global route, and is routed again.
+marked, because the repair stops with an error when a buffer it places before a
+load meets a dont_touch pin. The masters of flip-flops and clock gates are
+barred instead, so that none is resized. Hold repair must not break setup. Fill
+is taken out, and every cell that the repair did not add or resize is locked
+while the new cells are legalized, so that no A0 cell moves. A net whose pins
+changed loses its wires, gets new guides from the incremental global route, and
+is routed again.
 
 The record (``eco/touched.txt``) lists each instance that was added, removed,
 resized or moved, with its master and place in both revisions. Fill cells are
