@@ -110,3 +110,55 @@ Cells                                228,728, 1,752 of them SLVT
 ===================================  ==================================
 
 The final stage placed the fill and wrote the GDS in 108 s.
+
+4  Sign-off
+==============================================================================
+
+The sign-off command judged the final database in six runs side by side, one
+for each group (function, logic, timing, layout, decks, project), from the
+branch with ``-D flow`` naming the run's build folder. The written netlist
+read the net behind ``px_tkeep[8]``'s port buffer as the port itself, which
+gave a loop and two drivers there (structure, equiv). The final stage now
+renames such nets (commit 63e4622, branch b2160ce), the stage was run again,
+and structure and equiv were run on the new database. The other groups read
+the first database, which differs from it in that one net name. The figures
+below are at the end of those runs.
+
+=============  ===============================================================
+Check          Result on run 012
+=============  ===============================================================
+bench          16 of 16 (RTL of ed4fdd6)
+gatesim        every run passes on the final netlist
+coverage       pass
+mutants        pass; survivors 24 (lane-3 reset synchronizer) and 33
+               (replay's far_idle)
+size           about 179,000 cells without buffers and ties, against 150,000
+structure      7 of 7 after the rename
+equiv          6 of 6 after the rename
+crossings      11 of 11
+rtl            14 of 31,986 registers differ, all fed by registers that
+               synthesis merged or folded, now under ``[[retimed]]``; the
+               run with the rename had not ended at this record
+slack          setup func SS -45.6 ps (184 endpoints, -2.895 ns in all),
+               from ``u_window.fifo_read`` to ``u_window.lane_rows``; hold
+               -24.7 ps (SS), -25.2 ps (TT), -25.0 ps (FF) on
+               ``u_replay.far_store_pixel``'s scan input; setup shift
+               -151.4 ps on the scan enable (repaired by commit ec929c8,
+               after this run)
+electrical     711 pins over 100 ps at SS, worst 1.259 ns at ``_323813_/B``;
+               the ``scan_mode`` port net has no buffer, because
+               buffer_ports skips inputs under case analysis, and is the
+               likely source (not yet traced)
+corners,       pass
+parasitics
+lvs            every item passes (metal and vias traced to the cells' pins;
+               the kit has no device deck)
+drc            M6.W.2 (141) and V7.M7.EN.1 (15) in 203 of 1,014 windows,
+               at the stacked vias from the M5 straps to the M8 mesh
+layout         not ended at this record
+lock           pass
+=============  ===============================================================
+
+The hand-off views (``make handoff``: LEF, netlist, SPEF, SDC and one
+Liberty view a corner, each corner in a session of its own) were written
+from the first final database.

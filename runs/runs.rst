@@ -27,7 +27,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 009   df8e4b0   place, tree    216,425  -0.308    -386.7    +0.016     \-        \-   \-             009
 010   ed4fdd6   place          222,875  -0.253    -113.6    +0.017     \-        \-   \-             010
 011   f3f78e4   scan           \-       \-        \-        \-         \-        \-   \-             010
-012   f04ac6e   route, GDS     228,728  -0.055    -3.335    -0.018     0         0    \-             012
+012   f04ac6e   route, GDS     228,728  -0.046    -2.895    -0.025     0         0    \-             012
 013   ec929c8   place, tree    221,854  -0.010    -0.038    +0.017     \-        \-   \-             013
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
@@ -50,6 +50,7 @@ edge. Run 011 was stopped in placement (runs/010, section 3).
 
 Run 012 takes run 010's placement (RTL of ed4fdd6) through the clock tree,
 routing and stream-out with the back-end scripts of branch commit f04ac6e,
-and its slack is at global route after repair (SS, global-route parasitics).
+and its slack is the sign-off's on the extracted layout (setup at SS, hold
+the worst corner).
 Run 013's slack is that of its placement after setup repair. Its clock stage
 read -3.6 ps of setup and -4.7 ps of hold (runs/013).

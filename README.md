@@ -27,7 +27,7 @@ target with -9.6 ps at SS, and its clock stage reads -3.6 ps of setup and
 -4.7 ps of hold. Its routing was started after these figures and is not
 recorded. The whole flow to GDS and a full sign-off were run on the RTL of
 run 010 (ed4fdd6) as run 012: it routes with no overflow and no router
-violation, and every miss of its sign-off is listed below and in
+violation, and every miss of its sign-off is listed below, in runs/012 and in
 signoff/pending. The figures below come from the commits and runs named in
 each row; this README was written at the commit that carries it.
 
@@ -41,8 +41,8 @@ of that run. Runs are described in runs/.
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -9.6 ps, TNS -38.1 ps, 7 failing endpoints, met | run 013, ec929c8 |
 | Core clock after the tree | 1.067 GHz (0.937 ns) | -3.6 ps, 11 failing endpoints (placement parasitics) | run 013, ec929c8 |
-| Core clock after routing | 1.067 GHz (0.937 ns) | -55.3 ps at global route after repair; sign-off figure in section 2 | run 012, f04ac6e |
-| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -4.7 ps, shift 0.0 ps after the clock stage | run 013, ec929c8 |
+| Core clock after routing | 1.067 GHz (0.937 ns) | -45.6 ps at SS, 184 failing endpoints (sign-off, extracted) | run 012, f04ac6e |
+| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -4.7 ps, shift 0.0 ps after the clock stage (run 013); -24.7 to -25.2 ps at SS, TT and FF after routing (run 012) | runs 013 and 012 |
 | Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 195,654 after synthesis, 221,854 after placement | run 013, ec929c8 |
 | SLVT share | at most 28% of cells | 0.8% (1,752 of 228,728) after routing | run 012, f04ac6e |
 | Hold buffers | under 10% of cell area | 1.27% (3,985 buffers) on the final layout | run 012, f04ac6e |
@@ -60,8 +60,9 @@ of that run. Runs are described in runs/.
 | Mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20, 1 survivor | mutants, 1da7a63 |
 | Scan shift | a pattern through every chain | 17 of 17 chains | `make scan-shift`, run 013 scan database |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, 5ac2874 |
-| Full sign-off in both modes | SIGNOFF PASS | see section 2 | run 012, f04ac6e |
-| Hand-off views, B0 ECO | built and signed off | see section 2 | |
+| Full sign-off in both modes | SIGNOFF PASS | not passed: slack, electrical, drc, size, rtl open (runs/012, section 4); lvs, gatesim, equiv, structure, crossings, corners, parasitics pass | run 012, f04ac6e |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC | written for run 012 | run 012, f04ac6e |
+| B0 ECO | signed off at 10 ps hold and 75 ps transition | scripts and configuration exist; not run to a routed database | |
 
 ## 2. What is closed and what is open
 
@@ -94,6 +95,18 @@ Open (each stands in signoff/pending or below):
 - Clock skew over the registers (95.8 ps) and insertion delay (567.4 ps)
   miss the project's targets of 47 and 500 ps (run 012's final layout at SS).
 - Run 013 is not yet routed, so the frozen RTL has no routed sign-off.
+- Run 012's sign-off (runs/012, section 4): setup -45.6 ps at SS after
+  extraction, hold -25 ps at every corner on a scan input of replay, the scan
+  enable's shift setup at -151.4 ps (repaired in the flow since), 711 pins
+  over the 100 ps slew limit with the unbuffered `scan_mode` port net the
+  likely source, and DRC markers of two rules at the stacked vias from the
+  M5 straps to the M8 mesh. The layout group and the rtl check with the
+  final stage's net rename had not ended when this README was written.
+- The B0 ECO (eco/, `make eco`, signoff/buddleia_wld_b0.toml) has not run to
+  a routed database: hold repair stops on global-route parasitics with
+  EST-0104, its first session left hold worse (-50.3 ps at SS), and the B0
+  configuration cannot tighten the slew limit over the locked one.
+- No ECO stage on the routed A0 database closes the last violations yet.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). DR20 lists two hand-made changes of the lane
