@@ -9,6 +9,14 @@ source flow/timing.tcl
 set out $build/route
 file mkdir $out
 
+# Settings of this stage alone, kept here so that a change reruns routing and
+# not the clock tree: the one input that buffer_ports leaves unbuffered (it is
+# under case analysis), the buffer it gets, and the hold margin of the repair
+# on global routes in ps.
+set port_buffered_input   scan_mode
+set port_buffer           BUFx4_ASAP7_75t_R
+set route_hold_margin_ps  20
+
 read_db $build/cts/$design.odb
 load_corners
 set ::clock_tree_built 1

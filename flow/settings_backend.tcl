@@ -42,14 +42,6 @@ set route_adjustments {
 }
 set route_end_iteration   64
 
-# The one input that buffer_ports leaves unbuffered (it is under case
-# analysis), and the buffer it gets before the repair on global routes.
-set port_buffered_input   scan_mode
-set port_buffer           BUFx4_ASAP7_75t_R
-
-# Hold margin of the repair on global routes, in ps.
-set route_hold_margin_ps  20
-
 # Fill goes in after routing, so it holds no decap, whose metal could break
 # spacing to the finished wires. Each Vt has its own fill, because a gap takes
 # the implant of the cells beside it.
