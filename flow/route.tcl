@@ -25,6 +25,34 @@ set_propagated_clock [all_clocks]
 set_wire_models
 
 # ----------------------------------------------------------------------------
+# scan_mode buffer
+# ----------------------------------------------------------------------------
+
+# scan_mode reaches the reset bypass of every unit's reset synchronizer
+# straight from its port. buffer_ports skips it, as an input under case
+# analysis, and run 012's sign-off read 711 slew misses behind it (worst
+# 1.259 ns at SS); run 013's tree read 2.45 ns on its loads. A buffer at the
+# port gives the net a driver of its own, and repair_design, with the case
+# analysis lifted for the pass, buffers the rest of the net. This runs on
+# placement parasitics ahead of global routing: inside the incremental route,
+# insert_buffer stopped with a floating-point exception in the legalizer.
+set block [ord::get_db_block]
+estimate_parasitics -placement
+foreach bpin [[$block findBTerm $port_buffered_input] getBPins] {
+    set port_box [$bpin getBBox]
+}
+set core_box [$block getCoreArea]
+set buffer_x [expr {min(max([$port_box xCenter], [$core_box xMin]), [$core_box xMax]) / 1000.0}]
+set buffer_y [expr {min(max([$port_box yCenter], [$core_box yMin]), [$core_box yMax]) / 1000.0}]
+insert_buffer -buffer_cell $port_buffer -net $port_buffered_input \
+    -location [list $buffer_x $buffer_y] \
+    -buffer_name ${port_buffered_input}_port_buffer -net_name ${port_buffered_input}_buffered
+unset_case_analysis [get_ports $port_buffered_input]
+repair_design
+set_case_analysis 0 [get_ports $port_buffered_input]
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 
@@ -50,26 +78,7 @@ report_worst_slack -min -digits 1
 # nets are routed again incrementally.
 global_route -start_incremental
 
-# scan_mode reaches the reset bypass of every unit's reset synchronizer
-# straight from its port. buffer_ports skips it, as an input under case
-# analysis, and run 012's sign-off read 711 slew misses behind it (worst
-# 1.259 ns at SS); run 013's tree read 2.45 ns on its loads. A buffer at the
-# port gives the net a driver of its own, and repair_design, with the case
-# analysis lifted for the pass, buffers the rest of the net.
-set block [ord::get_db_block]
-foreach bpin [[$block findBTerm $port_buffered_input] getBPins] {
-    set port_box [$bpin getBBox]
-}
-set core_box [$block getCoreArea]
-set buffer_x [expr {min(max([$port_box xCenter], [$core_box xMin]), [$core_box xMax]) / 1000.0}]
-set buffer_y [expr {min(max([$port_box yCenter], [$core_box yMin]), [$core_box yMax]) / 1000.0}]
-insert_buffer -buffer_cell $port_buffer -net $port_buffered_input \
-    -location [list $buffer_x $buffer_y] \
-    -buffer_name ${port_buffered_input}_port_buffer -net_name ${port_buffered_input}_buffered
-unset_case_analysis [get_ports $port_buffered_input]
 repair_design
-set_case_analysis 0 [get_ports $port_buffered_input]
-
 repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 # Hold is repaired here with a margin for what the estimate misses: run 013's
