@@ -38,8 +38,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays break the V6 and V8 spacing rules of the deck, so the
-# cut pitch is set on the upper connections.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# cut pitch is set on the upper connections. The M5 to M8 stack is held to
+# 8 cut rows, because a stack as tall as the 1.6 um M8 strap leaves an M6
+# pad over the 640 nm width limit of M6 (8 rows give 600 nm). Its V7 array
+# then has the rows of the V6 array, whose M7 pad encloses each V7 cut.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
