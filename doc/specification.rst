@@ -1316,7 +1316,9 @@ x 7.616 to 61.376 um and 189.504 to 265.536 um, 0.3335 of the die width.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros,
 which take their M4 supply pins, and an M8 and M9 mesh whose M9 straps are the
-block's supply pins. Vias down from M8 stay outside the M7 bands. Sign-off feeds
+block's supply pins. Vias down from M8 stay outside the M7 bands, and each
+stack from an M5 strap to the M8 mesh holds 8 cut rows, so that its M6 pad
+(600 nm) stays within the 640 nm width limit of M6. Sign-off feeds
 the grid at points 40 um apart along the M9 straps, standing for the
 accelerator's taps, and holds the static drop to 3% per rail. Macro power is
 taken as 3 mW for each 256x256 or 2048x39 macro and 1 mW for each smaller one,
