@@ -21,7 +21,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAGE       := scripts/run_stage.sh
 
-.PHONY: all lib synth floorplan pdn scan place cts route final handoff image check check-layout check-layout-faults early signoff ci model clean
+.PHONY: all lib synth floorplan pdn scan place cts route close final handoff image check check-layout check-layout-faults early signoff ci model clean
 
 all: place
 
@@ -67,6 +67,12 @@ cts: place
 route: cts
 	@$(STAGE) $(FLOW_BUILD)/route flow/settings.tcl flow/settings_backend.tcl flow/route.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/key -- \
 	    $(OPENROAD_ROUTE) flow/route.tcl
+
+# Closing ECO on the routed database at extracted parasitics. It is not yet
+# a step of the final stage, which still reads the routed database.
+close: route
+	@$(STAGE) $(FLOW_BUILD)/close flow/settings.tcl flow/settings_backend.tcl flow/close.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/route/key -- \
+	    $(OPENROAD_ROUTE) flow/close.tcl
 
 final: route
 	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/route/key -- \
