@@ -11,11 +11,9 @@ file mkdir $out
 
 # Settings of this stage alone, kept here so that a change reruns routing and
 # not the clock tree: the one input that buffer_ports leaves unbuffered (it is
-# under case analysis), the buffer it gets, and the hold margin of the repair
-# on global routes in ps.
+# under case analysis) and the buffer it gets.
 set port_buffered_input   scan_mode
 set port_buffer           BUFx4_ASAP7_75t_R
-set route_hold_margin_ps  20
 
 read_db $build/cts/$design.odb
 load_corners
@@ -81,11 +79,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-# Hold is repaired here with a margin for what the estimate misses: run 013's
-# repair met hold on global routes (+0.005 ps) and read -7.0 ps once the
-# changed nets were routed again, and run 012 read -17.5 ps here and -25 ps
-# after extraction, on scan inputs between two gated trees.
-repair_timing -hold -hold_margin $route_hold_margin_ps
+# Hold is repaired here without margin. With 20 ps, 10,696 endpoints were
+# short and the repair had not ended its first pass after 45 minutes; what
+# extraction shows is left to a repair on the routed database.
+repair_timing -hold
 set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
