@@ -1,0 +1,121 @@
+.. ============================================================================
+.. 014_frozen_route.rst
+.. Routing and sign-off of the frozen RTL
+.. ============================================================================
+
+==============================================================================
+Run 014: routing and sign-off of the frozen RTL
+==============================================================================
+
+Run 014 routes run 013's clock-tree database (RTL 1da7a63, flow scripts of
+ec929c8) with the route stage of commit 313c68f, and streams it out. The
+stages from synthesis to the clock tree are run 013's, whose keys the route
+changes leave equal. Routing ran on 12 threads in build folder flow_013.
+
+1  Route stage changes
+==============================================================================
+
+``scan_mode`` reaches the reset bypass of every unit's reset synchronizer
+straight from its port, 35 loads across the die. ``buffer_ports`` skips an
+input under case analysis, so the net had no buffer: run 013's clock stage
+read 2.45 ns of transition on its loads and run 012's sign-off 711 slew pins
+behind it. The route stage now puts a buffer at the port and runs
+``repair_design`` with the case analysis lifted, on placement parasitics
+before global routing. On run 013's tree database that left no miss on the
+net (29 slew misses in all, 20 buffers in 8 nets).
+
+Two first starts failed and are kept here for what they showed.
+
+- Inside the incremental global route, ``insert_buffer`` stopped with a
+  floating-point exception in the legalizer (``dpl::Opendp::pointOffMacro``),
+  18 minutes into the stage. The buffer now goes in before global routing.
+- Hold repair on global routes with a 20 ps margin found 10,696 endpoints
+  short and had not ended its first pass after 45 minutes, so it was stopped.
+  Without margin it took 797 endpoints, as in run 013 (628).
+
+2  Global route
+==============================================================================
+
+The table below gives the global route and the repair on it.
+
+===================================  ==================================
+Figure                               Global route
+===================================  ==================================
+Overflow                             0 (9 extra iterations)
+Usage                                25.8% (M2 46.1%, M3 45.0%, M7 1.2%)
+Wire length                          2,151,532 um
+Run time of the global route         685 s
+Slack before repair (SS, FF)         setup -132.5 ps, hold -108.2 ps
+Setup repair (10% of 661 endpoints)  323 cells resized, 10 buffers,
+                                     14 removed
+Hold repair                          797 endpoints, 11 buffers, -16.5 ps
+                                     left (RSZ-0066)
+Slack after repair                   setup -37.7 ps, hold -14.9 ps
+===================================  ==================================
+
+The worst setup path after repair runs from ``u_window.hold_split`` to residual
+bank 3's macro pins. The hold misses left are scan inputs in lane 0's color
+index and lane 2's predictor.
+
+3  Closing ECO trial
+==============================================================================
+
+The closing stage (flow/close.tcl, ``make close``) was tried on run 012's
+routed database while run 014 routed. It extracts the routed wires with
+OpenRCX and the platform's rules, repairs setup at SS and hold at SS and FF
+on them, legalizes only new and resized cells, and routes the changed nets
+again. Its extraction read exactly what sign-off had read on run 012, as the
+table below shows. The figures after repair are on the extracted parasitics,
+with the new nets' own wires not yet known.
+
+===================================  ==============  ==============
+Figure (run 012's routed database)   Extracted       After repair
+===================================  ==============  ==============
+Setup WNS at SS                      -45.6 ps        +0.1 ps
+Setup TNS, failing endpoints         -2,693.0 ps,    0.0 ps, 0
+                                     163
+Hold WNS at SS and FF                -25.0 ps        +5.0 ps
+Hold failing endpoints               261             0
+Cells added or changed               \-              706
+Nets left to route                   \-              1,426
+===================================  ==============  ==============
+
+The first versions stopped in two ways, and the stage is written around them.
+
+- Setup repair stopped on a tree that it could not build from the global
+  routes (RSZ-0074, a route reaching 1 of a net's 2 or 5 pins) whenever its
+  moves added or removed buffers, inside an incremental global route and
+  after a full one, also with the parasitics source set to detailed routing.
+  Setup repair now runs by Vt swap, sizing and pin swap only.
+- Without any global route in the session, the first Vt swap stopped the
+  session in the global router's database callback (SIGSEGV in
+  ``grt::GlobalRouter::addDirtyNet``). The stage now routes globally once
+  before the repair and wraps only the legalization in the incremental route.
+
+Its detailed route was stopped in the first iteration, because it held 30 GB
+at 4 threads beside run 014's detailed route. The stage has not produced a
+routed database, so it is not yet a step of the final stage.
+
+4  Power grid vias
+==============================================================================
+
+Run 012's DRC markers (M6.W.2 and V7.M7.EN.1) sit at the stacks from the M5
+straps to the M8 mesh, which filled the whole 1.6 um crossing: 20 rows of V5
+and V6 cuts and 21 of V7. The M6 pad was 1,536 nm long against a 640 nm
+limit, and the extra V7 row left the outer V7 cuts flush with the ends of
+their M7 pad. Run 014 still has that grid. Commit b177432 holds the stacks to
+8 cut rows. The grid alone on run 013's floorplan (scripts/pdn_probe.tcl,
+the kit's deck on M4 and above) gave the counts below. The deck finds the
+V7 enclosure misses only when part of a via array is read, so the probe also
+runs it in strips, as sign-off's windows do.
+
+===================================  ==============  ==============
+Markers, grid-only layout            20 or 21 rows   8 rows
+===================================  ==============  ==============
+M6.W.2, whole die                    495             0
+V7.M7.EN.1, strips                   990             0
+V7 cuts without M7 enclosure         990             0
+===================================  ==============  ==============
+
+No other rule gained a marker. A stack now has about 3.5 ohm against 1.4 ohm,
+and the drop over the new grid has not been checked.

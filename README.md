@@ -24,8 +24,11 @@ scripts of ec929c8): it synthesizes to 195,654 cells and 49,281.8 um2 with the
 macros, on a die of 388.800 x 259.200 um and a core of 384.480 x 254.880 um
 (52.98% utilization, aspect 1.5). Its placement (run 013) meets the trial
 target with -9.6 ps at SS, and its clock stage reads -3.6 ps of setup and
--4.7 ps of hold. Its routing was started after these figures and is not
-recorded. The whole flow to GDS and a full sign-off were run on the RTL of
+-4.7 ps of hold. Run 014 routes that clock-tree database with the
+`scan_mode` port buffered (runs/014); on its global routes, after repair, it
+reads -37.7 ps of setup and -14.9 ps of hold with no overflow. Its detailed
+route and its sign-off had not ended when this README was written. The whole
+flow to GDS and a full sign-off were run on the RTL of
 run 010 (ed4fdd6) as run 012: it routes with no overflow and no router
 violation, and every miss of its sign-off is listed below, in runs/012 and in
 signoff/pending. The figures below come from the commits and runs named in
@@ -48,7 +51,7 @@ of that run. Runs are described in runs/.
 | Hold buffers | under 10% of cell area | 1.27% (3,985 buffers) on the final layout | run 012, f04ac6e |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 95.8 ps and 567.4 ps at SS on the final layout (placement parasitics) | run 012, f04ac6e |
 | Outline | 1.5:1 at 53% utilization | 388.800 x 259.200 um die, 52.98% at the floorplan | run 013, ec929c8 |
-| Global route | no overflow | 0 overflow, 26.3% usage | run 012, f04ac6e |
+| Global route | no overflow | 0 overflow, 26.3% usage (run 012); 0 overflow, 25.8% usage, setup -37.7 ps and hold -14.9 ps after repair (run 014) | runs 012 and 014 (313c68f) |
 | Detailed route | no router violation | 0, antennas 0 | run 012, f04ac6e |
 | GDS | streamed with the platform's layer map | written | run 012, f04ac6e |
 | `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 1da7a63 |
@@ -94,19 +97,27 @@ Open (each stands in signoff/pending or below):
   ceiling of 150,000 for the synthesized netlist.
 - Clock skew over the registers (95.8 ps) and insertion delay (567.4 ps)
   miss the project's targets of 47 and 500 ps (run 012's final layout at SS).
-- Run 013 is not yet routed, so the frozen RTL has no routed sign-off.
+- Run 014, the route of run 013, had not ended its detailed route when this
+  README was written, so the frozen RTL has no routed sign-off yet.
 - Run 012's sign-off (runs/012, section 4): setup -45.6 ps at SS after
   extraction, hold -25 ps at every corner on a scan input of replay, the scan
   enable's shift setup at -151.4 ps (repaired in the flow since), 711 pins
   over the 100 ps slew limit with the unbuffered `scan_mode` port net the
-  likely source, and DRC markers of two rules at the stacked vias from the
-  M5 straps to the M8 mesh. The layout group and the rtl check with the
-  final stage's net rename had not ended when this README was written.
+  likely source (buffered in the route stage since run 014), and DRC markers
+  of two rules at the stacked vias from the M5 straps to the M8 mesh. The
+  grid now holds those stacks to 8 cut rows (commit b177432), which draws
+  none of these markers on the grid alone (runs/014, section 4); no routed
+  layout has that grid yet, and its drop has not been checked. The layout
+  group and the rtl check with the final stage's net rename had not ended
+  when this README was written.
 - The B0 ECO (eco/, `make eco`, signoff/buddleia_wld_b0.toml) has not run to
   a routed database: hold repair stops on global-route parasitics with
   EST-0104, its first session left hold worse (-50.3 ps at SS), and the B0
   configuration cannot tighten the slew limit over the locked one.
-- No ECO stage on the routed A0 database closes the last violations yet.
+- The closing ECO stage on the routed database (`make close`) repaired run
+  012's routed database to +0.1 ps of setup and +5.0 ps of hold on its
+  extracted parasitics, but its detailed route has not yet run to the end,
+  so the final stage still reads the routed database (runs/014, section 3).
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). DR20 lists two hand-made changes of the lane
@@ -137,6 +148,7 @@ placement, against an aim of 20 minutes.
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make route`, `make final` | flow stages into build/flow/, each redone when the content of its inputs changes |
+| `make close` | closing ECO on the routed database, into build/flow/close/ (not yet read by `make final`) |
 | `make handoff` | LEF, netlist, SPEF, SDC and one Liberty view for each of SS, TT and FF |
 | `make check` | floorplan and scan check of the placed database |
 | `make check-layout`, `make check-layout-faults` | layout check of the final database, and its planted faults |
