@@ -57,7 +57,26 @@ The worst setup path after repair runs from ``u_window.hold_split`` to residual
 bank 3's macro pins. The hold misses left are scan inputs in lane 0's color
 index and lane 2's predictor.
 
-3  Closing ECO trial
+3  Detailed route and stream-out
+==============================================================================
+
+The router ended its fifth iteration with no violation, and the route stage
+took 8,484 s in all. The final stage placed fill and streamed the GDS in
+95 s.
+
+===================================  ==================================
+Figure                               Detailed route
+===================================  ==================================
+Violations by iteration              69,708, 9,586, 6,242, 125, 0
+Run time, peak memory                4,590 s at 12 threads, 29.3 GB
+Wire length, vias                    1,763,390 um, 2,530,069
+Antenna violations                   0
+Cells (taps and fill aside)          228,061, 665 SLVT
+Slack on global routes at the end    setup -37.7 ps (65 endpoints,
+                                     TNS -402.5 ps), hold -14.9 ps
+===================================  ==================================
+
+5  Closing ECO trial
 ==============================================================================
 
 The closing stage (flow/close.tcl, ``make close``) was tried on run 012's
@@ -96,7 +115,7 @@ Its detailed route was stopped in the first iteration, because it held 30 GB
 at 4 threads beside run 014's detailed route. The stage has not produced a
 routed database, so it is not yet a step of the final stage.
 
-4  Power grid vias
+6  Power grid vias
 ==============================================================================
 
 Run 012's DRC markers (M6.W.2 and V7.M7.EN.1) sit at the stacks from the M5

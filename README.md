@@ -117,7 +117,7 @@ Open (each stands in signoff/pending or below):
 - The closing ECO stage on the routed database (`make close`) repaired run
   012's routed database to +0.1 ps of setup and +5.0 ps of hold on its
   extracted parasitics, but its detailed route has not yet run to the end,
-  so the final stage still reads the routed database (runs/014, section 3).
+  so the final stage still reads the routed database (runs/014, section 5).
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). DR20 lists two hand-made changes of the lane
