@@ -76,6 +76,54 @@ Slack on global routes at the end    setup -37.7 ps (65 endpoints,
                                      TNS -402.5 ps), hold -14.9 ps
 ===================================  ==================================
 
+4  Sign-off
+==============================================================================
+
+The sign-off ran group by group on run 014's final database, each group with
+its own output folder (so014_function, so014_logic, so014_layout,
+so014_timing, so014_decks) and ``--record``, from commit 26fe0a4. The results
+of the checks follow. A check whose only failed item was a pending row with
+nothing left under it is counted as passed, and its row was removed.
+
+===============  ========  ===================================================
+Check            Result    Figures
+===============  ========  ===================================================
+lock, design     pass      \-
+bench            pass      16 of 16 items, 44 s of runs beside the other groups
+coverage         pass      3 of 3 items
+mutants          pass      survivor 24, as before
+gatesim          pass      24 items on the final netlist
+goals            pass      3 of 3
+size             open      178,780 cells with buffers and ties aside, against
+                           150,000
+equiv            pass      6 items, scan inputs held at 0
+rtl              open      14 registers behind [[retimed]] undecided by the
+                           proof and unchanged in the random cycles
+structure        pass      10 listed constant outputs, 1 listed unread input
+crossings        pass      11 items
+placement        pass      \-
+macros           pass      23 items
+grid             pass      \-
+antenna          pass      the kit has no antenna rules
+power            pass      activity without cell delays
+ir               open      VDD 15.071%, VSS 9.302% against 3%
+lvs              pass      7 items
+drc              open      M6.W.2 156, V7.M7.EN.1 31, in 203 of 1,014 windows
+===============  ========  ===================================================
+
+The DRC markers are those of run 012, on the grid that commit b177432 has
+since changed (section 6). Both worst points of the static drop lie in or
+beside the west M7 band (x 7.6 to 61.4 um), where the grid has no stacks
+from M5 to M8. The drop was not traced further.
+
+The project's layout check (scripts/check_layout.tcl) passes the SLVT share
+(665 of 228,061 cells, 0.3%), the hold-buffer share (4,277 buffers, 1.37% of
+cell area) and the M7 bands. The ``clk`` registers span 437.6 to 553.2 ps at
+SS, 115.6 ps of skew against 47 ps, and the latest sink arrives at 588.5 ps
+against 500 ps (FF: 78.5 ps of skew, 360.1 ps latest). Hand-off views (LEF,
+netlist, SPEF, SDC and one Liberty view each at SS, TT and FF) were written
+from the final database. The routed picture is runs/014_routed.png.
+
 5  Closing ECO trial
 ==============================================================================
 
