@@ -108,8 +108,26 @@ antenna          pass      the kit has no antenna rules
 power            pass      activity without cell delays
 ir               open      VDD 15.071%, VSS 9.302% against 3%
 lvs              pass      7 items
+corners          pass      one set of RC rules for slow and fast
+parasitics       pass      \-
+slack            open      func setup -40.6 ps SS (25 endpoints), hold -9.7 ps
+                           SS, -6.6 ps TT, -15.6 ps FF (195 endpoints), shift
+                           setup -117.5 ps on ``scan_en`` (66 endpoints),
+                           shift removal -5.0 ps FF
+electrical       open      466 pins over 100 ps at SS, worst 275.7 ps at leaf
+                           clock buffers of lane 0's gated tree
 drc              open      M6.W.2 156, V7.M7.EN.1 31, in 203 of 1,014 windows
 ===============  ========  ===================================================
+
+The setup miss in ``func`` is the residual-bank write path from
+``u_window.hold_split``, which read -37.7 ps on global routes as well. The
+hold misses are scan inputs, as in run 012, but 4 at SS instead of
+hundreds. In ``shift`` the scan enable's path to the lanes misses by
+117.5 ps: the shift-mode setup pass of the clock stage (flow/hold_shift.tcl)
+met it on placement parasitics, and routing took it back. Most slew misses
+are data pins a little over the limit (about 166 ps at worst); the worst are
+the leaf buffers of lane 0's gated tree, which the flow's clock tree has had
+since run 013.
 
 The DRC markers are those of run 012, on the grid that commit b177432 has
 since changed (section 6). Both worst points of the static drop lie in or

@@ -23,16 +23,17 @@ The design is **not signed off**. The RTL is frozen at commit 1da7a63 (flow
 scripts of ec929c8): it synthesizes to 195,654 cells and 49,281.8 um2 with the
 macros, on a die of 388.800 x 259.200 um and a core of 384.480 x 254.880 um
 (52.98% utilization, aspect 1.5). Its placement (run 013) meets the trial
-target with -9.6 ps at SS, and its clock stage reads -3.6 ps of setup and
--4.7 ps of hold. Run 014 routes that clock-tree database with the
-`scan_mode` port buffered (runs/014); on its global routes, after repair, it
-reads -37.7 ps of setup and -14.9 ps of hold with no overflow. Its detailed
-route and its sign-off had not ended when this README was written. The whole
-flow to GDS and a full sign-off were run on the RTL of
-run 010 (ed4fdd6) as run 012: it routes with no overflow and no router
-violation, and every miss of its sign-off is listed below, in runs/012 and in
-signoff/pending. The figures below come from the commits and runs named in
-each row; this README was written at the commit that carries it.
+target with -9.6 ps at SS. Run 014 routes run 013's clock-tree database with
+no overflow and no router violation, streams the GDS and writes the hand-off
+views, and has had a full sign-off, group by group (runs/014). Setup misses
+by 40.6 ps at SS and hold by 6.6 to 15.6 ps after extraction; equivalence,
+gate-level bench, LVS, structure, crossings, grid and power pass; DRC (at the
+old grid's via stacks), static drop, size, the rtl match and slew stay open.
+Every miss is listed below and in signoff/pending. The figures below come
+from the commits and runs named in each row; this README was written at the
+commit that carries it.
+
+![Routed block, run 014: M3 to M7](runs/014_routed.png)
 
 ## 1. Targets and measured results
 
@@ -44,27 +45,28 @@ of that run. Runs are described in runs/.
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -9.6 ps, TNS -38.1 ps, 7 failing endpoints, met | run 013, ec929c8 |
 | Core clock after the tree | 1.067 GHz (0.937 ns) | -3.6 ps, 11 failing endpoints (placement parasitics) | run 013, ec929c8 |
-| Core clock after routing | 1.067 GHz (0.937 ns) | -45.6 ps at SS, 184 failing endpoints (sign-off, extracted) | run 012, f04ac6e |
-| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | func -4.7 ps, shift 0.0 ps after the clock stage (run 013); -24.7 to -25.2 ps at SS, TT and FF after routing (run 012) | runs 013 and 012 |
-| Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 195,654 after synthesis, 221,854 after placement | run 013, ec929c8 |
-| SLVT share | at most 28% of cells | 0.8% (1,752 of 228,728) after routing | run 012, f04ac6e |
-| Hold buffers | under 10% of cell area | 1.27% (3,985 buffers) on the final layout | run 012, f04ac6e |
-| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 95.8 ps and 567.4 ps at SS on the final layout (placement parasitics) | run 012, f04ac6e |
+| Core clock after routing | 1.067 GHz (0.937 ns) | -40.6 ps at SS in `func` (sign-off, extracted), worst path `u_window.hold_split` to residual bank 3 | run 014, 313c68f |
+| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | `func` after routing: -9.7 ps SS, -6.6 ps TT, -15.6 ps FF (sign-off, extracted) | run 014, 313c68f |
+| Cells | about 50,000 planned, at most 100,000 (150,000 synthesized) | 195,654 after synthesis (178,780 with buffers and ties aside), 228,061 routed | runs 013 and 014 |
+| SLVT share | at most 28% of cells | 0.3% (665 of 228,061) after routing | run 014, 313c68f |
+| Hold buffers | under 10% of cell area | 1.37% (4,277 buffers) on the final layout | run 014, 313c68f |
+| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 115.6 ps and 588.5 ps at SS on the final layout (placement parasitics); 78.5 and 360.1 ps at FF | run 014, 313c68f |
 | Outline | 1.5:1 at 53% utilization | 388.800 x 259.200 um die, 52.98% at the floorplan | run 013, ec929c8 |
 | Global route | no overflow | 0 overflow, 26.3% usage (run 012); 0 overflow, 25.8% usage, setup -37.7 ps and hold -14.9 ps after repair (run 014) | runs 012 and 014 (313c68f) |
-| Detailed route | no router violation | 0, antennas 0 | run 012, f04ac6e |
-| GDS | streamed with the platform's layer map | written | run 012, f04ac6e |
+| Detailed route | no router violation | 0 after 5 iterations, antennas 0, 1,763,390 um | run 014, 313c68f |
+| GDS | streamed with the platform's layer map | written; DRC: M6.W.2 156 and V7.M7.EN.1 31 at the old grid's via stacks | run 014, 313c68f |
 | `symbol_cycles` | at most 2.00 | 2.00 | test=workload, 1da7a63 |
 | `lane_pixel_cycles` | at most 2.00 | 2.00 | test=workload, 1da7a63 |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | test=workload, 1da7a63 |
-| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 39.7 s in all on a shared machine | lock, design, bench, 1da7a63 |
-| Gate-level bench | every run passes on the netlist | 12 of 12 runs on the synthesized netlist | gatesim, run 013 netlist |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | coverage, 1da7a63 |
-| Mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20, 1 survivor | mutants, 1da7a63 |
+| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 39.7 s alone at 1da7a63, 44 to 49 s beside flow runs | bench, run 014 sign-off |
+| Gate-level bench | every run passes on the netlist | passes on the synthesized and the final netlist | gatesim, run 014 |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% (1da7a63); pass | coverage, 1da7a63 and run 014 sign-off |
+| Mutants | 85% of all and 70% of control mutants caught | 29 of 30 and 20 of 20, 1 survivor | mutants, 1da7a63 and run 014 sign-off |
 | Scan shift | a pattern through every chain | 17 of 17 chains | `make scan-shift`, run 013 scan database |
+| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | VDD 15.071%, VSS 9.302% | ir, run 014 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, 5ac2874 |
 | Full sign-off in both modes | SIGNOFF PASS | not passed: slack, electrical, drc, size, rtl open (runs/012, section 4); lvs, gatesim, equiv, structure, crossings, corners, parasitics pass | run 012, f04ac6e |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC | written for run 012 | run 012, f04ac6e |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC | written, one session a corner | run 014, 313c68f |
 | B0 ECO | signed off at 10 ps hold and 75 ps transition | scripts and configuration exist; not run to a routed database | |
 
 ## 2. What is closed and what is open
