@@ -123,8 +123,9 @@ The setup miss in ``func`` is the residual-bank write path from
 ``u_window.hold_split``, which read -37.7 ps on global routes as well. The
 hold misses are scan inputs, as in run 012, but 4 at SS instead of
 hundreds. In ``shift`` the scan enable's path to the lanes misses by
-117.5 ps: the shift-mode setup pass of the clock stage (flow/hold_shift.tcl)
-met it on placement parasitics, and routing took it back. Most slew misses
+117.5 ps. The shift-mode setup pass of the clock stage (flow/hold_shift.tcl)
+had left it at -0.9 ps on placement parasitics, and the cause of the loss
+after routing has not been traced. Most slew misses
 are data pins a little over the limit (about 166 ps at worst); the worst are
 the leaf buffers of lane 0's gated tree, which the flow's clock tree has had
 since run 013.
