@@ -29,6 +29,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 011   f3f78e4   scan           \-       \-        \-        \-         \-        \-   \-             010
 012   f04ac6e   route, GDS     228,728  -0.046    -2.895    -0.025     0         0    \-             012
 013   ec929c8   place, tree    221,854  -0.010    -0.038    +0.017     \-        \-   \-             013
+014   313c68f   route, GDS     228,061  -0.041    -0.242    -0.016     0         187  31,568         014
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -54,3 +55,7 @@ and its slack is the sign-off's on the extracted layout (setup at SS, hold
 the worst corner).
 Run 013's slack is that of its placement after setup repair. Its clock stage
 read -3.6 ps of setup and -4.7 ps of hold (runs/013).
+Run 014 routes run 013's clock-tree database with the route stage of
+313c68f. Its slack is the sign-off's on the extracted layout (setup at SS,
+hold the worst corner), and its DRC count is the markers in sign-off's
+203 windows.

@@ -88,30 +88,34 @@ Closed, with the figures from the runs and commits in the table above:
 - The trial netlist's placed target (run 013: -9.6 ps against -47 ps), with
   setup repaired after legalization. The floorplan and scan check and
   `signoff run --early` pass on that placement.
-- A first full pass (run 012, RTL of run 010): clock tree with the clock pins
-  at the middle of the south edge and every gated tree within 36 ps of the
-  free registers, global route with no overflow, detailed route with no
-  violation and no antenna, fill and GDS.
+- The full pass on the frozen RTL (run 014): clock tree with every gated
+  tree within 36 ps of the free registers, global route with no overflow,
+  detailed route with no violation and no antenna, fill, GDS and the hand-off
+  views, and a full sign-off in both modes at every corner. Gate-level bench,
+  equivalence, LVS, structure, crossings, placement, macros, grid, power,
+  corners and parasitics pass on it, with the project's SLVT, hold-buffer and
+  M7 checks.
 
 Open (each stands in signoff/pending or below):
 
 - The synthesized size is 195,654 cells against the plan's 53,000 and the
   ceiling of 150,000 for the synthesized netlist.
-- Clock skew over the registers (95.8 ps) and insertion delay (567.4 ps)
-  miss the project's targets of 47 and 500 ps (run 012's final layout at SS).
-- Run 014, the route of run 013, had not ended its detailed route when this
-  README was written, so the frozen RTL has no routed sign-off yet.
-- Run 012's sign-off (runs/012, section 4): setup -45.6 ps at SS after
-  extraction, hold -25 ps at every corner on a scan input of replay, the scan
-  enable's shift setup at -151.4 ps (repaired in the flow since), 711 pins
-  over the 100 ps slew limit with the unbuffered `scan_mode` port net the
-  likely source (buffered in the route stage since run 014), and DRC markers
-  of two rules at the stacked vias from the M5 straps to the M8 mesh. The
-  grid now holds those stacks to 8 cut rows (commit b177432), which draws
-  none of these markers on the grid alone (runs/014, section 4); no routed
-  layout has that grid yet, and its drop has not been checked. The layout
-  group and the rtl check with the final stage's net rename had not ended
-  when this README was written.
+- Timing after extraction (run 014): setup -40.6 ps at SS in `func` on 25
+  endpoints, hold -6.6 to -15.6 ps on scan inputs, the scan enable's setup in
+  `shift` at -117.5 ps, shift removal -5.0 ps at FF, and 466 pins over the
+  100 ps slew limit, the worst at lane 0's leaf clock buffers.
+- Static drop of 15.1% on VDD and 9.3% on VSS against 3%, both worst points
+  in or beside the west M7 band, where the grid has no stacks to the M8 mesh.
+- DRC markers of two rules (M6.W.2 156, V7.M7.EN.1 31) at the stacked vias
+  from the M5 straps to the M8 mesh. The grid now holds those stacks to 8 cut
+  rows (commit b177432), which draws none of these markers on the grid alone
+  (runs/014, section 6); no routed layout has that grid yet, and its drop has
+  not been checked.
+- The rtl check cannot conclude on 14 registers fed by registers that
+  synthesis merges (listed under [[retimed]]): the proof leaves them open and
+  sign-off's random cycles never change them.
+- Clock skew over the registers (115.6 ps) and insertion delay (588.5 ps)
+  miss the project's targets of 47 and 500 ps (run 014's final layout at SS).
 - The B0 ECO (eco/, `make eco`, signoff/buddleia_wld_b0.toml) has not run to
   a routed database: hold repair stops on global-route parasitics with
   EST-0104, its first session left hold worse (-50.3 ps at SS), and the B0
@@ -124,7 +128,7 @@ Open (each stands in signoff/pending or below):
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). DR20 lists two hand-made changes of the lane
   and replay start logic that no bench case catches.
-- The bench takes 39.7 s against 40 s on a shared machine, with no margin.
+- The bench takes 39.7 s against 40 s alone, and 44 to 49 s beside flow runs.
 - A PALETTE record shorter than the palette leaves the image's lookups
   waiting until an ABORT (specification section 5.2); nothing flags it.
 - The bench case `aligned_words` catches a predictor fault only through the
