@@ -116,6 +116,12 @@ slack            open      func setup -40.6 ps SS (25 endpoints), hold -9.7 ps
                            shift removal -5.0 ps FF
 electrical       open      466 pins over 100 ps at SS, worst 275.7 ps at leaf
                            clock buffers of lane 0's gated tree
+clocks           open      port-register skew 106.2 ps at SS (91 of 1,253
+                           registers over 46.85 ps), clock slew 84.5 ps at TT
+                           on 34 pins against 60 ps
+sdc              pass      10 exceptions, 161,882 timed endpoints
+constrained      pass      \-
+exceptions       pass      \-
 drc              open      M6.W.2 156, V7.M7.EN.1 31, in 203 of 1,014 windows
 ===============  ========  ===================================================
 
