@@ -178,10 +178,16 @@ check-layout-faults: final
 	    fi; \
 	done; echo "check_layout failed on every planted fault"
 
-# The whole sign-off and the project's own checks, from the committed files.
-signoff: final handoff
-	signoff run signoff/buddleia_wld.toml
-	$(MAKE) check check-layout four-state scan-shift
+# The whole sign-off of both revisions and the project's own checks, from
+# the committed files. Every part runs, and any miss fails the target.
+signoff: final eco handoff
+	@status=0; \
+	signoff run signoff/buddleia_wld.toml -D flow=$(FLOW_BUILD) || status=1; \
+	signoff run signoff/buddleia_wld_b0.toml -D flow=$(FLOW_BUILD) --out build/signoff/buddleia_wld_b0 || status=1; \
+	$(MAKE) --no-print-directory check check-layout check-layout-b0 four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=eco || status=1; \
+	exit $$status
 
 ci:
 	.ci/run
@@ -205,7 +211,9 @@ four-state:
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
-# Reads the scan database as it stands and never rebuilds it.
+# Reads the database of SCAN_STAGE (scan, final or eco) as it stands and
+# never rebuilds it.
+SCAN_STAGE  ?= scan
 .PHONY: scan-shift
 scan-shift:
-	scripts/scan_shift.sh
+	env SCAN_ODB=$(FLOW_BUILD)/$(SCAN_STAGE)/$(DESIGN).odb SCAN_WORK=build/scanshift/$(SCAN_STAGE) scripts/scan_shift.sh

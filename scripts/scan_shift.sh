@@ -32,12 +32,13 @@ trap verdict_on_exit EXIT
 # ----------------------------------------------------------------------------
 
 design=buddleia_wld
-database=${SCAN_ODB:-build/flow/scan/$design.odb}
-chain_list=${SCAN_CHAINS:-build/flow/scan/chains.txt}
+flow_build=${FLOW_BUILD:-build/flow}
+database=${SCAN_ODB:-$flow_build/scan/$design.odb}
+chain_list=${SCAN_CHAINS:-$flow_build/scan/chains.txt}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
-work=build/scanshift/main
-[[ -z $cut_chain ]] || work=build/scanshift/cut_$cut_chain
+work=${SCAN_WORK:-build/scanshift}/main
+[[ -z $cut_chain ]] || work=${SCAN_WORK:-build/scanshift}/cut_$cut_chain
 mkdir -p "$work"
 
 for tool in openroad yosys verilator; do
@@ -84,7 +85,15 @@ if {$::env(SCAN_CUT) ne ""} {
     puts "scan_shift: SI of $name ([expr {[llength $names] / 2}] of [llength $names]) tied to scan_en"
 }
 
-write_verilog $::env(SCAN_NETLIST_OUT)
+# Fill, decap and tap cells of a routed layout have no signal pin and no
+# function, so they are left out of the netlist.
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST_OUT)
 EOF
 
 SCAN_ODB_IN=$database SCAN_CHAINS_IN=$chain_list SCAN_CUT=$cut_chain SCAN_NETLIST_OUT=$work/$design.v \
@@ -98,7 +107,7 @@ grep '^scan_shift:' "$work/netlist.log" || true
 
 liberty_reads=""
 for group in AO INVBUF OA SIMPLE SEQ; do
-    for vt in L R; do
+    for vt in L R SL; do
         file=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib* | head -1)
         [[ -f $file ]] || { echo "scan_shift: no $group ${vt}VT Liberty" >&2; exit 1; }
         liberty_reads+="read_liberty -ignore_miss_func -overwrite $file; "
