@@ -371,7 +371,36 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | stray palette could stay pending for   |          | 5.2). Built.                       | errors) and pass with it.              |
 |       | the next palette image.                |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR26  | Long clock wires. The split step puts  | high     | A repeater step on every clock net | Run 016's clock stage: worst clock pin |
+|       | a copy of a driver beside it and never |          | with a pin over 45 ps (estimated,  | 49.5 ps estimated (run 015: 128.7 ps), |
+|       | splits a net with one load, so far     |          | SS): a BUFx12 half way to the      | at the cost of register skew (128.3    |
+|       | leaves still saw the whole wire: run   |          | loads beyond 30 um, one for each   | ps). Not yet routed.                   |
+|       | 015's sign-off read 6 clock pins over  |          | side (flow/clock_balance.tcl),     |                                        |
+|       | 100 ps at SS (worst 135.4 ps) and 52   |          | after the split step and after the |                                        |
+|       | over 60 ps. The stage reported the     |          | SRAM buffers. Built.               |                                        |
+|       | slew at register clock pins only,      |          |                                    |                                        |
+|       | which read 53.9 ps.                    |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR27  | Port delays count from the register    | medium   | The closing stage and the B0       | On run 015's closed database the       |
+|       | nearest the mean clock arrival, which  |          | scripts read the SPEF ahead of the | reference moved and setup stayed at    |
+|       | the SDC picks when it is read. The     |          | constraints, as sign-off picks the | -14.6 ps, as sign-off reads it.        |
+|       | flow read the constraints before any   |          | register on extracted wires. The   |                                        |
+|       | wire was estimated, so on run 016's    |          | clock and route stages are left as |                                        |
+|       | global routes the reference clocked 96 |          | they are until run 016 is done.    |                                        |
+|       | ps after the mean and the port paths   |          |                                    |                                        |
+|       | read -111.6 ps.                        |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR28  | Data nets over the transition limit    | medium   | Far-load buffers for flip-flop and | 14 buffers cleared 72 of the 78 pins   |
+|       | that a flip-flop or a port drives: the |          | port nets, and setup repair with   | on run 015's closed database           |
+|       | closing stage keeps flip-flop masters  |          | 10 ps of margin, in the closing    | (placement estimates). Not yet in a    |
+|       | and cannot size a port, so 72 data     |          | stage (flow/close.tcl). Built.     | routed run.                            |
+|       | pins stayed over 100 ps on run 015 (up |          |                                    |                                        |
+|       | to 115 ps), and setup lost 14.7 ps     |          |                                    |                                        |
+|       | between the repaired database and its  |          |                                    |                                        |
+|       | route.                                 |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
-and DR25 from the specification's list of unchecked records.
+and DR25 from the specification's list of unchecked records. DR26 to DR28
+were found in run 015's sign-off and run 016's global route.

@@ -1475,10 +1475,15 @@ purpose.
 
 The tree builder's H-tree balances its branches only coarsely and stops at 15
 sinks a branch however far apart they lie, so the flow finishes the tree in
-three steps. Clock nets are split where the slew at a load, estimated from
+four steps. Clock nets are split where the slew at a load, estimated from
 placement at SS, exceeds 40 ps. The sign-off limits are 100 ps at a buffer
-input and 60 ps at a register clock pin at TT, and on long clock nets the
-routed slew has come out up to 3.2 times the estimate, which sets the margin.
+input and 60 ps at any clock pin at TT. A split copy stands beside its
+driver, so a far load still sees the whole wire, and a clock net with a pin
+still over 45 ps then gets a repeater half way to its loads beyond 30 um.
+The repeater step runs again once the SRAM buffers are in. On run 015's
+routed tree, which had no repeater step, extraction read within 6% of the
+placement estimate in the median over 33,923 clock pins, and the 62 pins
+over 60 ps had been estimated over it after the clock stage.
 Each leaf buffer is then brought to the arrival that 95% of the leaf buffers
 reach at SS. An early leaf gets one ``BUFx12`` at its input for each 25 ps,
 about one stage at SS with a short load, and a late leaf buffer joins a nearby
@@ -1642,23 +1647,23 @@ sessions alone. Each mode is repaired in a session of its own, because the
 port delays that count from the mean clock arrival cannot be replaced within
 one session. The sessions are listed below in order.
 
-=============================  ==================================================
-Session                        Work
-=============================  ==================================================
-``b0_extract.tcl``, ``shift``  Extraction of A0
-``b0_repair.tcl``, ``shift``   Hold repair against ``eco/b0_shift.sdc``
-``b0_extract.tcl``, ``func``   Extraction of the shift session's database
-``b0_repair.tcl``, ``func``    Transition repair, hold repair against
-                               ``eco/b0_flow.sdc``, legalization of new and
-                               resized cells
-``b0_route.tcl``               Detailed routing of the changed nets, fill,
-                               database, netlist and GDS
-``b0_extract.tcl``, ``routed`` Extraction of the routed B0
-``b0_setup.tcl``               Setup recovery by Vt swap on the extracted B0
-                               wires, fill, database, netlist and GDS again
-``record.tcl``                 Record of touched instances, checked against the
-                               limits
-=============================  ==================================================
+================================  ==================================================
+Session                           Work
+================================  ==================================================
+``b0_extract.tcl``, ``shift``     Extraction of A0
+``b0_repair.tcl``, ``shift``      Hold repair against ``eco/b0_shift.sdc``
+``b0_extract.tcl``, ``func``      Extraction of the shift session's database
+``b0_repair.tcl``, ``func``       Transition repair, hold repair against
+                                  ``eco/b0_flow.sdc``, legalization of new and
+                                  resized cells
+``b0_route.tcl``                  Detailed routing of the changed nets, fill,
+                                  database, netlist and GDS
+``b0_extract.tcl``, ``routed``    Extraction of the routed B0
+``b0_setup.tcl``                  Setup recovery by Vt swap on the extracted B0
+                                  wires, fill, database, netlist and GDS again
+``record.tcl``                    Record of touched instances, checked against the
+                                  limits
+================================  ==================================================
 
 The routed wires are extracted with OpenRCX and the platform's rules, and
 both corners read the SPEF. Extraction runs in a session of its own that
@@ -1702,7 +1707,9 @@ The share of 4% allows 9,122 touched instances on run 014, whose final
 layout holds 228,061 cells without taps, macros and fill. The table below
 gives what run 014's final database misses at the B0 margins
 (``eco/survey.tcl`` with sign-off's parasitics, both corners in one
-session). Transition is taken at SS.
+session). Transition is taken at SS. Run 015's final layout, which its
+closing stage repaired to 5 ps of hold margin, is surveyed in the last
+table of this section.
 
 =======================================  ==============  ==============
 Miss at the B0 margins                   ``func``        ``shift``
@@ -1728,6 +1735,29 @@ Together at most 5,776 instances, 2.5% of A0, change, so the fix fits in the
 share with room for legalization moves. The SRAM endpoints show that the
 macro inputs, which the A0 flow repairs at 10 ps on global-route parasitics,
 do not all keep that margin on extracted wires.
+
+Run 015's final layout holds 227,893 cells, so 4% allows about 9,100
+touched instances there too. Its closing stage repaired hold with 5 ps of
+margin over the A0 uncertainty, which leaves B0 little hold work. The table
+below gives its misses at the B0 margins (``eco/survey.tcl`` on sign-off's
+SS parasitics).
+
+=======================================  ==============  ==============
+Miss at the B0 margins, run 015          ``func``        ``shift``
+=======================================  ==============  ==============
+Data pins over 75 ps                     7,474           7,474
+Data nets over 75 ps                     1,979           1,979
+Their drivers: logic, flip-flop, port    1,477, 489, 13  1,477, 489, 13
+Worst data transition                    115.3 ps        115.3 ps
+Clock pins over 75 ps                    26              26
+Hold endpoints short at SS               0               0
+Hold endpoints short at FF               8               9
+Worst hold at FF                         -4.3 ps         -4.3 ps
+=======================================  ==============  ==============
+
+Two buffers on every net over the limit and one on every hold endpoint give
+at most 3,975 instances, 1.7% of A0. The 26 clock pins lie behind the long
+clock wires that run 016's tree removes, since B0 may not change the tree.
 
 15.4  Sign-off
 ------------------------------------------------------------------------------

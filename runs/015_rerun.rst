@@ -118,16 +118,95 @@ On the global routes the stage read -105.9 ps of setup and -24.6 ps of hold
 before repair (run 014: -132.5 and -108.2 ps). Setup repair took 10% of 496
 endpoints and resized 382 cells (375 of them Vt swaps), and hold repair
 found 270 endpoints. Its reports after repair read -5.2 ps of setup and -1.5
-ps of hold (run 014: -37.7 and -14.9 ps). Detailed routing on 12 threads
-started at 05:40 UTC and had not ended when this record was written. The
-closing stage, the final stage and sign-off of run 015 are not yet recorded.
+ps of hold (run 014: -37.7 and -14.9 ps).
 
-Two of the project's own checks ran on run 015's netlist. The scan shift
-simulation on the scan database passes all 17 chains (16 ``clk`` chains of
-1,953 or 1,954 flip-flops, one ``hclk`` chain of 183), and the four-state
-reset check passes on the RTL of the run.
+The first detailed route of the stage was stopped by the end of a working
+session at 10% of its first pass. The route was resumed from the stage's
+saved database after repair, whose global-route guides it carries, in a
+session that ran the stage's detailed-routing commands unchanged on 12
+threads, and the stage's key was then written for the route stage's files.
+That session estimated no parasitics, so its summary lines read no wires
+and are not used here. The router took 79 minutes (25.6 GB at its peak).
 
-4  Not run or open
+=========  ==========  ==============  ============
+Iteration  Violations  Wire length     Vias
+=========  ==========  ==============  ============
+0          68,638      1,767,018 um    2,549,403
+1          9,115       1,760,470 um    2,508,492
+2          5,550       1,759,909 um    2,509,107
+3          131         1,760,030 um    2,509,596
+4          6           1,760,033 um    2,509,572
+last       0           1,760,034 um    2,509,576
+=========  ==========  ==============  ============
+
+check_antennas found no violation.
+
+4  Closing stage
+==============================================================================
+
+``make close`` took 4,126 s. The table below gives its figures line by line
+(flow constraints, both corners from the session's own extraction, slews at
+SS).
+
+==================  ========  ========  ========  ===========  ==========  ==========
+Moment              Setup     Failing   Hold SS   Hold FF      Data pins   Clock pins
+                                                               over 100    over 100
+==================  ========  ========  ========  ===========  ==========  ==========
+shift, extracted    (shift)   0         -14.6     -10.6 (156)  319         6
+shift, repaired     (shift)   0         +7.9      +5.0         319         6
+func, extracted     -58.6     28        +7.7      -2.3 (4)     319         6
+func, repaired      +0.1      0         +7.7      +5.0         64          6
+routed              -14.6     21        +7.9      +1.8         72          6
+==================  ========  ========  ========  ===========  ==========  ==========
+
+The shift session added 666 hold buffers. The func session sized 106 drivers
+for transition, changed 84 cells and swapped the Vt of 103. The route of the
+changed nets took 27 minutes on 12 threads and ended with no violation. The
+routed database holds 227,893 cells, 981 of them SLVT, and 3,893 hold
+buffers (1.23% of the cell area). Macro-input hold reads +1.8 ps with 71
+buffers.
+
+Three misses remain after the stage. Setup fell by 14.7 ps from the
+repaired to the routed database, on ordinary paths such as the side rows'
+``burst_length`` and lane 1's predictor (-14.6 and -10.2 ps), because the
+nets that the repair touched were timed on placement estimates. Of the 78
+pins over 100 ps, 72 are on data nets that a flip-flop or a port drives,
+which the stage may neither size nor buffer. The other 6 are clock pins,
+worst 135.4 ps at ``clkbuf_leaf_263_clk_regs/A``. The closing stage keeps
+the tree as built, and the tree's causes are in section 5.
+
+5  Clock pins after routing
+==============================================================================
+
+The 6 clock pins over 100 ps (26 over 75 ps and 52 over 60 ps) lie on
+nets that the split step and the leaf step made. A split copy is placed
+beside its driver and a net with one load is never split, so a far load
+still sees the whole wire: ``clock_split_249`` drives one leaf buffer 107 um
+away, ``clock_split_131`` one 167 um away and the root net runs 130 um from
+the port buffer to the tree's root. The placement estimate was not the
+cause. Over the 33,923 clock pins, extraction read within 6% of the estimate
+in the median (at most 1.6 times it below 60 ps), and the 62 pins estimated
+over 60 ps were already there after the clock stage. The stage's own slew
+figure counted register clock pins only, which read at most 53.9 ps.
+
+The fix is a repeater step (``flow/clock_balance.tcl``), run after the split
+step and again after the SRAM buffers. A clock net with a pin over 45 ps
+gets a repeater half way to its loads beyond 30 um, one for each side on
+which they lie. On run 015's clock-stage database it took the worst clock
+pin from 128.7 to 47.6 ps with 77 repeaters. The closing stage gains a
+buffer for the far loads of flip-flop and port nets, and a setup margin of
+10 ps. Both changes are judged in run 016.
+
+6  Project checks
+==============================================================================
+
+The scan shift simulation passes all 17 chains (16 ``clk`` chains of 1,953
+or 1,954 flip-flops, one ``hclk`` chain of 183) on the scan database and on
+the clock-stage database, and the four-state reset check passes on the RTL
+of the run. The floorplan and scan check (``make check``) passes on the
+placed database, 78 items.
+
+7  Not run or open
 ==============================================================================
 
 - A first attempt at the floorplan check on the placed database ran make with
@@ -135,6 +214,6 @@ reset check passes on the RTL of the run.
   floorplan and grid stages again in the run's folder. It was stopped. The
   grid stage, run again on 8 threads in a separate folder, wrote a database
   byte-identical to the run's, and the run's keys were restored from it.
-  The floorplan check itself was not run on run 015.
-- Sign-off of run 015 needs its routed layout. The grid's drop has only the
-  project's own estimate over run 013's placement (runs/015_power_grid.rst).
+- The floorplan stage's log in the run's folder was overwritten by a
+  stopped start of another build folder that shared its files. The stage's
+  outputs were not touched (their dates and the key are the run's).

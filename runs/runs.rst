@@ -32,7 +32,8 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 014   313c68f   route, GDS     228,061  -0.041    -0.242    -0.016     0         187  31,568         014
 014b  b12a14b   B0 repair      232,086  -0.081    \-        +0.000     \-        \-   31,945         014b
 014c  d6eb213   close, repair  \-       +0.000    0.000     +0.005     \-        \-   \-             014c
-015   f17f8e1   place, tree    226,419  -0.004    -0.013    -0.001     \-        \-   \-             015
+015   0b333b1   close, GDS     227,893  -0.015    -0.097    +0.000     0         0    \-             015
+016   a03c24e   tree, GR       226,583  -0.009    -0.055    -0.002     0         \-   \-             016
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -67,9 +68,14 @@ the func repair session's at the B0 margins (``eco/b0_flow.sdc``, SS and FF,
 extracted wires and placement estimates for the changed nets), and it has no
 routed database.
 Run 015 is a rerun from synthesis with the post-freeze RTL changes, the new
-grid and M7 bands, the balanced clock tree and the scan enable tree. Its
-slack is that of the clock stage (SS, placement parasitics, propagated
-clocks), and its route was still running when its row was written.
+grid and M7 bands, the balanced clock tree and the scan enable tree, routed,
+closed and signed off. Its slack is the sign-off's on the extracted layout
+(setup at SS, hold the worst corner, every item of hold passing), and its
+DRC count is the markers beyond a stock block's in sign-off's 203 windows.
+Run 016 rebuilds run 015's clock tree with repeaters on long clock wires.
+Its slack is that of the clock stage (SS, placement parasitics), and its
+overflow that of the global route. Its detailed route was stopped for
+memory (runs/016).
 Run 014c repairs run 014's routed database in the closing stage. Its slack is
 that of the func session after repair, on extracted parasitics, with the
 changed nets estimated from placement (setup +0.2 ps, hold +5.0 ps at FF),

@@ -1,0 +1,85 @@
+.. ============================================================================
+.. 016_clock_repeaters.rst
+.. Clock tree with repeaters on long clock wires
+.. ============================================================================
+
+==============================================================================
+Run 016: clock tree with repeaters on long clock wires
+==============================================================================
+
+Run 016 starts from run 015's placement and rebuilds the clock tree with the
+repeater step of "Run 015: rerun from synthesis", section 5. The stages from
+synthesis to placement are run 015's, copied into build folder flow_016 and
+keyed there for the same files. The clock stage ran the files of commit
+e499778 on 8 threads, and the route stage those of a03c24e on 12.
+
+1  Clock tree
+==============================================================================
+
+The repeater step after the split step found 66 clock nets over 45 ps and
+added 70 repeaters in three rounds. Four nets stayed over the limit with
+their loads inside the 30 um reach, among them the ``clk`` port net, whose
+buffer at the port is placed later in the stage. The step after the SRAM
+buffers found 7 nets over the limit, among them the root net from the port
+buffer, and added 10 repeaters.
+
+The table below compares the clock stages. Slack is the stage's own, and
+the clock figures come from the clock-tree trials' measurement script and
+scripts/check_layout.tcl at SS on placement parasitics.
+
+===================================  ==================  ==================
+Figure                               Run 015             Run 016
+===================================  ==================  ==================
+Stage time (8 threads)               3,612 s             2,729 s
+Setup WNS (SS)                       -3.7 ps             -8.9 ps
+Setup TNS, failing endpoints         -12.5 ps, 5         -54.9 ps, 14
+Hold WNS after repair                -1.4 ps             -1.7 ps
+SRAM-input hold, hold buffers        -0.9 ps, 71         -0.9 ps, 90
+Worst clock pin, estimated           128.7 ps            49.5 ps
+Clock pins over 45 ps, estimated     not measured        11 of 34,055
+Register skew SS                     59.6 ps             128.3 ps
+Latest sink SS                       534.1 ps            620.6 ps
+Worst port register from mean, SS    23.1 ps             28.8 ps
+Cells, SLVT cells                    226,419, 573        226,583, 556
+===================================  ==================  ==================
+
+The repeaters took the worst clock pin under 50 ps, and the port registers
+stay within 28.8 ps of the mean against the 46.85 ps that sign-off allows.
+The register skew grew from 59.6 to 128.3 ps. A repeater adds a stage in
+front of the far leaves, and the leaf step can only delay early leaves or
+move a late one to a nearby net: after it the registers spread from 461.2
+to 551.5 ps (run 015: 455.4 to 508.4 ps), with 20 leaves late by more than
+12.5 ps. The two repeaters on the root net add two stages to every sink,
+which moves the latest sink out to 620.6 ps.
+
+2  Routing
+==============================================================================
+
+The global route ended with no overflow at 26.20% usage and 2,154,166 um. It
+read -118.8 ps of setup and -15.5 ps of hold before repair.
+On the global routes the repair left -111.6 ps on port paths such as
+``m_axi_wready`` to ``u_axi_master.w_select[2]``, where run 015 read -5.2
+ps. The port delays of ``constraints/flow.sdc`` count from the register
+nearest the mean clock arrival, which the constraints pick when they are
+read. The stage reads them before any wire is estimated, and on run 016's
+tree the register so chosen (``u_replay.product_high[10]``, 562.8 ps) clocks
+96 ps after the mean on global routes, so every port path lost about that
+much. Sign-off picks the register on extracted wires. The closing stage and
+the B0 scripts now read the SPEF ahead of the constraints, so that they
+repair against sign-off's reference. The clock and route stages still read
+the constraints first; changing them would start run 016 again from the
+clock tree, and they are left for the next run. Their repairs over-size
+some port paths, which costs area and leakage but no function.
+
+The detailed route of the stage was killed by the kernel's out-of-memory
+handler at 40% of its first pass, when a sign-off run of run 015 beside it
+took 15 GB. The stage's database after repair and its guides are saved, so
+the route can be resumed from them.
+
+3  Not run or open
+==============================================================================
+
+- Detailed routing, the closing stage, the final stage and sign-off of run
+  016.
+- The register skew of run 016's tree (128.3 ps at SS on placement
+  parasitics) against 47 ps, and its latest sink (620.6 ps) against 500 ps.
