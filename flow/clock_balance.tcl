@@ -213,6 +213,100 @@ for {set round 0} {$round < $clock_split_rounds} {incr round} {
 close $split_report
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+
+# Settings of this step alone, kept here so that a change reruns the clock
+# tree and not the stages after it
+set clock_repeat_slew_ps  45
+set clock_repeat_reach_um 30
+set clock_repeat_rounds   4
+
+# A copy made by the split step stands beside its driver, and a net with one
+# load is never split, so a far load still sees the whole wire. On run 015's
+# routed tree 62 clock pins were estimated over 60 ps at SS (up to 130 ps,
+# 100 to 170 um from their drivers), and extraction read the same within a
+# few percent. Each clock net over the limit gets a repeater for each side
+# on which its far loads lie (beyond the reach from the driver, grouped by
+# the dominant direction), placed half way to their centre. The leaf step
+# below then balances the extra stage.
+proc repeat_long_clock_nets {tag} {
+    global block clock_buffer clock_repeat_slew_ps clock_repeat_reach_um clock_repeat_rounds
+    set report [open $::out/clock_repeaters_$tag.txt w]
+    set reach [expr {$clock_repeat_reach_um * 1000}]
+    set index 0
+    for {set round 0} {$round <= $clock_repeat_rounds} {incr round} {
+        estimate_parasitics -placement
+        set worst_pin 0.0
+        set over 0
+        set long {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+            set worst 0.0
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend loads $iterm
+                set worst [expr {max($worst, [pin_slew $iterm])}]
+            }
+            set worst_pin [expr {max($worst_pin, $worst)}]
+            if {$worst <= $clock_repeat_slew_ps} continue
+            incr over
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            lappend long [list $net $driver $loads $worst]
+        }
+        puts $report [format "round %d: %d clock nets over %.0f ps, worst clock pin %.1f ps" \
+            $round $over $clock_repeat_slew_ps $worst_pin]
+        if {$round == $clock_repeat_rounds || ![llength $long]} break
+
+        set added 0
+        foreach entry $long {
+            lassign $entry net driver loads worst
+            lassign [$driver getAvgXY] ok driver_x driver_y
+            set sides {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] ok x y
+                set dx [expr {$x - $driver_x}]
+                set dy [expr {$y - $driver_y}]
+                if {abs($dx) + abs($dy) <= $reach} continue
+                if {abs($dx) >= abs($dy)} {
+                    set side [expr {$dx > 0 ? "east" : "west"}]
+                } else {
+                    set side [expr {$dy > 0 ? "north" : "south"}]
+                }
+                dict lappend sides $side [list $x $y $iterm]
+            }
+            dict for {side points} $sides {
+                set center_x [mean [lmap point $points { lindex $point 0 }]]
+                set center_y [mean [lmap point $points { lindex $point 1 }]]
+                set name clock_repeater_${tag}_$index
+                incr index
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+                set repeated [odb::dbNet_create $block ${name}_net]
+                $repeated setSigType CLOCK
+                foreach point $points {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $repeated
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $repeated
+                $buffer setLocation [expr {int(($driver_x + $center_x) / 2)}] [expr {int(($driver_y + $center_y) / 2)}]
+                $buffer setPlacementStatus PLACED
+                puts $report [format "  %-56s %6.1f ps, %d of %d loads %s to %s" \
+                    [$net getName] $worst [llength $points] [llength $loads] $side $name]
+                incr added
+            }
+        }
+        if {!$added} break
+    }
+    close $report
+}
+
+repeat_long_clock_nets split
+
+# ----------------------------------------------------------------------------
 # Leaf buffers
 # ----------------------------------------------------------------------------
 

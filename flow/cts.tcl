@@ -177,6 +177,10 @@ close $sram_report
 
 repair_clock_nets
 
+# The root buffer at the port, the SRAM buffers and late leaves moved to
+# another net can leave long clock wires behind the leaf step.
+repeat_long_clock_nets final
+
 # ----------------------------------------------------------------------------
 # hclk delay line
 # ----------------------------------------------------------------------------
