@@ -32,6 +32,9 @@ set close_setup_passes    10
 set close_buffer_percent  2
 set close_data_slew_ps    75
 set close_route_attempts  3
+set close_setup_margin_ps 10
+set close_far_buffer      BUFx4f_ASAP7_75t_R
+set close_far_reach_um    20
 
 switch $step {
     extract_shift {
@@ -389,6 +392,71 @@ proc size_for_transition {} {
     puts "close: $sized drivers sized for transition, $left nets left over the limit"
 }
 
+# A flip-flop keeps its master and a port has none, so a data net that such
+# a driver takes over the limit gets a buffer for its far loads instead, half
+# way to them, or beside the port for all of them. After run 015's closing
+# stage these held 72 of the 78 pins over 100 ps at SS (flip-flop outputs,
+# scan inputs and AXI data inputs, up to 115 ps), and 14 such buffers
+# cleared them on placement estimates.
+proc buffer_far_loads {} {
+    global block close_far_buffer close_far_reach_um
+    set reach [expr {$close_far_reach_um * 1000}]
+    set buffered 0
+    set seen {}
+    foreach pin_name [transition_pins] {
+        set split [string last / $pin_name]
+        if {$split < 0} continue
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net isDoNotTouch] || [$net isSpecial] || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+
+        set driver NULL
+        set loads {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            } elseif {[$candidate isInputSignal]} {
+                lappend loads $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            set ports [$net getBTerms]
+            if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} continue
+            set box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+            set far $loads
+        } else {
+            if {![regexp {DFF|SDF} [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$driver getAvgXY] ok driver_x driver_y
+            set far {}
+            set far_x 0
+            set far_y 0
+            foreach load $loads {
+                lassign [$load getAvgXY] ok load_x load_y
+                if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $reach} continue
+                lappend far $load
+                incr far_x $load_x
+                incr far_y $load_y
+            }
+            if {![llength $far]} continue
+            set x [expr {($driver_x + $far_x / [llength $far]) / 2}]
+            set y [expr {($driver_y + $far_y / [llength $far]) / 2}]
+        }
+        if {![llength $far]} continue
+        insert_buffer -buffer_cell $close_far_buffer -net [$net getName] \
+            -load_pins [lmap load $far { $load getName }] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name far_buffer_$buffered -net_name far_buffer_${buffered}_net
+        incr buffered
+    }
+    puts "close: $buffered data nets of flip-flops and ports given a buffer for their far loads"
+}
+
 # Every repair runs on the extracted parasitics. In func, drivers of data
 # nets over the design's transition limit of 100 ps are first given a faster
 # master of their function. repair_design buffers, and stopped on a tree that
@@ -399,7 +467,8 @@ proc size_for_transition {} {
 set hold_lib_cells [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 if {$step eq "func"} {
     size_for_transition
-    repair_timing -setup -repair_tns 100 -max_passes $close_setup_passes -sequence "vt_swap,sizeup,swap"
+    buffer_far_loads
+    repair_timing -setup -setup_margin $close_setup_margin_ps -repair_tns 100 -max_passes $close_setup_passes -sequence "vt_swap,sizeup,swap"
 }
 unset_dont_use $hold_lib_cells
 repair_timing -hold -hold_margin $close_hold_margin_ps -max_buffer_percent $close_buffer_percent
