@@ -36,9 +36,6 @@ switch $step {
 read_db $start
 set block [ord::get_db_block]
 load_corners
-set ::clock_tree_built 1
-read_constraints $constraints
-set_propagated_clock [all_clocks]
 set_wire_models
 
 # ----------------------------------------------------------------------------
@@ -47,10 +44,15 @@ set_wire_models
 
 # eco/b0_extract.tcl has extracted the start database in a session of its
 # own. Nets that an earlier session changed have no wires yet and read their
-# pins only.
+# pins only. The SPEF is read ahead of the constraints, so that the port
+# delays count from the register that sign-off finds nearest the mean clock
+# arrival.
 foreach corner {slow fast} {
     read_spef -corner $corner $out/$step.spef
 }
+set ::clock_tree_built 1
+read_constraints $constraints
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Figures

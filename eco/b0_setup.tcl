@@ -15,9 +15,6 @@ set out $build/eco
 read_db $out/$design.odb
 set block [ord::get_db_block]
 load_corners
-set ::clock_tree_built 1
-read_constraints eco/b0_func.sdc
-set_propagated_clock [all_clocks]
 set_wire_models
 
 # ----------------------------------------------------------------------------
@@ -25,9 +22,13 @@ set_wire_models
 # ----------------------------------------------------------------------------
 
 # eco/b0_extract.tcl has extracted the routed B0 in a session of its own.
+# The SPEF comes ahead of the constraints, as in eco/b0_repair.tcl.
 foreach corner {slow fast} {
     read_spef -corner $corner $out/routed.spef
 }
+set ::clock_tree_built 1
+read_constraints eco/b0_func.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Figures

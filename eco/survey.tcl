@@ -14,9 +14,6 @@ set report   $::env(SURVEY_REPORT)
 
 read_db $database
 load_corners
-set ::clock_tree_built 1
-read_constraints eco/b0_$mode.sdc
-set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SURVEY_SPEF)]} {
     set spef $::env(SURVEY_SPEF)
@@ -29,6 +26,9 @@ if {[info exists ::env(SURVEY_SPEF)]} {
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints eco/b0_$mode.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Transition

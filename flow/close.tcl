@@ -87,15 +87,22 @@ if {[string match extract_* $step]} {
 }
 
 # The route session loads timing only after the router, to keep its memory.
-proc load_timing {constraints} {
+# The SPEF is read ahead of the constraints, whose port delays count from
+# the register nearest the mean clock arrival. Chosen without wires, that
+# register clocked 96 ps after the mean on run 016's global routes, and its
+# port paths read -111.6 ps.
+proc load_timing {constraints spef} {
     load_corners
+    set_wire_models
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
     set ::clock_tree_built 1
     read_constraints $constraints
     set_propagated_clock [all_clocks]
-    set_wire_models
 }
 if {$step ne "route"} {
-    load_timing $constraints
+    load_timing $constraints $out/$step.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -219,13 +226,10 @@ if {$step eq "route"} {
     write_db $result
 
     # The database is saved ahead of extraction, which rewrites its wires.
-    load_timing $constraints
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/routed.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/routed.spef
-    }
+    load_timing $constraints $out/routed.spef
     report_figures routed
 
     set stage_loaded close
@@ -250,9 +254,6 @@ if {$step eq "shift"} {
     remove_fillers
 }
 
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/$step.spef
-}
 report_figures extracted
 
 # Nets that the repair changes, and those that an earlier session left
