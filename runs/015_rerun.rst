@@ -206,7 +206,45 @@ the clock-stage database, and the four-state reset check passes on the RTL
 of the run. The floorplan and scan check (``make check``) passes on the
 placed database, 78 items.
 
-7  Not run or open
+7  Sign-off
+==============================================================================
+
+The sign-off ran at 8484e9d on run 015's final layout (``-D
+flow=build/flow_015``). Lock, size, design, structure, bench, coverage,
+equivalence, crossings, gate-level simulation (24 of 24 runs on the
+synthesized and the final netlist), mutants, DRC, the rtl match, LVS,
+parasitics, corners, grid, placement and power passed. DRC passed on 203 of
+the die's 1,014 windows, with 96,878 markers in 17 rules that stock blocks
+break too, so the 8-row stacks cleared run 014's M6.W.2 and V7.M7.EN.1.
+Slack was open with the two misses below, and hold passed at every corner
+in both modes (worst +0.5 ps at FF in ``func``).
+
+::
+
+    fail setup/func/SS: -0.014618 ns, u_side_rows.cfg_transform_types[7] to
+         u_side_rows.burst_length[0][1]; 23 of 64752 endpoints miss
+    fail output_setup/func/SS: -0.008998 ns, u_axi_master.ar_select[2] to
+         m_axi_araddr[21]; 5 of 447 endpoints miss
+
+Electrical was open with 78 pins over 100 ps at SS (5 at TT, 4 at FF),
+worst ``clkbuf_leaf_263_clk_regs/A`` at 135.4 ps. The ir, clocks, routing,
+macros and constraint checks had not finished when the run was stopped at
+the end of the working session, so the rebuilt grid's drop is not yet
+judged by sign-off.
+
+8  B0 trial repair
+==============================================================================
+
+The B0 repair sessions of f0c29c4 ran on run 015's final layout outside
+make (build folder s8_b0trial). The shift session added 6 hold buffers. The
+func session found 1,969 nets over 75 ps, added 2,882 buffers in 1,968 of
+them and resized 279 cells, then added 24 hold buffers, about 1.4% of the
+A0 instances. It left 46 data pins over 75 ps and no hold miss at SS or FF,
+and setup read -29.0 ps on 34 endpoints (A0: -14.6 ps) on placement
+estimates for the changed nets. The trial was not routed, and the record
+and setup sessions did not run.
+
+9  Not run or open
 ==============================================================================
 
 - A first attempt at the floorplan check on the placed database ran make with

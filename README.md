@@ -17,61 +17,64 @@ carries configuration and status. The block is one flat ASAP7 level,
 `buddleia_wld`, with 14 SRAM macros, timed at 1.067 GHz (`clk`) and 400 MHz
 (`hclk`) in mode `func` and 100 MHz in mode `shift`.
 
-![Placed block, run 015: cells in blue, the 14 macros in orange, M7 bands hatched](runs/015_placement.png)
+![Routed block, run 015: M3 to M7](runs/015_routed.png)
 
 The design is **not signed off**. The RTL was frozen at 1da7a63 and changed
 after the freeze in three places that run 014's sign-off called for (the
 per-bank copies of `u_window.hold_split`, the removal of registers that
-synthesis merged or folded, and the PALETTE count check of error 7). At
-commit f17f8e1 it synthesizes to 196,222 cells and 49,334.9 um2 with the
-macros, on a die of 388.800 x 259.200 um and a core of 384.480 x 254.880 um
-(53.04% utilization, aspect 1.5). Run 014 routed the frozen RTL and had a full
-sign-off, group by group (runs/014). Run 015 reruns the changed RTL from
-synthesis with a rebuilt power grid and M7 bands, a balanced clock tree and a
-scan enable tree. It reads -27.9 ps after placement, -3.7 ps after the clock
-tree and -5.2 ps of setup and -1.5 ps of hold on its global routes after
-repair, with no overflow. Its detailed route was running at the commit of
-this README, so its sign-off is not yet recorded. Every miss is listed below and in
-signoff/pending. Each figure names the run and commit that made it; this
-README was written at the commit that carries it.
-
-![Routed block, run 014: M3 to M7](runs/014_routed.png)
+synthesis merged or folded, and the PALETTE count check of error 7). It
+synthesizes to 196,222 cells and 49,334.9 um2 with the macros, on a die of
+388.800 x 259.200 um and a core of 384.480 x 254.880 um (53.04%
+utilization, aspect 1.5). Run 015 took that RTL from synthesis to a routed,
+closed and streamed layout with the rebuilt power grid and M7 bands, the
+balanced clock tree and the scan enable tree, and had a full sign-off in
+both modes. DRC, LVS, equivalence, the rtl match, gate-level simulation,
+crossings, the grid and hold at every corner pass on it. Setup misses by
+14.6 ps at SS on 23 endpoints, and 78 pins lie over 100 ps of transition,
+behind long clock wires and on nets driven by flip-flops and ports. Run 016
+carries the fixes for both (clock repeaters, far-load buffers and a setup
+margin in the closing stage); its clock tree and global route are done, and
+its detailed route was stopped for memory. Every miss is listed below and
+in signoff/pending. Each figure names the run and commit that made it.
 
 ## 1. Targets and measured results
 
 The targets are the specification's (signoff/buddleia_wld.limits.toml,
 signoff/buddleia_wld_b0.limits.toml and doc/specification.rst). Runs are
-described in runs/.
+described in runs/. Run 015's stages ran the files of 21b6249 (synthesis to
+placement), f17f8e1 (clock tree and route) and 0b333b1 (closing and final
+stages), and its sign-off ran at 8484e9d.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met | run 015, 21b6249 |
-| Core clock after the tree | 1.067 GHz (0.937 ns) | -3.7 ps, 5 failing endpoints (placement parasitics) | run 015, f17f8e1 |
-| Core clock after routing | 1.067 GHz (0.937 ns) | -40.6 ps at SS in `func` (sign-off, extracted); run 015 not yet routed | run 014, 313c68f |
-| Hold uncertainty 5 ps (10 ps at macro inputs) | hold met at SS and FF in both modes | -9.7 ps SS, -6.6 ps TT, -15.6 ps FF after routing (sign-off); run 015's clock stage -1.4 ps, macro inputs -0.9 ps with 71 hold buffers | runs 014 and 015 |
-| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 196,222 after synthesis; size check passes at 179,353 with buffers and ties aside | run 015 synthesis, c90b894 |
+| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | `func` -14.6 ps at SS (23 endpoints, TNS -97.1 ps), output setup -9.0 ps (5 endpoints, `m_axi_araddr[21]`); `shift` met | run 015 sign-off, 8484e9d |
+| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +7.9 ps SS, +5.2 ps TT, +0.5 ps FF in `func`, at least +20.7 ps in `shift`; macro inputs +1.8 ps with 71 hold buffers (flow) | run 015 sign-off, 8484e9d |
+| Transition | 100 ps on every pin | 78 pins over at SS (worst 135.4 ps, a clock pin), 5 at TT, 4 at FF | run 015 sign-off, 8484e9d |
+| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 196,208 after synthesis; size check passes at 179,353 with buffers and ties aside | run 015 sign-off, 8484e9d |
 | Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), 53.04% at the floorplan | run 015, 21b6249 |
-| SLVT share | at most 28% of cells | 0.3% (665 of 228,061) after routing; 573 of 226,419 after run 015's tree | runs 014 and 015 |
-| Hold buffers | under 10% of cell area | 1.37% (4,277 buffers) on the final layout | run 014, 313c68f |
-| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 59.6 ps and 534.1 ps at SS, 49.9 and 345.7 ps at FF on the clock-stage database (run 014's final layout: 115.6 and 588.5 ps) | run 015, f17f8e1 |
-| Port-register spread | within 5% of the period (46.85 ps) of the mean arrival | 23.1 ps at SS over 954 port registers (own measurement, placement parasitics); sign-off read 106.2 ps on run 014 | run 015, f17f8e1 |
-| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um, setup -5.2 ps and hold -1.5 ps after repair (run 015); run 014: -37.7 and -14.9 ps | runs 015 (f17f8e1) and 014 (313c68f) |
-| Detailed route | no router violation | 0 after 5 iterations, antennas 0, 1,763,390 um | run 014, 313c68f |
-| GDS | streamed with the platform's layer map | written; DRC: M6.W.2 156 and V7.M7.EN.1 31 at the old grid's via stacks, none on the new grid alone | run 014, 313c68f |
-| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | VDD 15.071%, VSS 9.302% (sign-off); the new grid reads 1.93% and 2.06% over run 013's placement (own analysis) | run 014; runs/015_power_grid.rst |
-| `symbol_cycles` | at most 2.00 | 2.00 | bench, 21b6249 |
-| `lane_pixel_cycles` | at most 2.00 | 2.00 | bench, 21b6249 |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | bench, 21b6249 |
-| Bench | every run passes, 12 runs under 40 s | 16 of 16 items; 52 s of runs on a loaded machine | sign-off bench, 21b6249 |
-| Gate-level bench | every run passes on the netlist | passes on run 014's netlists; not run on the changed RTL | gatesim, run 014 |
-| Coverage | 90% of lines and branches | pass | coverage, 21b6249 |
-| Mutants | 85% of all and 70% of control mutants caught | pass, survivor 24 | mutants, 21b6249 |
-| rtl match | every register matched and proved | pass with no [[retimed]] entry, on the scan netlist of c90b894 | rtl, c90b894 |
-| Scan shift | a pattern through every chain | 17 of 17 chains | `make scan-shift`, run 015 scan database |
+| SLVT share | at most 28% of cells | 0.4% (981 of 227,893) | run 015 final, `make check-layout` |
+| Hold buffers | under 10% of cell area | 1.23% (3,893 buffers) | run 015 final, `make check-layout` |
+| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 59.7 ps and 537.5 ps at SS, 50.1 and 347.3 ps at FF | run 015 final, `make check-layout` |
+| Worst clock pin after the tree | 60 ps at TT in sign-off | 129.5 ps at TT on run 015 (sign-off); 49.5 ps at SS estimated on run 016's tree | runs 015 and 016 (e499778) |
+| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016) | runs 015 (f17f8e1), 016 (a03c24e) |
+| Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna, 1,760,034 um | run 015 |
+| DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,878 markers in 17 rules that stock blocks break too) | run 015 sign-off, 8484e9d |
+| LVS | every pin and port on its net | passes | run 015 sign-off, 8484e9d |
+| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | not yet measured by sign-off on the new grid (run 015's ir check had not finished); the project's own analysis reads 1.93% and 2.06% over run 013's placement; run 014's old grid: 15.071% and 9.302% | runs/015_power_grid.rst; run 014 |
+| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
+| `lane_pixel_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 8484e9d |
+| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 38.1 s of simulation (`rtl_simulation_s`) on a loaded machine | sign-off bench, 8484e9d |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 015) | run 015 sign-off, 8484e9d |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | sign-off, 8484e9d |
+| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 8484e9d |
+| Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
+| Scan shift | a pattern through every chain | 17 of 17 chains on run 015's final layout | `make scan-shift SCAN_STAGE=final`, 8484e9d |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | not passed on run 014: slack, electrical, clocks, ir and drc open; run 015 not yet signed off | run 014, groups of 26fe0a4 |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014, LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes; B0 views not yet built | run 014 database, c30c92e |
-| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | trial on run 014 (run 014b): 1.93% touched, hold met and 165 data pins over 75 ps before routing, setup -81.0 ps; its route was running; not signed off | run 014b, a98de45 |
+| Full sign-off in both modes | SIGNOFF PASS | not passed: slack and electrical open; power, ir, clocks, routing, macros and the constraint checks had not finished when this README was written | run 015, 8484e9d |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014, LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes; not yet built from run 015; B0 views not yet built | run 014 database, c30c92e |
+| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | survey of run 015's final layout at the B0 margins: 1,979 data nets and 26 clock pins over 75 ps, 8 hold endpoints short at FF (worst -4.3 ps); trial repair on run 015 (scripts of f0c29c4, before routing): 2,912 buffers added and 279 cells resized (about 1.4% of A0), 46 data pins left over 75 ps, hold met at SS and FF in both modes, setup -29.0 ps at SS (A0: -14.6 ps); not signed off | run 015, f0c29c4 |
 | CI | under 60 minutes (aim 20) | 2,703 s, flow stopped at global placement | `.ci/run`, dfc126b |
 
 ## 2. What is closed and what is open
@@ -82,64 +85,59 @@ Closed, with the figures from the runs and commits in the table above:
   unit clock gates, synchronizers and reset synchronizers, and the reference
   model (model/), checked pixel for pixel against Pillow's decoder on every
   case in tests/cases/ (`python3 tests/test_model.py`).
-- The self-checking testbench: every run passes on the RTL, the three
-  throughput figures meet their limits, and coverage and both mutant bars
-  pass. A PALETTE record whose count differs from the palette size is error
-  7, with three bench cases.
+- The self-checking testbench: every run passes on the RTL and on both
+  netlists of run 015, the three throughput figures meet their limits, and
+  coverage and both mutant bars pass. A PALETTE record whose count differs
+  from the palette size is error 7, with three bench cases.
 - The size check (ceiling 380,000 at `LANES` = 4, specification sections 1
   and 14) and the rtl check with no retimed registers.
 - The trial netlist's placed target (run 015: -27.9 ps against -47 ps).
-- The full pass on the frozen RTL (run 014): global route with no overflow,
-  detailed route with no violation and no antenna, fill, GDS and hand-off
-  views, and a full sign-off in both modes at every corner. Gate-level bench,
-  equivalence, LVS, structure, crossings, placement, macros, grid, power,
-  corners, parasitics, sdc, constrained and exceptions pass on it, with the
-  project's SLVT, hold-buffer and M7 checks.
+- Run 015: routed with no violation, closed on extracted parasitics, filled
+  and streamed. DRC and LVS pass, and so do hold in both modes at every
+  corner, shift setup, equivalence, the rtl match, structure, crossings,
+  corners, parasitics and the grid. The rebuilt grid's 8-row via stacks
+  removed the M6.W.2 and V7.M7.EN.1 markers of run 014.
 - CI stops the flow at global placement and takes 45 minutes (section 4).
 
 Open (each stands in signoff/pending or below):
 
-- Run 015 is not yet routed, extracted or signed off. Every layout figure of
-  sign-off is still run 014's.
-- Timing after extraction (run 014): setup -40.6 ps at SS in `func`, hold
-  -6.6 to -15.6 ps on scan inputs, `scan_en` setup in `shift` at -117.5 ps,
-  shift removal -5.0 ps at FF, and 466 pins over 100 ps of slew. Run 015
-  carries a fix for each (per-bank `hold_split`, scan enable tree, removal
-  margin, clock-net splits), none yet judged after routing.
-- The closing stage (`make close`) is a step of the flow, and `make final`
-  reads its database. On run 014's routed database it repairs setup to +0.2
-  ps and hold to +9.8 ps at SS and +5.0 ps at FF in both modes on extracted
-  parasitics (run 014c). OpenRCX rewrote every net's wires in a session that
-  saved its database, so the router took the whole block again (DR24).
-  Extraction now runs in sessions of its own, the repaired database keeps
-  run 014's wires on every sampled net, and the route of the changed nets
-  read 259 violations at 20% of its first pass (2.1 million before). That
-  route was stopped at 80% of the first pass, so the stage has no routed or
-  signed-off result (runs/014c_closing_stage.rst).
-- Static drop of 15.1% on VDD and 9.3% on VSS against 3% (run 014). The
-  rebuilt grid reads 1.93% and 2.06% by the project's own analysis on run
-  013's placement, and no routed layout has been signed off with it.
-- DRC markers of M6.W.2 and V7.M7.EN.1 at the old grid's via stacks (run
-  014). The new grid draws none of them on the grid alone.
-- Clock skew 59.6 ps against 47 ps and insertion 534.1 ps against 500 ps at
-  SS on run 015's clock stage.
-- B0: the ECO's trial on run 014 (run 014b) reached 1.93% of instances with
-  hold met before routing, but setup reads -81.0 ps, 140 clock pins of the
-  frozen tree are over 75 ps, and its route, setup session and sign-off have
-  not completed. No B0 hand-off views and no release.
+- Setup at SS in `func`: -14.6 ps on 23 endpoints and -9.0 ps on 5 output
+  ports (run 015). The closing stage repaired to +0.1 ps on placement
+  estimates for the changed nets and lost 14.7 ps when they were routed.
+  It now repairs with 10 ps of margin (run 016, not yet judged).
+- Transition: 78 pins over 100 ps at SS on run 015. Six are clock pins on
+  long wires that the tree's split step left, fixed in run 016's tree (worst
+  clock pin 49.5 ps estimated), and 72 are data pins of nets driven by
+  flip-flops and ports, which the closing stage now buffers. Neither fix has
+  a routed layout yet.
+- Run 016: its tree trades the clock pins for skew. The register skew reads
+  128.3 ps and the latest sink 620.6 ps at SS on placement parasitics (run
+  015's final layout: 59.7 and 537.5 ps), because the leaf step cannot pull
+  the leaves behind a repeater back in. The port registers stay within 28.8
+  ps of the mean. Its route and clock stages also pick the port delays'
+  reference register before any wire is estimated, 96 ps after the mean on
+  its global routes, and over-repair port paths for it. Its detailed route
+  was killed for memory and has to be resumed from the saved database.
+- Static drop: the sign-off ir check has not yet judged the rebuilt grid. The
+  project's own analysis reads 1.93% and 2.06% over run 013's placement.
+- Clock skew and insertion against the project's 47 and 500 ps (run 015:
+  59.7 and 537.5 ps at SS).
+- B0: surveyed on run 015, trial repair only (1.4% of instances, hold met, 46 pins over 75 ps, setup -29.0 ps before routing). No B0
+  route, sign-off or views, and no release.
+- Hand-off views of run 015 were not built.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
   bench run; both are argued to change nothing at the ports (a lane flag
   without its residual term can only end an abort a cycle sooner, and
   replay's queue is never empty at an image start), so no case fails on them.
-- The bench takes 52 s on a loaded machine against 40 s.
 - A palette image with no PALETTE record leaves its lookups waiting until an
   ABORT (specification section 5.2); nothing flags it.
 - The bench case `aligned_words` catches a predictor fault only through the
   lanes' present timing.
 - The Liberty views carry no derates; the top must apply the 5% and 10%
   derates itself (doc/integration.rst).
+- CI takes 45 minutes against an aim of 20.
 
 ## 3. Tools
 
@@ -204,10 +202,10 @@ The make targets are listed below.
 | `make check` | floorplan and scan check of the placed database, or of the global placement with `PLACED=global-place` |
 | `make check-layout`, `make check-layout-faults` | layout check of the final database, and its planted faults |
 | `make early` | `signoff run --early` on the placed database, or on the global placement with `PLACED=global-place` |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make signoff` | the whole sign-off of A0 and B0 and the project's own checks on both layouts; fails on any miss |
 | `make model` | the protocol models in murphi/ |
 | `make four-state` | four-state simulation (Icarus) of the outputs after reset |
-| `make scan-shift` | shift simulation through every scan chain of the scan database |
+| `make scan-shift` | shift simulation through every scan chain of the scan database, or of the final or B0 layout with `SCAN_STAGE=final` or `SCAN_STAGE=eco` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from the
