@@ -166,3 +166,33 @@ The grid with 0.288 um M6 straps was clean of both rules as well.
   more than these figures.
 - The die follows the synthesized area. If the next synthesis changes the
   outline, the M9 straps move and ``power.sources`` must be written again.
+
+6  Sign-off on the routed layout
+==============================================================================
+
+Sign-off's ir check judged the grid on run 015's routed and closed layout
+(signoff 1.6d at de15c8a, ``--only ir,clocks,routing,macros,sdc,constrained,exceptions``,
+output folder s9_so015_rest). It passes, and the pending row for the drop is
+removed.
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 1.41e-02 V
+   Percentage drop  : 2.02 %
+   Net              : VSS
+   Worstcase IR drop: 1.57e-02 V
+   Percentage drop  : 2.24 %
+   FAIL  ir  2 of 3 items passed, 12721 s
+           fail pending/*: nothing fails under the pending row buddleia_wld:ir: remove the row
+
+The routed layout reads 0.09 and 0.18 points more than the project's own
+analysis over run 013's placement (1.93% and 2.06%), which spread the clock
+buffers' power over the cells by area.
+
+==========  ==============  ==============  ==============
+Rail        Run 014         Run 013 (own)   Run 015
+==========  ==============  ==============  ==============
+VDD         15.071%         1.93%           2.02%
+VSS         9.302%          2.06%           2.24%
+==========  ==============  ==============  ==============

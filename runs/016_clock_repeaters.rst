@@ -73,8 +73,27 @@ some port paths, which costs area and leakage but no function.
 
 The detailed route of the stage was killed by the kernel's out-of-memory
 handler at 40% of its first pass, when a sign-off run of run 015 beside it
-took 15 GB. The stage's database after repair and its guides are saved, so
-the route can be resumed from them.
+took 15 GB. It was resumed from the stage's database after repair, with the
+stage's own detailed routing and antenna commands on 12 threads, and the
+route stage's key was written for the files of a03c24e, as for run 015
+("Run 015: rerun from synthesis", section 3). The router shared the machine
+with other runs and took 2 h 17 min, peaking at 25.7 GB.
+
+====================  ===========================================
+Iteration             Violations
+====================  ===========================================
+0                     69,725
+1                     8,957
+2                     5,686
+3                     125
+4                     1
+5                     0
+====================  ===========================================
+
+The routed database has 1,754,842 um of wire and 2,509,103 vias, and
+check_antennas reports no violation. The stage summary of the resumed
+session was written before any parasitics were estimated, so its slack is
+not a routed figure and is not quoted.
 
 3  Not run or open
 ==============================================================================

@@ -61,7 +61,7 @@ stages), and its sign-off ran at 8484e9d.
 | Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna, 1,760,034 um | run 015 |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,878 markers in 17 rules that stock blocks break too) | run 015 sign-off, 8484e9d |
 | LVS | every pin and port on its net | passes | run 015 sign-off, 8484e9d |
-| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | not yet measured by sign-off on the new grid (run 015's ir check had not finished); the project's own analysis reads 1.93% and 2.06% over run 013's placement; run 014's old grid: 15.071% and 9.302% | runs/015_power_grid.rst; run 014 |
+| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 2.02% on VDD and 2.24% on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 015 sign-off ir, de15c8a |
 | `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
 | `lane_pixel_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 8484e9d |
@@ -118,8 +118,6 @@ Open (each stands in signoff/pending or below):
   reference register before any wire is estimated, 96 ps after the mean on
   its global routes, and over-repair port paths for it. Its detailed route
   was killed for memory and has to be resumed from the saved database.
-- Static drop: the sign-off ir check has not yet judged the rebuilt grid. The
-  project's own analysis reads 1.93% and 2.06% over run 013's placement.
 - Clock skew and insertion against the project's 47 and 500 ps (run 015:
   59.7 and 537.5 ps at SS).
 - B0: surveyed on run 015, trial repair only (1.4% of instances, hold met, 46 pins over 75 ps, setup -29.0 ps before routing). No B0
