@@ -61,6 +61,111 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The gate or port at the top of a clock net, which a leaf must keep.
+proc clock_domain {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match "BUF*" [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Far leaf buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder fills each lowest branch with up to 15 leaf buffers by
+# count, so a leaf can hang on a branch far from it (run 016: 167 um from
+# clkbuf_5_18_0 to clkbuf_leaf_191 of the replay tree, against 20 um at the
+# median). The repeaters that such a wire needs later put up to four stages
+# in front of that leaf alone, which no later step takes back (586 ps at SS
+# against a target of 477 ps). A leaf buffer farther from its driver than
+# the limit is hung instead on the nearest branch net of its own domain that
+# the clock reaches at about the time it reaches the old one, when that is
+# nearer by at least the gain. The window keeps the leaf off the trunk above
+# and off its own subtree.
+set clock_far_leaf_um      60
+set clock_far_leaf_gain_um 20
+set clock_far_leaf_early_ps 40
+set clock_far_leaf_late_ps  10
+
+proc clock_pin_arrival {iterm} {
+    set pin [sta::find_pin [string map {\\ ""} [$iterm getName]]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict size $arrival]} {
+        return 0.0
+    }
+    return [expr {[dict get [lindex [dict values $arrival] 0] slow] * 1e12}]
+}
+
+sta::worst_slack_cmd max
+
+set branches {}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drives_flops 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] findITerm CLK] eq $load &&
+            ![string match "ICG*" [[[$load getInst] getMaster] getName]]} {
+            set drives_flops 1
+        }
+    }
+    if {$drives_flops} {
+        lappend leaf_buffers $inst
+    } else {
+        dict lappend branches [clock_domain $net] [list $net [$inst getLocation] [clock_pin_arrival $output]]
+    }
+}
+
+set far_report [open $out/clock_far_leaves.txt w]
+set far_moved 0
+foreach leaf $leaf_buffers {
+    set input [$leaf findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq ""} continue
+    lassign [$leaf getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$distance <= $clock_far_leaf_um} continue
+    set domain [clock_domain [$input getNet]]
+    if {![dict exists $branches $domain]} continue
+    set arrival [clock_pin_arrival $driver]
+    set best ""
+    set best_distance $distance
+    foreach branch [dict get $branches $domain] {
+        lassign $branch net location branch_arrival
+        if {$net eq [$input getNet]} continue
+        if {$branch_arrival < $arrival - $clock_far_leaf_early_ps || $branch_arrival > $arrival + $clock_far_leaf_late_ps} continue
+        lassign $location branch_x branch_y
+        set branch_distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / 1000.0}]
+        if {$branch_distance < $best_distance} {
+            set best $net
+            set best_distance $branch_distance
+        }
+    }
+    if {$best eq "" || $best_distance > $distance - $clock_far_leaf_gain_um} continue
+    puts $far_report [format "%-56s %6.1f um from %s, now %6.1f um on %s" [$leaf getName] $distance \
+        [[$driver getInst] getName] $best_distance [$best getName]]
+    $input disconnect
+    $input connect $best
+    incr far_moved
+}
+close $far_report
+puts "clock_balance: $far_moved far leaf buffers moved to nearer branches"
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Unit clock gates
 # ----------------------------------------------------------------------------
@@ -359,112 +464,112 @@ proc insert_clock_delay {unit name} {
     $buffer setPlacementStatus PLACED
 }
 
-# The gate or port at the top of a clock net, which a leaf must keep.
-proc clock_domain {net} {
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            return [$net getName]
-        }
-        set inst [$driver getInst]
-        if {![string match "BUF*" [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-set leaf_report [open $out/clock_leaves.txt w]
-set leaf_last_net {}
-set leaf_last_offset {}
-set leaf_settled {}
+# The target is taken on the first call and kept, so that a later call after
+# the root, SRAM and repeater steps brings the leaves back to the same
+# arrival. A net takes at most one late leaf a round: in run 016 up to eight
+# late leaves joined one delay buffer's net in a round, and all of its
+# leaves then came 20 ps late. A net whose leaves are early by up to a step
+# can take one too, as the next round delays the whole net.
 set delay_index 0
-for {set round 0} {$round <= $clock_leaf_rounds} {incr round} {
-    set latencies [clock_sink_latencies clk]
-    set leaves [clock_leaves $latencies]
-    set leaf_means [lsort -real [lmap values [dict values $leaves] { mean $values }]]
-    if {$round == 0} {
-        set target [lindex $leaf_means [expr {int([llength $leaf_means] * $clock_leaf_quantile)}]]
-    }
-    set early [llength [lmap value $leaf_means { if {$value < $target - $clock_leaf_step_ps / 2.0} { set value } else continue }]]
-    set late [llength [lmap value $leaf_means { if {$value > $target + $clock_leaf_step_ps / 2.0} { set value } else continue }]]
-    puts $leaf_report [format "round %d: %d leaves, target %.1f ps, registers %.1f to %.1f ps, mean %.1f ps, %d early and %d late by over %.1f ps" \
-        $round [dict size $leaves] $target [tcl::mathfunc::min {*}[dict values $latencies]] \
-        [tcl::mathfunc::max {*}[dict values $latencies]] [mean [dict values $latencies]] $early $late [expr {$clock_leaf_step_ps / 2.0}]]
-    if {$round == $clock_leaf_rounds} break
-
-    # Nets that feed leaf buffers on time, by domain, as new parents for
-    # late leaves
-    set parents {}
-    dict for {unit values} $leaves {
-        if {[[$unit getMTerm] getName] ne "A"} continue
-        dict lappend parents [$unit getNet] [mean $values]
-    }
-    set on_time {}
-    dict for {net values} $parents {
-        set offset [expr {[mean $values] - $target}]
-        if {$offset > 0 || $offset < -$clock_leaf_step_ps / 2.0} continue
-        dict lappend on_time [clock_domain $net] $net
-    }
-
-    set changed 0
-    dict for {unit values} $leaves {
-        set offset [expr {[mean $values] - $target}]
-        set label "[[$unit getInst] getName]/[[$unit getMTerm] getName]"
-        if {[dict exists $leaf_last_offset $unit] && $offset > [dict get $leaf_last_offset $unit]} {
-            $unit disconnect
-            $unit connect [dict get $leaf_last_net $unit]
-            dict set leaf_settled $unit 1
-            dict unset leaf_last_offset $unit
-            puts $leaf_report [format "  %-64s back to %s" $label [[dict get $leaf_last_net $unit] getName]]
-            incr changed
-            continue
+proc balance_clock_leaves {tag rounds} {
+    global clock_leaf_step_ps clock_leaf_quantile clock_leaf_reach_um clock_leaf_target delay_index
+    set report [open $::out/clock_leaves_$tag.txt w]
+    set step $clock_leaf_step_ps
+    set last_net {}
+    set last_offset {}
+    set settled {}
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set latencies [clock_sink_latencies clk]
+        set leaves [clock_leaves $latencies]
+        set leaf_means [lsort -real [lmap values [dict values $leaves] { mean $values }]]
+        if {![info exists clock_leaf_target]} {
+            set clock_leaf_target [lindex $leaf_means [expr {int([llength $leaf_means] * $clock_leaf_quantile)}]]
         }
-        if {[dict exists $leaf_settled $unit]} continue
+        set target $clock_leaf_target
+        set early [llength [lmap value $leaf_means { if {$value < $target - $step / 2.0} { set value } else continue }]]
+        set late [llength [lmap value $leaf_means { if {$value > $target + $step / 2.0} { set value } else continue }]]
+        puts $report [format "round %d: %d leaves, target %.1f ps, registers %.1f to %.1f ps, mean %.1f ps, %d early and %d late by over %.1f ps" \
+            $round [dict size $leaves] $target [tcl::mathfunc::min {*}[dict values $latencies]] \
+            [tcl::mathfunc::max {*}[dict values $latencies]] [mean [dict values $latencies]] $early $late [expr {$step / 2.0}]]
+        if {$round == $rounds} break
 
-        if {$offset < -$clock_leaf_step_ps / 2.0} {
-            set count [expr {min(3, max(1, int(round(-$offset / $clock_leaf_step_ps))))}]
-            for {set index 0} {$index < $count} {incr index} {
-                insert_clock_delay $unit clock_delay_$delay_index
-                incr delay_index
+        # Nets that feed leaf buffers on time or early, by domain, as new
+        # parents for late leaves
+        set parents {}
+        dict for {unit values} $leaves {
+            if {[[$unit getMTerm] getName] ne "A"} continue
+            dict lappend parents [$unit getNet] [mean $values]
+        }
+        set on_time {}
+        dict for {net values} $parents {
+            set offset [expr {[mean $values] - $target}]
+            if {$offset > 0 || $offset < -1.5 * $step} continue
+            dict lappend on_time [clock_domain $net] $net
+        }
+
+        set changed 0
+        set taken {}
+        dict for {unit values} $leaves {
+            set offset [expr {[mean $values] - $target}]
+            set label "[[$unit getInst] getName]/[[$unit getMTerm] getName]"
+            if {[dict exists $last_offset $unit] && $offset > [dict get $last_offset $unit]} {
+                $unit disconnect
+                $unit connect [dict get $last_net $unit]
+                dict set settled $unit 1
+                dict unset last_offset $unit
+                puts $report [format "  %-64s back to %s" $label [[dict get $last_net $unit] getName]]
+                incr changed
+                continue
             }
-            puts $leaf_report [format "  %-64s %+6.1f ps, %d delay buffers" $label $offset $count]
-            incr changed
-            continue
-        }
+            if {[dict exists $settled $unit]} continue
 
-        # A late leaf buffer is joined to the nearest net of its own domain
-        # whose leaves are on time. It then sees about their latency.
-        if {$offset <= $clock_leaf_step_ps / 2.0 || [[$unit getMTerm] getName] ne "A"} continue
-        set domain [clock_domain [$unit getNet]]
-        if {![dict exists $on_time $domain]} continue
-        lassign [[$unit getInst] getLocation] x y
-        set best ""
-        set best_distance [expr {$clock_leaf_reach_um * 1000}]
-        foreach net [dict get $on_time $domain] {
-            if {$net eq [$unit getNet]} continue
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                lassign [[$load getInst] getLocation] load_x load_y
-                set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+            if {$offset < -$step / 2.0} {
+                set count [expr {min(3, max(1, int(round(-$offset / $step))))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_clock_delay $unit clock_delay_$delay_index
+                    incr delay_index
+                }
+                puts $report [format "  %-64s %+6.1f ps, %d delay buffers" $label $offset $count]
+                incr changed
+                continue
+            }
+
+            # A late leaf buffer is joined to the nearest net of its own
+            # domain whose leaves are on time. It then sees about their
+            # latency.
+            if {$offset <= $step / 2.0 || [[$unit getMTerm] getName] ne "A"} continue
+            set domain [clock_domain [$unit getNet]]
+            if {![dict exists $on_time $domain]} continue
+            lassign [[$unit getInst] getLocation] x y
+            set best ""
+            set best_distance [expr {$clock_leaf_reach_um * 1000}]
+            foreach net [dict get $on_time $domain] {
+                if {$net eq [$unit getNet] || [dict exists $taken $net]} continue
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    lassign [[$load getInst] getLocation] load_x load_y
+                    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                    if {$distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
                 }
             }
+            if {$best eq ""} continue
+            dict set taken $best 1
+            dict set last_net $unit [$unit getNet]
+            dict set last_offset $unit $offset
+            $unit disconnect
+            $unit connect $best
+            puts $report [format "  %-64s %+6.1f ps, to %s at %.1f um" $label $offset [$best getName] [expr {$best_distance / 1000.0}]]
+            incr changed
         }
-        if {$best eq ""} continue
-        dict set leaf_last_net $unit [$unit getNet]
-        dict set leaf_last_offset $unit $offset
-        $unit disconnect
-        $unit connect $best
-        puts $leaf_report [format "  %-64s %+6.1f ps, to %s at %.1f um" $label $offset [$best getName] [expr {$best_distance / 1000.0}]]
-        incr changed
+        if {!$changed} break
+        estimate_parasitics -placement
     }
-    if {!$changed} break
-    estimate_parasitics -placement
+    close $report
 }
-close $leaf_report
+
+balance_clock_leaves tree $clock_leaf_rounds
 
 repair_clock_nets

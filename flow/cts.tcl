@@ -103,15 +103,6 @@ proc driver {net} {
 
 
 # ----------------------------------------------------------------------------
-# Unit clock gates
-# ----------------------------------------------------------------------------
-
-read_constraints constraints/flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source flow/clock_balance.tcl
-
-# ----------------------------------------------------------------------------
 # clk root buffer
 # ----------------------------------------------------------------------------
 
@@ -119,12 +110,23 @@ source flow/clock_balance.tcl
 # port's driving cell drove 123 um of wire (157 ps of slew at the root buffer
 # on run 013's tree). A buffer at the port takes that wire instead, which
 # moved the mean register arrival 9.5 ps and the latest sink 13.2 ps earlier
-# at SS.
+# at SS. It goes in ahead of the balancing steps, so that the repeaters on
+# its wire are balanced with the rest. In run 016 the repeater step put two
+# there after the leaf step, one of them in front of every sink.
 set core_root [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 insert_buffer -buffer_cell $clock_buffer -net [$core_root getName] \
     -location [list [expr {[$port_box xMin] / 1000.0}] [expr {[$port_box yMax] / 1000.0 + 1.5}]] \
     -buffer_name clk_root_buffer -net_name clk_root_net
+
+# ----------------------------------------------------------------------------
+# Unit clock gates
+# ----------------------------------------------------------------------------
+
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # SRAM clock buffers
@@ -177,9 +179,12 @@ close $sram_report
 
 repair_clock_nets
 
-# The root buffer at the port, the SRAM buffers and late leaves moved to
-# another net can leave long clock wires behind the leaf step.
+# The SRAM buffers and late leaves moved to another net can leave long clock
+# wires behind the leaf step. The leaves are balanced again to the same
+# target once the repeaters are in.
 repeat_long_clock_nets final
+balance_clock_leaves final 2
+repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # hclk delay line
