@@ -217,11 +217,13 @@ write_db $out/${design}_tree.odb
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
-# Port delays count from the mean clock arrival, which exists only now.
+# Port delays count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read. They are read once the whole tree
+# is in and its wires are estimated.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $out/skew_before_repair.rpt
 report_worst_slack -max -digits 1

@@ -63,6 +63,13 @@ global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 
 write_db $out/${design}_global.odb
 
 estimate_parasitics -global_routing
+
+# The constraints were read above with no wire estimated, so the register
+# that the port delays count from was picked on cell delays alone. On run
+# 016's global routes it clocked 96 ps after the mean, and the repair saw
+# -111.6 ps on port paths. They are read again on the global routes.
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
