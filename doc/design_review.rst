@@ -383,12 +383,13 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | DR27  | Port delays count from the register    | medium   | The closing stage and the B0       | On run 015's closed database the       |
 |       | nearest the mean clock arrival, which  |          | scripts read the SPEF ahead of the | reference moved and setup stayed at    |
-|       | the SDC picks when it is read. The     |          | constraints, as sign-off picks the | -14.6 ps, as sign-off reads it.        |
-|       | flow read the constraints before any   |          | register on extracted wires. The   |                                        |
-|       | wire was estimated, so on run 016's    |          | clock and route stages are left as |                                        |
-|       | global routes the reference clocked 96 |          | they are until run 016 is done.    |                                        |
-|       | ps after the mean and the port paths   |          |                                    |                                        |
-|       | read -111.6 ps.                        |          |                                    |                                        |
+|       | the SDC picks when it is read. The     |          | constraints, as sign-off picks the | -14.6 ps, as sign-off reads it. On run |
+|       | flow read the constraints before any   |          | register on extracted wires. The   | 016's global routes the second read    |
+|       | wire was estimated, so on run 016's    |          | clock stage reads them once its    | moved the reference from 24.6 ps after |
+|       | global routes the reference clocked 96 |          | tree is estimated, and the route   | the mean to 0.1 ps before it, and the  |
+|       | ps after the mean and the port paths   |          | stage again on the global routes   | worst port setup from -35.3 ps to -9.2 |
+|       | read -111.6 ps.                        |          | before its repair. Built.          | ps (runs/017). The route stage has not |
+|       |                                        |          |                                    | run with it.                           |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | DR28  | Data nets over the transition limit    | medium   | Far-load buffers for flip-flop and | 14 buffers cleared 72 of the 78 pins   |
 |       | that a flip-flop or a port drives: the |          | port nets, and setup repair with   | on run 015's closed database           |
@@ -399,8 +400,19 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | between the repaired database and its  |          |                                    |                                        |
 |       | route.                                 |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR29  | Far clock leaves. The tree builder     | high     | A far leaf buffer is hung on the   | Run 017's clock stage on run 016's     |
+|       | fills its lowest branches by count, so |          | nearest branch of its own domain   | placement: register skew 56.3 ps,      |
+|       | a leaf buffer could hang up to 167 um  |          | with about the same arrival. The   | latest sink 560.6 ps at SS on          |
+|       | from its branch (109 of 1,074 over 60  |          | root buffer goes in ahead of       | placement estimates, both still over   |
+|       | um in run 016). The repeaters on those |          | balancing, a net takes one late    | the targets. Not yet routed.           |
+|       | wires came after the leaf step, and 83 |          | leaf a round, and the leaf step    |                                        |
+|       | registers arrived at 522 to 587 ps at  |          | runs again after the SRAM buffers  |                                        |
+|       | SS against a target of 477 ps (skew    |          | and the last repeaters             |                                        |
+|       | 128.3 ps).                             |          | (flow/clock_balance.tcl). Built.   |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
 and DR25 from the specification's list of unchecked records. DR26 to DR28
-were found in run 015's sign-off and run 016's global route.
+were found in run 015's sign-off and run 016's global route, and DR29 in a
+trace of run 016's clock tree, register by register.
