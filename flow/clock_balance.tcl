@@ -466,9 +466,9 @@ proc insert_clock_delay {unit name} {
 
 # The target is taken on the first call and kept, so that a later call after
 # the root, SRAM and repeater steps brings the leaves back to the same
-# arrival. A net takes at most one late leaf a round: in run 016 up to eight
-# late leaves joined one delay buffer's net in a round, and all of its
-# leaves then came 20 ps late. A net whose leaves are early by up to a step
+# arrival. A net takes at most one late leaf a round: in run 016 eight late
+# leaves joined one delay buffer's net in a round, and all of its leaves
+# then came about 20 ps late. A net whose leaves are early by up to a step
 # can take one too, as the next round delays the whole net.
 set delay_index 0
 proc balance_clock_leaves {tag rounds} {

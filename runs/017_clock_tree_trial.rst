@@ -44,12 +44,12 @@ its repeaters on these wires, and the leaf step can neither take them out
 nor find an on-time net within 60 um of such a leaf, because its neighbours
 are late too.
 
-Two smaller causes spread the bulk of the registers. The leaf step moved up
-to nine late leaves into one net in the same round (``clock_delay_836``,
-whose leaves then arrived 18 to 22 ps after the target of 476.7 ps). And the
-steps after the leaf step added stages it never saw: the root buffer at the
-port took two repeaters in series on its 128 um wire (one in front of every
-sink), and eight more went onto leaf nets after the SRAM buffers.
+Two smaller causes spread the bulk of the registers. The leaf step moved
+eight late leaves into one net in the same round (``clock_delay_836``,
+whose nine leaves then arrived 17 to 22 ps after the target of 476.7 ps).
+And the steps after the leaf step added stages it never saw: the root buffer
+at the port took two repeaters in series on its 128 um wire (one in front of
+every sink), and eight more went onto leaf nets after the SRAM buffers.
 
 2  Changes
 ==============================================================================
