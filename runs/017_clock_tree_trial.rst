@@ -138,9 +138,11 @@ were not measured.
   specification's 47 ps and 500 ps at SS. The leaf target is the arrival
   that 95% of the leaves reach, and only fewer stages on the latest paths
   can bring it down.
-- The SRAM buffers should take their clock from above a leaf's delay
-  buffers, so that the SRAMs keep their lead and stop being the latest
-  sinks. Not yet changed.
+- The SRAMs are the latest sinks. A trial (s9_tree/trial/v3) fed their
+  buffers from above the leaf's delay buffers: the latest sink fell from
+  562.2 to 553.6 ps on the tree database, but the register skew rose from
+  52.8 to 62.9 ps, as the SRAM buffers then load the nets above late leaves.
+  It was not kept.
 - Three clock pins read over 50 ps estimated at SS (worst 51.5 ps at
   ``clock_delay_1125/A`` on the tree database, 50.6 ps after repair), where
   run 016 had none. A delay buffer stacked on its leaf is moved by the
