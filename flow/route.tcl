@@ -63,6 +63,14 @@ global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 
 write_db $out/${design}_global.odb
 
 estimate_parasitics -global_routing
+
+# The constraints were read above with no wire estimated, so the register
+# that the port delays count from was picked on cell delays alone. On run
+# 016's global routes it clocked 24.6 ps after the mean at SS, and the worst
+# input-port path read -35.3 ps against -9.2 ps from the register nearest
+# the mean. They are read again on the global routes.
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
