@@ -229,8 +229,26 @@ in both modes (worst +0.5 ps at FF in ``func``).
 Electrical was open with 78 pins over 100 ps at SS (5 at TT, 4 at FF),
 worst ``clkbuf_leaf_263_clk_regs/A`` at 135.4 ps. The ir, clocks, routing,
 macros and constraint checks had not finished when the run was stopped at
-the end of the working session, so the rebuilt grid's drop is not yet
-judged by sign-off.
+the end of the working session.
+
+They were run again at de15c8a with ``--only
+ir,clocks,routing,macros,sdc,constrained,exceptions`` (output folder
+s9_so015_rest, 3 cores, beside run 016's detailed route). Macros, sdc,
+constrained and exceptions pass. The ir check reads 2.02% on VDD and 2.24%
+on VSS ("Run 015: power grid", section 6), and the clocks check passes in
+both modes at every corner, so both pending rows are removed.
+
+::
+
+    port_skew/func/SS/clk: 0.034854 ns (at most 0.04685),
+        u_window.replay_word[948]$_DFFE_PP_/CLK at 0.4884, mean 0.4535;
+        0 of 1253 port registers over
+    slew/func/TT: 57.017 ps (at most 60),
+        u_replay.window_write_address[11]$_DFF_P_/CLK; 0 of 31492 pins over
+
+The routing check stopped with an error, because the kernel's out-of-memory
+handler ended one of its tile sessions (``openroad exited with -9``) while
+the detailed route beside it held 25 GB. It is not judged on run 015.
 
 8  B0 trial repair
 ==============================================================================

@@ -56,7 +56,7 @@ stages), and its sign-off ran at 8484e9d.
 | SLVT share | at most 28% of cells | 0.4% (981 of 227,893) | run 015 final, `make check-layout` |
 | Hold buffers | under 10% of cell area | 1.23% (3,893 buffers) | run 015 final, `make check-layout` |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 59.7 ps and 537.5 ps at SS, 50.1 and 347.3 ps at FF | run 015 final, `make check-layout` |
-| Worst clock pin after the tree | 60 ps at TT in sign-off | 129.5 ps at TT on run 015 (sign-off); 49.5 ps at SS estimated on run 016's tree | runs 015 and 016 (e499778) |
+| Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 57.0 ps at TT, port registers within 34.9 ps at SS (0 of 1,253 over 46.85 ps) | run 015 sign-off clocks, de15c8a |
 | Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016) | runs 015 (f17f8e1), 016 (a03c24e) |
 | Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna, 1,760,034 um | run 015 |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,878 markers in 17 rules that stock blocks break too) | run 015 sign-off, 8484e9d |
