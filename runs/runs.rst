@@ -76,7 +76,8 @@ DRC count is the markers beyond a stock block's in sign-off's 203 windows.
 Run 016 rebuilds run 015's clock tree with repeaters on long clock wires.
 Its slack is that of the clock stage (SS, placement parasitics), and its
 overflow that of the global route. Its detailed route was stopped for
-memory (runs/016).
+memory and resumed from the stage's saved database, to 0 violations
+(runs/016).
 Run 017 rebuilds run 016's clock tree on its placement with far leaf
 buffers moved and the leaves balanced after the repeaters. Its slack is that
 of the clock stage, and it was not routed (runs/017).
