@@ -410,9 +410,16 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | SS against a target of 477 ps (skew    |          | and the last repeaters             |                                        |
 |       | 128.3 ps).                             |          | (flow/clock_balance.tcl). Built.   |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR30  | The closing route stopped with         | medium   | After the first such stop every    | Run 016's route session from guides    |
+|       | DRT-1231 on pins of untouched scan     |          | signal net loses its wires and the | was running when this table was        |
+|       | nets, one pin an attempt, 6 to 40      |          | block is routed from its guides    | written.                               |
+|       | minutes in (run 016: three attempts,   |          | (flow/close.tcl). Built.           |                                        |
+|       | then the stage gave up).               |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
 and DR25 from the specification's list of unchecked records. DR26 to DR28
 were found in run 015's sign-off and run 016's global route, and DR29 in a
-trace of run 016's clock tree, register by register.
+trace of run 016's clock tree, register by register. DR30 was found in
+run 016's closing stage.

@@ -95,10 +95,56 @@ check_antennas reports no violation. The stage summary of the resumed
 session was written before any parasitics were estimated, so its slack is
 not a routed figure and is not quoted.
 
-3  Not run or open
+3  Closing stage
 ==============================================================================
 
-- Detailed routing, the closing stage, the final stage and sign-off of run
-  016.
+``make close`` ran on the files of a6bb490 with 8 threads for the repair
+sessions and 12 for the route. The figures below are the sessions' own, on
+their own extraction at SS and FF with the flow constraints.
+
+==================  ========  ========  ========  ===========  ==========  ==========
+Moment              Setup     Failing   Hold SS   Hold FF      Data pins   Clock pins
+                                                               over 100    over 100
+==================  ========  ========  ========  ===========  ==========  ==========
+shift, extracted    (shift)   0         +0.3      -6.6 (132)   372         0
+shift, repaired     (shift)   0         +6.0      +5.0         372         0
+func, extracted     -109.0    46        +6.0      -0.4 (1)     372         0
+func, repaired      +10.0     0         +6.0      +5.0         27          0
+==================  ========  ========  ========  ===========  ==========  ==========
+
+No clock pin reads over 100 ps on the routed tree, where run 015 had 6.
+The shift session added 758 cells, nearly all hold buffers on scan paths.
+The func session sized 104 drivers for transition, gave 18 flip-flop and
+port nets a buffer for their far loads, changed 130 cells and swapped the
+Vt of 183. Setup on the routed database read -109.0 ps on 46 endpoints,
+mostly port paths that the route stage had repaired against a reference
+register picked without wires (DR27), and the session met the 10 ps margin.
+
+The route of the changed nets then stopped three times with DRT-1231, each
+time on a pin of a scan net that the repair had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin u_replay.queue_data\[38\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_replay.queue_data\[620\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_side_rows.beat_data\[50\]$_DFF_P_/SI does not have access point
+
+Pin access itself found an access point for every pin
+(``#stdCellPinNoAp = 0``). The stops came in the router's later passes, 6
+to 40 minutes into an attempt, after the first pass had left 2,527 to 2,574
+violations. Taking the named net's wires off and starting again found the
+next pin, and the stage gave up after its third attempt. The route session
+now takes every signal net's wires off after the first such stop and
+routes the block from the guides that match them, as the route stage does.
+Run 016's route session was run again that way from the func session's
+database (``CLOSE_FROM_GUIDES=1``, 12 threads), with the files of 6648e70.
+The repair sessions were not run again, since that commit changes only
+the route session.
+
+4  Not run or open
+==============================================================================
+
+- The closing stage's route from guides, the final stage and sign-off of
+  run 016 had not ended when this record was written.
 - The register skew of run 016's tree (128.3 ps at SS on placement
   parasitics) against 47 ps, and its latest sink (620.6 ps) against 500 ps.

@@ -35,7 +35,11 @@ crossings, the grid and hold at every corner among them. Setup misses by
 behind long clock wires and on nets driven by flip-flops and ports. Run 016
 carries the fixes for both (clock repeaters, far-load buffers and a setup
 margin in the closing stage) and is routed with no violation. Its closing
-stage and sign-off were running when this README was written. Every miss
+stage repaired setup to +10.0 ps and hold to +5.0 ps on extracted wires with
+no clock pin over 100 ps, but the route of the changed nets stopped three
+times on pins of untouched nets (DR30). The stage now routes the block from
+its guides after such a stop, and run 016's route session was running again
+that way when this README was written, with no sign-off yet. Every miss
 is listed below and in signoff/pending. Each figure names the run and
 commit that made it.
 
@@ -48,7 +52,7 @@ placement), f17f8e1 (clock tree and route) and 0b333b1 (closing and final
 stages), and its sign-off ran at 8484e9d, with the ir, clocks, routing,
 macros and constraint checks run again at de15c8a. Run 016 takes run 015's
 placement through the clock stage of e499778, the route stage of a03c24e
-and the closing and final stages of a6bb490.
+and the closing stage of a6bb490 (its route session of 6648e70).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
