@@ -31,7 +31,7 @@ set close_hold_margin_ps  5
 set close_setup_passes    10
 set close_buffer_percent  2
 set close_data_slew_ps    75
-set close_route_attempts  3
+set close_route_attempts  2
 set close_setup_margin_ps 10
 set close_far_buffer      BUFx4f_ASAP7_75t_R
 set close_far_reach_um    20
@@ -192,10 +192,26 @@ proc report_figures {moment} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# On a routed block the router can stop in pin access with DRT-1231, on pins
-# of nets that the repair never touched. Those nets lose their wires as well,
-# and the route is started again.
+# On a routed block the router can stop with DRT-1231 on pins of nets that
+# the repair never touched, one pin at a time and up to 40 minutes in (run
+# 016: three attempts, three pins). After the first such stop every signal
+# net loses its wires and the block is routed again from the guides that
+# match them, where the router meets no old wire. CLOSE_FROM_GUIDES=1 starts
+# there.
+proc remove_signal_wires {} {
+    global block
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    puts "close: $count signal nets lose their wires and are routed from their guides"
+}
 if {$step eq "route"} {
+    if {[info exists ::env(CLOSE_FROM_GUIDES)] && $::env(CLOSE_FROM_GUIDES)} {
+        remove_signal_wires
+    }
     for {set attempt 1} {1} {incr attempt} {
         set log $out/route_$attempt.log
         set command [list detailed_route \
@@ -212,15 +228,8 @@ if {$step eq "route"} {
         if {$attempt >= $close_route_attempts || ![llength $pins]} {
             error "close: detailed route stopped: $message"
         }
-        foreach {match pin_name} $pins {
-            set split [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "close: [$net getName] loses its wires for $pin_name"
-        }
+        puts "close: detailed route stopped on [lindex $pins 1]"
+        remove_signal_wires
     }
     set antenna_nets [check_antennas -report_file $out/antenna.rpt]
     write_db $result
