@@ -186,3 +186,29 @@ Both worst input paths run from ``m_axi_wready`` to
 96 ps between its reference and the mean, which was not reproduced here:
 on the midway arrival the offset reads 24.6 ps. The route stage was not run
 with the change.
+
+6  Clock stage through make
+==============================================================================
+
+The clock stage of 13b1dc2 was then run through ``make cts`` on 8 threads,
+in build folder flow_017 (run 016's placement, keyed there for the same
+files). It took 4,764 s beside other runs. Its stage figures read setup
++0.4 ps with no failing endpoint, hold -2.5 ps and SRAM-input hold -1.0 ps
+with 48 buffers, but ``scripts/check_layout.tcl`` on its database reads:
+
+::
+
+    FAIL  clock_skew       clk registers at SS: 116.1 ps between 453.1 and 569.2 ps over 31295 registers, target at most 47.0
+    FAIL  insertion_delay  clk sinks at SS: 608.1 ps latest, 421.9 earliest, target at most 500.0
+
+The trial's figures above are therefore not reproduced. The unit gate
+step is the same in both, and so is the first leaf round (registers 381.9
+to 499.9 ps). The split step differs (125 nets over 40 ps, among them lane
+1's gated clock net, split with its one load), and the tree has 1,139
+leaves against the trial's 1,133. The second leaf round then left 86
+leaves late by over 12.5 ps where the trial left one. The 301 latest
+registers (515 to 569 ps) all hang on leaves of lane 1's and replay's gated
+trees (for example ``clkbuf_leaf_62_gen_lane[1].u_lane.gated_clock``). Why
+the two stages differ has not been traced. The trial ran from a tree-builder
+database saved before the final commit of the scripts, on 3 threads, and
+either may account for it.

@@ -35,6 +35,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 015   0b333b1   close, GDS     227,893  -0.015    -0.097    +0.000     0         0    \-             015
 016   a03c24e   tree, GR       226,583  -0.009    -0.055    -0.002     0         \-   \-             016
 017   731bbbf   tree           227,307  -0.009    -0.051    -0.003     \-        \-   \-             017
+017m  13b1dc2   tree           227,670  +0.000    0.000     -0.003     \-        \-   \-             017
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -80,7 +81,9 @@ memory and resumed from the stage's saved database, to 0 violations
 (runs/016).
 Run 017 rebuilds run 016's clock tree on its placement with far leaf
 buffers moved and the leaves balanced after the repeaters. Its slack is that
-of the clock stage, and it was not routed (runs/017).
+of the clock stage trial outside make, and it was not routed (runs/017).
+Its clock stage through make (row 017m) read +0.4 ps, but 116.1 ps of
+register skew against the trial's 56.3 ps.
 Run 014c repairs run 014's routed database in the closing stage. Its slack is
 that of the func session after repair, on extracted parasitics, with the
 changed nets estimated from placement (setup +0.2 ps, hold +5.0 ps at FF),

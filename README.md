@@ -132,8 +132,10 @@ Open (each stands in signoff/pending or below):
 - Run 017's clock stage (flow of 13b1dc2, on run 016's placement) moves the
   far leaves and balances the leaves after the repeaters: register skew
   56.3 ps and latest sink 560.6 ps at SS on placement parasitics, port
-  registers within 18.4 ps. Both stay over the project's targets, and the
-  run is not yet routed. The clock and route stages now read the
+  registers within 18.4 ps, in a trial outside make. Through `make cts`
+  the same scripts read 116.1 ps and 608.1 ps, with lane 1's and replay's
+  gated trees late (runs/017, section 6), so the rework is not yet shown to
+  help. The run is not routed. The clock and route stages now read the
   constraints again on estimated wires.
 - Clock skew and insertion against the project's 47 and 500 ps (run 015:
   59.7 and 537.5 ps at SS).
