@@ -410,9 +410,9 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | SS against a target of 477 ps (skew    |          | and the last repeaters             |                                        |
 |       | 128.3 ps).                             |          | (flow/clock_balance.tcl). Built.   |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
-| DR30  | The closing route stopped with         | medium   | After the first such stop every    | Run 016's route session from guides    |
-|       | DRT-1231 on pins of untouched scan     |          | signal net loses its wires and the | was running when this table was        |
-|       | nets, one pin an attempt, 6 to 40      |          | block is routed from its guides    | written.                               |
+| DR30  | The closing route stopped with         | medium   | After the first such stop every    | Run 016 routed clean in 88 minutes,    |
+|       | DRT-1231 on pins of untouched scan     |          | signal net loses its wires and the | but setup fell from +10.0 to -29.2 ps  |
+|       | nets, one pin an attempt, 6 to 40      |          | block is routed from its guides    | and 97 data pins rose over 100 ps.     |
 |       | minutes in (run 016: three attempts,   |          | (flow/close.tcl). Built.           |                                        |
 |       | then the stage gave up).               |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+

@@ -141,10 +141,30 @@ database (``CLOSE_FROM_GUIDES=1``, 12 threads), with the files of 6648e70.
 The repair sessions were not run again, since that commit changes only
 the route session.
 
+That route took 88 minutes and ended with no violation after five passes
+(69,603 violations at 10% of the first), 1,755,543 um and 2,513,958 vias,
+peaking at 24.2 GB, and check_antennas found nothing. The stage key was
+then written for the files of 6648e70. Rerouting every net cost setup:
+
+==================  ========  ========  ========  ===========  ==========  ==========
+Moment              Setup     Failing   Hold SS   Hold FF      Data pins   Clock pins
+                                                               over 100    over 100
+==================  ========  ========  ========  ===========  ==========  ==========
+func, repaired      +10.0     0         +6.0      +5.0         27          0
+routed              -29.2     18        +5.9      +1.9         97          0
+==================  ========  ========  ========  ===========  ==========  ==========
+
+The routed database holds 228,106 cells, 991 of them SLVT, and 4,062 hold
+buffers (1.28% of the cell area). Macro-input hold reads +2.2 ps with 92
+buffers. Setup fell 39.2 ps from the repaired to the routed database, where
+run 015, which rerouted only the changed nets, lost 14.7 ps, so the 10 ps
+margin does not cover a full reroute. The paths were not yet read.
+
 4  Not run or open
 ==============================================================================
 
-- The closing stage's route from guides, the final stage and sign-off of
-  run 016 had not ended when this record was written.
+- The final stage and sign-off of run 016 had not ended when this record
+  was written. Its closed database misses setup by 29.2 ps on the stage's
+  own extraction, and 97 data pins lie over 100 ps.
 - The register skew of run 016's tree (128.3 ps at SS on placement
   parasitics) against 47 ps, and its latest sink (620.6 ps) against 500 ps.

@@ -38,8 +38,10 @@ margin in the closing stage) and is routed with no violation. Its closing
 stage repaired setup to +10.0 ps and hold to +5.0 ps on extracted wires with
 no clock pin over 100 ps, but the route of the changed nets stopped three
 times on pins of untouched nets (DR30). The stage now routes the block from
-its guides after such a stop, and run 016's route session was running again
-that way when this README was written, with no sign-off yet. Every miss
+its guides after such a stop. Rerouted so, run 016 has no router violation
+and no clock pin over 100 ps, but reads -29.2 ps of setup on 18 endpoints
+and 97 data pins over 100 ps on the stage's own extraction, worse than run
+015. Its final stage and sign-off had not run when this README was written. Every miss
 is listed below and in signoff/pending. Each figure names the run and
 commit that made it.
 
