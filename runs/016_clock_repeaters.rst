@@ -163,8 +163,12 @@ margin does not cover a full reroute. The paths were not yet read.
 4  Not run or open
 ==============================================================================
 
-- The final stage and sign-off of run 016 had not ended when this record
-  was written. Its closed database misses setup by 29.2 ps on the stage's
-  own extraction, and 97 data pins lie over 100 ps.
+- The final stage ran (89 s, files of 6648e70). On its layout
+  ``scripts/check_layout.tcl`` at SS reads SLVT 0.4%, hold buffers 1.28%
+  and the M7 bands pass, and fails register skew at 131.1 ps (455.9 to
+  586.9 ps) and the latest sink at 625.4 ps against 47 and 500 ps. FF was
+  not run.
+- Sign-off of run 016 has not run. Its closed database misses setup by
+  29.2 ps on the stage's own extraction, and 97 data pins lie over 100 ps.
 - The register skew of run 016's tree (128.3 ps at SS on placement
   parasitics) against 47 ps, and its latest sink (620.6 ps) against 500 ps.

@@ -41,7 +41,8 @@ times on pins of untouched nets (DR30). The stage now routes the block from
 its guides after such a stop. Rerouted so, run 016 has no router violation
 and no clock pin over 100 ps, but reads -29.2 ps of setup on 18 endpoints
 and 97 data pins over 100 ps on the stage's own extraction, worse than run
-015. Its final stage and sign-off had not run when this README was written. Every miss
+015. Its final stage has run (register skew 131.1 ps and latest sink 625.4
+ps at SS by `make check-layout`'s script), and its sign-off has not. Every miss
 is listed below and in signoff/pending. Each figure names the run and
 commit that made it.
 
