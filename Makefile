@@ -83,9 +83,12 @@ close: route
 	    bash -c "for step in shift func; do env STEP=extract_\$$step $(OPENROAD) flow/close.tcl && env STEP=\$$step $(OPENROAD) flow/close.tcl || exit 1; done && \
 	        env STEP=route \$${ROUTE_LOCK:+flock \$$ROUTE_LOCK} $(OPENROAD_ROUTE) flow/close.tcl"
 
+# Vt swaps for setup and transition on the close stage's extraction, which
+# change no wire, then fill, views and GDS.
 final: close
-	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc $(FLOW_BUILD)/close/key -- \
-	    $(OPENROAD) flow/final.tcl
+	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/vt_swap.tcl flow/swap.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/close/key -- \
+	    bash -c "$(OPENROAD) flow/swap.tcl && $(OPENROAD) flow/final.tcl"
+
 
 # ----------------------------------------------------------------------------
 # Integration views
@@ -137,7 +140,7 @@ eco-repair: final
 	    bash -c "for step in shift func; do env STEP=\$$step $(OPENROAD_ECO) eco/b0_extract.tcl && env STEP=\$$step $(OPENROAD_ECO) eco/b0_repair.tcl || exit 1; done"
 
 eco: eco-repair
-	@$(STAGE) $(FLOW_BUILD)/eco $(ECO_SOURCES) flow/stream.py eco/b0_route.tcl eco/b0_extract.tcl eco/b0_setup.tcl eco/record.tcl $(FLOW_BUILD)/eco_repair/key -- \
+	@$(STAGE) $(FLOW_BUILD)/eco $(ECO_SOURCES) flow/stream.py eco/b0_route.tcl eco/b0_extract.tcl flow/vt_swap.tcl eco/b0_setup.tcl eco/record.tcl $(FLOW_BUILD)/eco_repair/key -- \
 	    bash -c "$(OPENROAD_ECO) eco/b0_route.tcl && env STEP=routed $(OPENROAD_ECO) eco/b0_extract.tcl && \
 	        $(OPENROAD_ECO) eco/b0_setup.tcl && $(OPENROAD_ECO) eco/record.tcl"
 

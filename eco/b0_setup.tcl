@@ -1,16 +1,23 @@
 # ============================================================================
 # b0_setup.tcl
-# Setup recovery of routed B0 by Vt swap
+# Setup and transition recovery of routed B0 by Vt swap
 # ============================================================================
 
-# The transition buffers lengthen some setup paths. On the routed and
-# extracted B0 their drivers get a faster Vt, which keeps footprint and
-# pins, so no wire changes. Fill is placed again afterwards, because a gap
-# takes the implant of the cells beside it.
+# The transition buffers lengthen some setup paths, and a route from the
+# guides (eco/b0_route.tcl) changes every wire. On the routed and extracted
+# B0, setup paths get a faster Vt, and so does the driver of each data pin
+# over the B0 transition limit: footprint and pins stay, so no wire changes
+# (flow/vt_swap.tcl). Fill is placed again afterwards, because a gap takes
+# the implant of the cells beside it.
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/timing.tcl
+source flow/vt_swap.tcl
 set out $build/eco
+
+# Transition target of the driver swaps, under the B0 limit of 75 ps
+set b0_slew_target_ps 72
+set vt_design_slew_ps 75
 
 read_db $out/$design.odb
 set block [ord::get_db_block]
@@ -61,25 +68,26 @@ report_figures routed
 # Flip-flops, clock gates and the clock tree keep their masters. Hold repair
 # does not follow, so a swap that takes hold back shows in the figures.
 remove_fillers
-set_dont_use [get_lib_cells {*/*DFF* */SDF* */ICG*}]
-set clock_cells {}
-foreach net [sta::find_all_clk_nets] {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-            lappend clock_cells [$iterm getInst]
-        }
-    }
-}
-set clock_cells [lsort -unique $clock_cells]
-foreach inst $clock_cells {
-    $inst setDoNotTouch 1
-}
-est::set_parasitics_src detailed_routing
-repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -max_passes 10
+set wired_nets [vt_wired_nets]
+vt_freeze_clock 1
+set setup_swaps [vt_setup_swaps 10 10]
+puts "b0_setup: $setup_swaps cells one Vt faster for setup"
 report_figures swapped
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
+lassign [vt_swap_slow_drivers $b0_slew_target_ps] slew_swaps kept
+puts "b0_setup: $slew_swaps drivers one Vt faster for transition"
+report_figures slew_swap
+vt_freeze_clock 0
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/routed.spef
 }
+report_figures extracted
+if {[vt_wired_nets] != $wired_nets} {
+    error "b0_setup: $wired_nets nets had wires before the swaps and [vt_wired_nets] after"
+}
+set file [open $out/swap_kept.txt w]
+puts $file "# data pins over $b0_slew_target_ps ps whose driver could not go faster: pin, driver, master (written by eco/b0_setup.tcl)"
+puts $file [join $kept \n]
+close $file
 
 # ----------------------------------------------------------------------------
 # Fill and views

@@ -8,7 +8,9 @@ source flow/settings_backend.tcl
 set out $build/final
 file mkdir $out
 
-read_db $build/close/$design.odb
+# flow/swap.tcl has given setup and transition paths faster Vt on the close
+# stage's database, in the session before this one.
+read_db $out/${design}_swapped.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
