@@ -41,6 +41,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
+vt_sram_setup_uncertainty
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,19 @@
 # transition limit that the constraints set, restored after each count.
 set vt_design_slew_ps 100
 
+# SRAM clock pins carry the 10 ps hold uncertainty of flow.sdc as a pin
+# setting, and a pin setting replaces the clock's: set for hold alone, it
+# left those pins with no setup uncertainty, so every path into an SRAM was
+# timed 28 ps short of sign-off (run 016: +19.9 ps in the flow, -8.1 ps at
+# sign-off, from pool bank 1 to pool bank 0). The swap sessions give the
+# pins the clk setup uncertainty of constraints/func.sdc again.
+set vt_clk_setup_uncertainty_ps 28
+proc vt_sram_setup_uncertainty {} {
+    global vt_clk_setup_uncertainty_ps
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+    set_clock_uncertainty -setup $vt_clk_setup_uncertainty_ps $pins
+}
+
 # Nets of the clock tree, as a dict of names
 proc vt_clock_nets {} {
     set nets {}
