@@ -12,7 +12,8 @@
 # and needs no further routing. It writes the database that final.tcl reads.
 #
 # Two moves, in this order:
-#   1. cells on paths under 10 ps of setup slack at SS go one Vt faster
+#   1. cells on paths under 10 ps of setup slack at SS go one Vt faster;
+#      a swapped cell on a path that then fails hold at FF is put back
 #   2. the driver of each data pin over the transition target goes one Vt
 #      faster (R -> L -> SL), flip-flops, hold buffers and clock cells
 #      excepted
@@ -98,7 +99,9 @@ foreach inst [$block getInsts] {
 
 vt_freeze_clock 1
 set setup_swaps [vt_setup_swaps $swap_setup_margin_ps $swap_setup_passes]
-check_moment "the setup swap" [report_figures setup_swap]
+report_figures setup_swap
+set reverted [vt_revert_hold_breakers $start_master]
+check_moment "the setup swap" [report_figures hold_back]
 
 # ----------------------------------------------------------------------------
 # 2. Transition by Vt swap of the driver
@@ -138,6 +141,6 @@ set file [open $out/swap_kept.txt w]
 puts $file "# data pins over $swap_slew_target_ps ps whose driver could not go faster: pin, driver, master (written by flow/swap.tcl)"
 puts $file [join $kept \n]
 close $file
-puts "swap: $count instances of another Vt ($setup_swaps for setup, $slew_swaps for transition), record in $out/swaps.txt"
+puts "swap: $count instances of another Vt ($setup_swaps setup swaps, $reverted put back for hold, $slew_swaps for transition), record in $out/swaps.txt"
 
 write_db $out/${design}_swapped.odb

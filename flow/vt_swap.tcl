@@ -216,3 +216,34 @@ proc vt_swap_slow_drivers {target_ps} {
 
     return [list $slew_swaps [lsort -unique $kept]]
 }
+
+# Hold: a swapped cell on a path that now fails hold at the fast corner
+# goes back to its master before the swaps (start_master, a dict of
+# instance name to master name), in up to three rounds. Setup is reported
+# again afterwards by the caller. Returns the count of cells put back.
+proc vt_revert_hold_breakers {start_master} {
+    global block
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set reverted 0
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {![dict exists $start_master $name]} continue
+                set before [dict get $start_master $name]
+                if {[[$inst getMaster] getName] eq $before} continue
+                replace_cell $name $before
+                incr reverted
+            }
+        }
+        puts "vt_swap: hold round $round, [llength $ends] endpoints under 0 ps at the fast corner, $reverted cells put back"
+        incr total $reverted
+        if {!$reverted} break
+    }
+    return $total
+}
