@@ -29,6 +29,11 @@ set sram_instances  [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set sram_clock_pins [get_pins -of_objects $sram_instances -filter "name == clk"]
 set_clock_uncertainty -hold 10 $sram_clock_pins
 
+# A pin setting replaces the clock's on that pin, so the clk setup
+# uncertainty of func.sdc is set on the same pins again: set for hold alone,
+# it left every path into an SRAM 28 ps short of sign-off (DR31).
+set_clock_uncertainty -setup 28 $sram_clock_pins
+
 # The scan enable switches only in shift, at the 10 ns test clock, where
 # shift.sdc times it. Its setup against the functional period is left out of
 # repair, and its hold is kept.

@@ -416,10 +416,31 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | minutes in (run 016: three attempts,   |          | (flow/close.tcl). Built.           |                                        |
 |       | then the stage gave up).               |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR31  | SRAM setup uncertainty. flow.sdc gives | high     | flow.sdc sets the clk setup        | Run 016's final stage run again with   |
+|       | the SRAM clock pins a hold uncertainty |          | uncertainty of 28 ps on the same   | the fix; its sign-off of slack not yet |
+|       | of 10 ps as a pin setting, which       |          | pins; the final stage's swap       | run at this writing.                   |
+|       | replaces the clock's for those pins,   |          | session sets it too                |                                        |
+|       | so every path into an SRAM had no      |          | (flow/vt_swap.tcl), for databases  |                                        |
+|       | setup uncertainty in the flow: run     |          | built before the fix. Built.       |                                        |
+|       | 016's swap session read +19.9 ps on a  |          |                                    |                                        |
+|       | path that sign-off read at -8.1 ps     |          |                                    |                                        |
+|       | (pool bank 1 to pool bank 0, 28 ps     |          |                                    |                                        |
+|       | apart).                                |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR32  | Swaps on a routed database.            | medium   | The final stage swaps with         | Run 016: setup -29.2 -> +10.1 ps on    |
+|       | repair_timing stopped with a           |          | OpenSTA's replace_cell and stops   | the flow's timing, data pins over 100  |
+|       | segmentation fault in the global       |          | if any net loses its wires         | ps 97 -> 36, no wire changed; sign-off |
+|       | router's callback on the routed        |          | (flow/swap.tcl, flow/vt_swap.tcl). | -8.1 ps on 2 endpoints (DR31).         |
+|       | database, and inside an incremental    |          | Built.                             |                                        |
+|       | global route took the wires off the    |          |                                    |                                        |
+|       | nets of the cells it swapped (69 nets  |          |                                    |                                        |
+|       | after 26 swaps).                       |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
 and DR25 from the specification's list of unchecked records. DR26 to DR28
 were found in run 015's sign-off and run 016's global route, and DR29 in a
 trace of run 016's clock tree, register by register. DR30 was found in
-run 016's closing stage.
+run 016's closing stage, DR31 in run 016's sign-off, by reading its one
+failing path in the flow's timing, and DR32 in run 016's final stage.

@@ -160,15 +160,148 @@ buffers. Setup fell 39.2 ps from the repaired to the routed database, where
 run 015, which rerouted only the changed nets, lost 14.7 ps, so the 10 ps
 margin does not cover a full reroute. The paths were not yet read.
 
-4  Not run or open
+3a  Vt swaps in the final stage
 ==============================================================================
 
-- The final stage ran (89 s, files of 6648e70). On its layout
-  ``scripts/check_layout.tcl`` at SS reads SLVT 0.4%, hold buffers 1.28%
-  and the M7 bands pass, and fails register skew at 131.1 ps (455.9 to
-  586.9 ps) and the latest sink at 625.4 ps against 47 and 500 ps. FF was
-  not run.
-- Sign-off of run 016 has not run. Its closed database misses setup by
-  29.2 ps on the stage's own extraction, and 97 data pins lie over 100 ps.
-- The register skew of run 016's tree (128.3 ps at SS on placement
-  parasitics) against 47 ps, and its latest sink (620.6 ps) against 500 ps.
+A cell of another Vt has the footprint and pins of its twin in this
+library, so a Vt swap on a routed database changes no wire. The final stage
+now starts with a session of its own (``flow/swap.tcl``, procedures in
+``flow/vt_swap.tcl``, files of 562c989 on main and fdcc0fd on run 016's
+branch) that reads the close stage's database and its extraction, and then:
+
+1. gives every cell that drives a pin of the worst path to each endpoint
+   under 10 ps of setup slack at SS one Vt faster (R to L, L to SL), in
+   passes until no endpoint is under the margin;
+2. gives the driver of each data pin over 95 ps one Vt faster, in up to two
+   rounds.
+
+Flip-flops, clock gates, clock cells and hold buffers keep their masters.
+The session reads the SPEF again before its last figures, stops if hold
+fails or if any net has lost its wires, and writes the swaps to
+``final/swaps.txt``. It ran in ``make final`` on run 016 with 8 threads;
+the whole stage took 874 s.
+
+==================  ========  ========  ========  ===========  ==========  ============
+Moment              Setup     Failing   Hold SS   Hold FF      Data pins   Data pins
+                                                               over 100    over 75
+==================  ========  ========  ========  ===========  ==========  ============
+routed (close)      -29.2     18        +5.9      +1.9         97          7,710
+setup swaps         +10.1     0         +5.9      +1.9         97          7,697
+transition swaps    +10.1     0         +5.9      +1.9         36          7,516
+SPEF read again     +10.1     0         +5.9      +1.9         36          7,516
+==================  ========  ========  ========  ===========  ==========  ============
+
+One setup pass swapped 382 cells on the paths of 60 endpoints, and the
+transition rounds 158 drivers: 499 instances in all (308 R to L, 41 R to
+SL, 150 L to SL). Of the 229 data pins still over 95 ps, 91 are driven by
+flip-flops (LVT, which keep their masters) and 137 by cells already SLVT,
+so the 36 pins over 100 ps need sizing or a buffer, and with it a route.
+
+Two ways with ``repair_timing -sequence vt_swap`` were tried first and
+dropped. On the routed database without a global route, its first swap
+stopped with a segmentation fault in the global router's callback
+(``grt::GRouteDbCbk::instItermsDirty``); inside ``global_route
+-start_incremental`` it met +10.1 ps with 26 swaps, but 69 nets of the
+swapped cells lost their wires (334 once the incremental route was
+ended). The session therefore swaps with OpenSTA's ``replace_cell``, which
+keeps the wires.
+
+3b  SRAM setup uncertainty and the second final stage
+==============================================================================
+
+Read in the flow's own timing (final database of fdcc0fd, the close
+stage's SPEF, flow.sdc), the path that failed sign-off (section 4) met by
+19.9 ps: its capture side had no clock uncertainty. flow.sdc sets a 10 ps
+hold uncertainty on the SRAM clock pins as a pin setting, and that replaces
+the clock's 28 ps of setup uncertainty on those pins (DR31). flow.sdc now
+sets the setup uncertainty there too (for runs from the next placement
+on), and the swap session sets it as well, so that run 016's final stage
+could run again without its earlier stages (files of 6ffdd73 on main,
+108b46d and its successor on run 016's branch). The session now also puts a
+swapped cell back when a path through it fails hold at FF.
+
+====================  ========  ========  ========  ===========  ==========  ============
+Moment                Setup     Failing   Hold SS   Hold FF      Data pins   Data pins
+                                                                 over 100    over 75
+====================  ========  ========  ========  ===========  ==========  ============
+routed (close)        -29.2     24        +5.9      +1.9         97          7,710
+setup swaps           +10.1     0         +5.9      -5.2 (1)     97          7,697
+3 cells put back      +10.1     0         +5.9      +1.9         97          7,697
+transition swaps      +10.1     0         +5.9      +1.9         36          7,516
+SPEF read again       +10.1     0         +5.9      +1.9         36          7,516
+====================  ========  ========  ========  ===========  ==========  ============
+
+With the SRAM paths timed in full, 24 endpoints failed before the swaps
+(TNS -273.2 ps, against 18 and -166.2 ps without). Seven setup passes
+swapped 442 cells, and three were put back for the one FF hold miss; with
+the 158 transition swaps, 556 instances changed Vt. The stage took 997 s.
+Its sign-off of slack and electrical (``--only slack,electrical``) had not
+ended at this writing. The picture runs/016_routed.png shows M3 to M7 of
+this stage's GDS (``flow/routed_image.py``).
+
+4  Sign-off of run 016
+==============================================================================
+
+``signoff run signoff/buddleia_wld.toml -D flow=build/flow_016 --record``
+(signoff 1.6d, 7 cores) ran from main at 562c989 on the final stage of
+fdcc0fd, beside the B0 stages of the same run. Results as they came:
+
+============  ========  ==================================================
+Check         Result    Figures
+============  ========  ==================================================
+size          pass
+design        pass      14 of 14
+structure     pass
+bench         pass      16 of 16
+coverage      pass
+equiv         pass      final netlist equal to the synthesized one
+crossings     pass      11 of 11
+placement     pass
+gatesim       pass      24 of 24 (synthesized and final netlists)
+mutants       pass
+rtl           pass      7 of 7
+drc           pass
+grid          pass
+lvs           pass
+power         pass
+electrical    open      36 pins over 100 ps at SS in each mode, 3 at TT
+                        and FF; worst 151.3 ps at ``_245151_/A2``
+slack         open      44 of 45 items: func setup at SS -8.1 ps on 2 of
+                        64,752 endpoints, SRAM to SRAM; hold, recovery
+                        and removal pass in both modes at every corner
+parasitics    pass
+corners       pass
+SIGNOFF_REST
+============  ========  ==================================================
+
+The failing setup path runs from ``u_prefix_decoder.u_pool_bank1.u_macro``
+(``rd_out[20]``, clocked at 518.7 ps through the table loader's clock
+gate) through 18 cells, eight of them already SLVT, to ``addr_in[10]`` of
+bank 0 (required 1,344.0 ps, arrival 1,352.0 ps):
+
+::
+
+    u_prefix_decoder.u_pool_bank1.u_macro/rd_out[20] (fakeram7_2048x39)   0.2398  0.7585
+    _261403_/Y (AND2x4_ASAP7_75t_L)                                        0.0429  0.8014
+    ...
+    wire106979/Y (BUFx4f_ASAP7_75t_SL)                                     0.0282  1.3484
+    u_prefix_decoder.u_pool_bank0.u_macro/addr_in[10] (fakeram7_2048x39)   0.0036  1.3520
+    slack (VIOLATED)                                                              -0.0081
+
+The swap session read +10.1 ps as the worst setup slack on the close
+stage's extraction, so it did not see this path under its 10 ps margin;
+where the 18 ps between the two come from has not been traced. Of the 36
+pins over 100 ps, 33 lie between 100.0 and 109.4 ps, on nets driven by
+LVT flip-flops (QN) or by SLVT cells; ``_245151_/A2`` and ``_244994_/A``
+read 151 ps and ``place92713/A`` 130 ps at every corner, which points to
+long wires rather than weak drivers. Each needs a larger driver or a
+buffer, and so a route.
+
+5  Not run or open
+==============================================================================
+
+- ``make check-layout`` on the final layout (files of fdcc0fd): SLVT 0.5%
+  (1,182 of 228,106 cells), hold buffers 1.28%, M7 bands pass; register
+  skew 131.1 ps at SS and 82.5 ps at FF against 47 ps, latest sink 625.4
+  ps at SS against 500 ps (382.4 ps at FF passes).
+- The register skew of run 016's tree and its latest sink, as above.

@@ -17,7 +17,7 @@ carries configuration and status. The block is one flat ASAP7 level,
 `buddleia_wld`, with 14 SRAM macros, timed at 1.067 GHz (`clk`) and 400 MHz
 (`hclk`) in mode `func` and 100 MHz in mode `shift`.
 
-![Routed block, run 015: M3 to M7](runs/015_routed.png)
+![Routed block, run 016: M3 to M7](runs/016_routed.png)
 
 The design is **not signed off**. The RTL was frozen at 1da7a63 and changed
 after the freeze in three places that run 014's sign-off called for (the
@@ -25,26 +25,28 @@ per-bank copies of `u_window.hold_split`, the removal of registers that
 synthesis merged or folded, and the PALETTE count check of error 7). It
 synthesizes to 196,222 cells and 49,334.9 um2 with the macros, on a die of
 388.800 x 259.200 um and a core of 384.480 x 254.880 um (53.04%
-utilization, aspect 1.5). Run 015 took that RTL from synthesis to a routed,
-closed and streamed layout with the rebuilt power grid and M7 bands, the
-balanced clock tree and the scan enable tree, and every sign-off check but
-two passes on it: DRC, LVS, the static drop (2.02% and 2.24%), the clock
-pins and port registers, equivalence, the rtl match, gate-level simulation,
-crossings, the grid and hold at every corner among them. Setup misses by
-14.6 ps at SS on 23 endpoints, and 78 pins lie over 100 ps of transition,
-behind long clock wires and on nets driven by flip-flops and ports. Run 016
-carries the fixes for both (clock repeaters, far-load buffers and a setup
-margin in the closing stage) and is routed with no violation. Its closing
-stage repaired setup to +10.0 ps and hold to +5.0 ps on extracted wires with
-no clock pin over 100 ps, but the route of the changed nets stopped three
-times on pins of untouched nets (DR30). The stage now routes the block from
-its guides after such a stop. Rerouted so, run 016 has no router violation
-and no clock pin over 100 ps, but reads -29.2 ps of setup on 18 endpoints
-and 97 data pins over 100 ps on the stage's own extraction, worse than run
-015. Its final stage has run (register skew 131.1 ps and latest sink 625.4
-ps at SS by `make check-layout`'s script), and its sign-off has not. Every miss
-is listed below and in signoff/pending. Each figure names the run and
-commit that made it.
+utilization, aspect 1.5). Run 016 is the latest full layout: run 015's
+placement with a clock tree that has repeaters on long clock wires, routed
+with no violation, closed on extracted wires, routed again from its guides,
+and finished by a final stage that swaps Vt for setup and transition
+without touching a wire. Its sign-off (562c989, final stage of fdcc0fd)
+passes DRC, LVS, hold in both modes at every corner, shift setup,
+equivalence, the rtl match, gate-level simulation, crossings, the grid and
+power, and leaves two checks open: `func` setup misses by 8.1 ps at SS on 2
+of 64,752 endpoints (an SRAM-to-SRAM path in the prefix decoder), and 36
+data pins lie over 100 ps of transition at SS (3 at TT and FF, worst 151.3
+ps). The static drop (ir), the clock pins and port registers (clocks), macros
+and the constraint checks pass on it too; its routing check had not ended at
+this writing. The failing path was 28 ps short in the flow's own timing,
+where SRAM clock pins had lost their setup uncertainty (DR31); the final
+stage has run again with that fixed (+10.1 ps setup and +1.9 ps hold at FF
+in the flow's timing, 6ffdd73), and its sign-off of slack and electrical
+had not ended at this writing. The project's own clock targets are missed: register skew
+131.1 ps against 47 ps, latest sink 625.4 ps against 500 ps at SS. B0's ECO
+has been repaired on run 016's database but not yet routed, so B0 is not
+signed off, and no release has been made. Every miss is listed
+below and in signoff/pending. Each figure names the run and commit that
+made it.
 
 ## 1. Targets and measured results
 
@@ -55,22 +57,24 @@ placement), f17f8e1 (clock tree and route) and 0b333b1 (closing and final
 stages), and its sign-off ran at 8484e9d, with the ir, clocks, routing,
 macros and constraint checks run again at de15c8a. Run 016 takes run 015's
 placement through the clock stage of e499778, the route stage of a03c24e
-and the closing stage of a6bb490 (its route session of 6648e70).
+and the closing stage of a6bb490 (its route session of 6648e70), and
+its final stage with Vt swaps ran the files of fdcc0fd, signed off at
+562c989 (signoff 1.6d, 7 cores), and again those of 6ffdd73 (DR31).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met | run 015, 21b6249 |
-| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | `func` -14.6 ps at SS (23 endpoints, TNS -97.1 ps), output setup -9.0 ps (5 endpoints, `m_axi_araddr[21]`); `shift` met | run 015 sign-off, 8484e9d |
-| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +7.9 ps SS, +5.2 ps TT, +0.5 ps FF in `func`, at least +20.7 ps in `shift`; macro inputs +1.8 ps with 71 hold buffers (flow) | run 015 sign-off, 8484e9d |
-| Transition | 100 ps on every pin | 78 pins over at SS (worst 135.4 ps, a clock pin), 5 at TT, 4 at FF | run 015 sign-off, 8484e9d |
+| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | `func` -8.1 ps at SS on 2 of 64,752 endpoints (SRAM to SRAM, `u_pool_bank1` to `u_pool_bank0`), +87.4 ps at TT; `shift` met (run 015: -14.6 ps on 23 endpoints) | run 016 sign-off, 562c989 (final stage fdcc0fd) |
+| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +1.9 ps FF; macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, 562c989 |
+| Transition | 100 ps on every pin | 36 data pins over at SS in each mode (worst 151.3 ps), 3 at TT and FF, no clock pin (run 015: 78, 6 of them clock pins) | run 016 sign-off, 562c989 |
 | Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 196,208 after synthesis; size check passes at 179,353 with buffers and ties aside | run 015 sign-off, 8484e9d |
 | Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), 53.04% at the floorplan | run 015, 21b6249 |
-| SLVT share | at most 28% of cells | 0.4% (981 of 227,893) | run 015 final, `make check-layout` |
-| Hold buffers | under 10% of cell area | 1.23% (3,893 buffers) | run 015 final, `make check-layout` |
-| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 59.7 ps and 537.5 ps at SS, 50.1 and 347.3 ps at FF | run 015 final, `make check-layout` |
+| SLVT share | at most 28% of cells | 0.5% (1,182 of 228,106) | run 016 final, `make check-layout`, fdcc0fd |
+| Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, fdcc0fd |
+| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, fdcc0fd |
 | Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 57.0 ps at TT, port registers within 34.9 ps at SS (0 of 1,253 over 46.85 ps) | run 015 sign-off clocks, de15c8a |
 | Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016) | runs 015 (f17f8e1), 016 (a03c24e) |
-| Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna, 1,760,034 um (run 015); 0 after the route stage, 1,754,842 um, 2,509,103 vias (run 016) | runs 015, 016 (a03c24e) |
+| Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna: run 015 1,760,034 um; run 016 (closing route from guides) 1,755,543 um, 2,513,958 vias | runs 015, 016 (6648e70) |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,878 markers in 17 rules that stock blocks break too) | run 015 sign-off, 8484e9d |
 | LVS | every pin and port on its net | passes | run 015 sign-off, 8484e9d |
 | Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 2.02% on VDD and 2.24% on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 015 sign-off ir, de15c8a |
@@ -84,10 +88,10 @@ and the closing stage of a6bb490 (its route session of 6648e70).
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 015's final layout | `make scan-shift SCAN_STAGE=final`, 8484e9d |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | not passed: slack and electrical open on run 015, routing not judged (its tile session was ended by the out-of-memory handler); every other check passes on run 015 | run 015, 8484e9d and de15c8a |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014, LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes; not yet built from run 015; B0 views not yet built | run 014 database, c30c92e |
-| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | survey of run 015's final layout at the B0 margins: 1,979 data nets and 26 clock pins over 75 ps, 8 hold endpoints short at FF (worst -4.3 ps); trial repair on run 015 (scripts of f0c29c4, before routing): 2,912 buffers added and 279 cells resized (about 1.4% of A0), 46 data pins left over 75 ps, hold met at SS and FF in both modes, setup -29.0 ps at SS (A0: -14.6 ps); not signed off | run 015, f0c29c4 |
-| CI | under 60 minutes (aim 20) | 3,454 s on de15c8a; 2,703 s on dfc126b; flow stopped at global placement | `.ci/run` |
+| Full sign-off in both modes | SIGNOFF PASS | not passed on run 016: slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open; routing not ended at this writing; every other check passes, ir, clocks, DRC and LVS among them | run 016 sign-off, 562c989 (final stage fdcc0fd) |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014 (LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes); not built from runs 015 or 016; B0 views not built | run 014 database, c30c92e |
+| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | repair on run 016's final database (`make eco-repair`, fdcc0fd): 83 hold buffers, 2,851 transition buffers, 260 resized (3,194 cells, 1.4% of A0), hold met at SS and FF in both modes, 26 data pins over 75 ps, setup -40.1 ps at SS before routing; route not completed (out-of-memory handler beside A0's sign-off, twice); not signed off | run 016, fdcc0fd |
+| CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
 
 ## 2. What is closed and what is open
 
@@ -105,46 +109,58 @@ Closed, with the figures from the runs and commits in the table above:
   and 14) and the rtl check with no retimed registers.
 - The trial netlist's placed target (run 015: -27.9 ps against -47 ps).
 - Run 015: routed with no violation, closed on extracted parasitics, filled
-  and streamed. DRC and LVS pass, and so do hold in both modes at every
-  corner, shift setup, equivalence, the rtl match, structure, crossings,
-  corners, parasitics, the grid, macros and the constraint checks. The
-  static drop reads 2.02% on VDD and 2.24% on VSS, and the clock pins and
-  port registers pass at every corner (57.0 ps of clock-pin slew at TT,
-  port registers within 34.9 ps of the mean). The rebuilt grid's 8-row via stacks
-  removed the M6.W.2 and V7.M7.EN.1 markers of run 014.
+  and streamed. The static drop reads 2.02% on VDD and 2.24% on VSS, and
+  the clock pins and port registers pass at every corner (57.0 ps of
+  clock-pin slew at TT, port registers within 34.9 ps of the mean). The
+  rebuilt grid's 8-row via stacks removed the M6.W.2 and V7.M7.EN.1 markers
+  of run 014.
+- Run 016: routed with no violation, closed, routed again from guides and
+  finished with Vt swaps that change no wire. DRC and LVS pass, and so do
+  hold in both modes at every corner, shift setup, equivalence, the rtl
+  match, structure, crossings, corners, parasitics, the grid and power.
 - CI stops the flow at global placement, under 60 minutes (section 4).
 
 Open (each stands in signoff/pending or below):
 
-- Setup at SS in `func`: -14.6 ps on 23 endpoints and -9.0 ps on 5 output
-  ports (run 015). The closing stage repaired to +0.1 ps on placement
-  estimates for the changed nets and lost 14.7 ps when they were routed.
-  It now repairs with 10 ps of margin (run 016, not yet judged).
-- Transition: 78 pins over 100 ps at SS on run 015. Six are clock pins on
-  long wires that the tree's split step left, fixed in run 016's tree (worst
-  clock pin 49.5 ps estimated), and 72 are data pins of nets driven by
-  flip-flops and ports, which the closing stage now buffers. Neither fix has
-  a routed layout yet.
-- Run 016: its tree trades the clock pins for skew. The register skew reads
-  128.3 ps and the latest sink 620.6 ps at SS on placement parasitics (run
-  015's final layout: 59.7 and 537.5 ps), because far leaf buffers were
-  left on distant branches and the repeaters on them came after the leaf
-  step (DR29). The port registers stay within 28.8 ps of the mean. Its
-  route and clock stages also pick the port delays' reference register
-  before any wire is estimated (DR27).
-- Run 017's clock stage (flow of 13b1dc2, on run 016's placement) moves the
-  far leaves and balances the leaves after the repeaters: register skew
-  56.3 ps and latest sink 560.6 ps at SS on placement parasitics, port
-  registers within 18.4 ps, in a trial outside make. Through `make cts`
-  the same scripts read 116.1 ps and 608.1 ps, with lane 1's and replay's
-  gated trees late (runs/017, section 6), so the rework is not yet shown to
-  help. The run is not routed. The clock and route stages now read the
-  constraints again on estimated wires.
-- Clock skew and insertion against the project's 47 and 500 ps (run 015:
-  59.7 and 537.5 ps at SS).
-- B0: surveyed on run 015, trial repair only (1.4% of instances, hold met, 46 pins over 75 ps, setup -29.0 ps before routing). No B0
-  route, sign-off or views, and no release.
-- Hand-off views of run 015 were not built.
+- Setup at SS in `func`: -8.1 ps on 2 of 64,752 endpoints on run 016, an
+  SRAM-to-SRAM path in the prefix decoder (bank 1's `rd_out[20]` to bank
+  0's `addr_in[10]`). The final stage's swap session read +10.1 ps on the
+  close stage's extraction and did not see this path under its 10 ps
+  margin, because flow.sdc's hold-only uncertainty on the SRAM clock pins
+  replaced the clock's setup uncertainty there (DR31, fixed in flow.sdc and
+  in the swap session). A full reroute in the
+  closing stage had cost 39 ps (+10.0 to -29.2 ps), which the swaps took
+  back.
+- Transition: 36 data pins over 100 ps at SS on run 016, no clock pin.
+  Their drivers are LVT flip-flops or cells that are SLVT already, and
+  three pins (151 and 130 ps) sit on long wires; each needs a larger driver
+  or a buffer, and so a route.
+- Clock skew and insertion against the project's 47 and 500 ps: 131.1 and
+  625.4 ps at SS on run 016 (82.5 and 382.4 ps at FF). Run 015's tree read
+  59.7 and 537.5 ps but left 6 clock pins over 100 ps; run 016's repeaters
+  cleared those pins and left the leaves behind them late (DR29). Run 017's
+  clock stage (13b1dc2, on run 016's placement) moves the far leaves and
+  balances the leaves after the repeaters: 56.3 ps and 560.6 ps in a trial
+  outside make, but 116.1 ps and 608.1 ps through `make cts`, with lane 1's
+  and replay's gated trees late (runs/017, section 6). The cause is not
+  traced and run 017 is not routed.
+- The routing check of the sign-off could not be judged on run 015 (its tile
+  session was ended by the out-of-memory handler), and on run 016 it had not
+  ended at this writing (over four hours into the sign-off).
+- Run 016's final stage with DR31's fix (6ffdd73): `--only slack,electrical`
+  started, not ended at this writing. The full sign-off figures above are
+  those of the final stage of fdcc0fd.
+- B0: B0's repair on run 016's final database (`make eco-repair`, files
+  of fdcc0fd, 2,057 s): 64 and 19 hold buffers in shift and func, 2,851
+  transition buffers on 1,989 nets and 260 cells resized (3,194 cells, 1.4%
+  of A0's 228,106), hold met at SS and FF in both modes and 26 data pins
+  left over 75 ps, on placement estimates for the changed nets; setup -40.1
+  ps at SS on 15 endpoints before its route, which the swap session after
+  the route is meant to take back. Its route (`make eco`) was ended twice
+  by the out-of-memory handler beside A0's sign-off: once in its first
+  attempt, and once in the route from guides that followed a DRT-1231 stop
+  at `u_color_cache.pending_value[450]`'s SE pin in the second. No B0 route, sign-off or views, and no release.
+- Hand-off views of run 016 were not built.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
@@ -157,7 +173,7 @@ Open (each stands in signoff/pending or below):
   lanes' present timing.
 - The Liberty views carry no derates; the top must apply the 5% and 10%
   derates itself (doc/integration.rst).
-- CI took 3,454 s on de15c8a against an aim of 20 minutes.
+- CI took 2,021 s on 833a38b against an aim of 20 minutes.
 
 ## 3. Tools
 
@@ -215,7 +231,7 @@ The make targets are listed below.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make route`, `make close`, `make final` | flow stages into build/flow/, each redone when the content of its inputs changes; `make close` is the closing ECO on the routed database, which `make final` reads |
+| `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make route`, `make close`, `make final` | flow stages into build/flow/, each redone when the content of its inputs changes; `make close` is the closing ECO on the routed database; `make final` swaps Vt on its extraction for setup and transition (no wire changes), fills and streams it |
 | `make handoff` | A0's hand-off views into build/flow/handoff/: LEF, SPEF, SDC of each mode, one Liberty view for each of SS, TT and FF, with the database, netlist and GDS; B0's as well once `make eco` has run |
 | `make handoff-b0` | B0's hand-off views and touched-instance record into build/flow/handoff_b0/ |
 | `make global-place` | global placement alone, wirelength-driven, into build/flow/global_place/ (the end of the flow in CI) |
