@@ -271,7 +271,16 @@ slack         open      44 of 45 items: func setup at SS -8.1 ps on 2 of
                         and removal pass in both modes at every corner
 parasitics    pass
 corners       pass
-SIGNOFF_REST
+exceptions    pass
+constrained   pass
+clocks        pass
+sdc           pass
+ir            pass
+macros        pass      23 of 23
+routing       pass      6 of 6, after 14,902 s
+goals         pass      7 of 7
+verdict       open      SIGNOFF OPEN: slack and electrical open; 17
+                        figures written to runs/signoff.csv
 ============  ========  ==================================================
 
 The failing setup path runs from ``u_prefix_decoder.u_pool_bank1.u_macro``

@@ -35,9 +35,9 @@ equivalence, the rtl match, gate-level simulation, crossings, the grid and
 power, and leaves two checks open: `func` setup misses by 8.1 ps at SS on 2
 of 64,752 endpoints (an SRAM-to-SRAM path in the prefix decoder), and 36
 data pins lie over 100 ps of transition at SS (3 at TT and FF, worst 151.3
-ps). The static drop (ir), the clock pins and port registers (clocks), macros
-and the constraint checks pass on it too; its routing check had not ended at
-this writing. The failing path was 28 ps short in the flow's own timing,
+ps). The static drop (ir), the clock pins and port registers (clocks), macros,
+the constraint checks and the routing check pass on it too, and its verdict
+is SIGNOFF OPEN with slack and electrical open. The failing path was 28 ps short in the flow's own timing,
 where SRAM clock pins had lost their setup uncertainty (DR31); the final
 stage has run again with that fixed (+10.1 ps setup and +1.9 ps hold at FF
 in the flow's timing, 6ffdd73), and its sign-off of slack and electrical
@@ -88,7 +88,7 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 015's final layout | `make scan-shift SCAN_STAGE=final`, 8484e9d |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | not passed on run 016: slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open; routing not ended at this writing; every other check passes, ir, clocks, DRC and LVS among them | run 016 sign-off, 562c989 (final stage fdcc0fd) |
+| Full sign-off in both modes | SIGNOFF PASS | not passed on run 016: SIGNOFF OPEN: slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores) | run 016 sign-off, 562c989 (final stage fdcc0fd) |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014 (LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes); not built from runs 015 or 016; B0 views not built | run 014 database, c30c92e |
 | B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | repair on run 016's final database (`make eco-repair`, fdcc0fd): 83 hold buffers, 2,851 transition buffers, 260 resized (3,194 cells, 1.4% of A0), hold met at SS and FF in both modes, 26 data pins over 75 ps, setup -40.1 ps at SS before routing; route not completed (out-of-memory handler beside A0's sign-off, twice); not signed off | run 016, fdcc0fd |
 | CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
@@ -144,9 +144,6 @@ Open (each stands in signoff/pending or below):
   outside make, but 116.1 ps and 608.1 ps through `make cts`, with lane 1's
   and replay's gated trees late (runs/017, section 6). The cause is not
   traced and run 017 is not routed.
-- The routing check of the sign-off could not be judged on run 015 (its tile
-  session was ended by the out-of-memory handler), and on run 016 it had not
-  ended at this writing (over four hours into the sign-off).
 - Run 016's final stage with DR31's fix (6ffdd73): `--only slack,electrical`
   started, not ended at this writing. The full sign-off figures above are
   those of the final stage of fdcc0fd.
