@@ -306,6 +306,29 @@ read 151 ps and ``place92713/A`` 130 ps at every corner, which points to
 long wires rather than weak drivers. Each needs a larger driver or a
 buffer, and so a route.
 
+4a  B0 on run 016
+==============================================================================
+
+``make eco-repair`` on the final stage of fdcc0fd (8 threads, 2,057 s,
+beside the sign-off) added 64 hold buffers in shift and 19 in func, 2,851
+transition buffers on 1,989 nets, and resized 260 cells: 3,194 cells, 1.4%
+of A0's 228,106. Its own figures on the B0 constraints:
+
+::
+
+    b0_repair: func   extracted   hold_slow    0.0 ps     0  hold_fast   -4.2 ps     1  setup_slow    0.0 ps     0  transition_pins   7515
+    b0_repair: func   transition  hold_slow  -13.3 ps     2  hold_fast  -19.9 ps    18  setup_slow  -40.1 ps    15  transition_pins     26
+    b0_repair: func   legalized   hold_slow    0.0 ps     0  hold_fast    0.0 ps     0  setup_slow  -40.1 ps    15  transition_pins     26
+
+``make eco`` did not complete. Its first route attempt was ended by the
+out-of-memory handler 60 minutes in, beside the sign-off's routing check
+(tile sessions of up to 11.5 GB, with the sign-off's own process at 15 GB
+and the router at 21 GB on a 47 GB machine). The second stopped with
+DRT-1231 at ``u_color_cache.pending_value\[450\]$_DFFE_PP_/SE`` in its third
+pass, took every signal wire off as the script now does, and was ended by
+the handler again during pin access of the route from guides. The detailed
+router and sign-off's routing check cannot share this machine.
+
 5  Not run or open
 ==============================================================================
 

@@ -117,7 +117,10 @@ Closed, with the figures from the runs and commits in the table above:
 - Run 016: routed with no violation, closed, routed again from guides and
   finished with Vt swaps that change no wire. DRC and LVS pass, and so do
   hold in both modes at every corner, shift setup, equivalence, the rtl
-  match, structure, crossings, corners, parasitics, the grid and power.
+  match, structure, crossings, corners, parasitics, the grid, power, the
+  static drop, the clock pins and port registers, macros, the constraint
+  checks and routing: sign-off's verdict is SIGNOFF OPEN, with only slack
+  and electrical open.
 - CI stops the flow at global placement, under 60 minutes (section 4).
 
 Open (each stands in signoff/pending or below):
