@@ -86,7 +86,7 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | sign-off, 8484e9d |
 | Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 8484e9d |
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
-| Scan shift | a pattern through every chain | 17 of 17 chains on run 015's final layout | `make scan-shift SCAN_STAGE=final`, 8484e9d |
+| Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 6ffdd73 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
 | Full sign-off in both modes | SIGNOFF PASS | not passed on run 016: SIGNOFF OPEN: slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores) | run 016 sign-off, 562c989 (final stage fdcc0fd) |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014 (LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes); not built from runs 015 or 016; B0 views not built | run 014 database, c30c92e |
