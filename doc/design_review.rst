@@ -417,9 +417,9 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | then the stage gave up).               |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 | DR31  | SRAM setup uncertainty. flow.sdc gives | high     | flow.sdc sets the clk setup        | Run 016's final stage run again with   |
-|       | the SRAM clock pins a hold uncertainty |          | uncertainty of 28 ps on the same   | the fix; its sign-off of slack not yet |
-|       | of 10 ps as a pin setting, which       |          | pins; the final stage's swap       | run at this writing.                   |
-|       | replaces the clock's for those pins,   |          | session sets it too                |                                        |
+|       | the SRAM clock pins a hold uncertainty |          | uncertainty of 28 ps on the same   | the fix (6ffdd73): sign-off's slack    |
+|       | of 10 ps as a pin setting, which       |          | pins; the final stage's swap       | check passes, setup +10.2 ps at SS,    |
+|       | replaces the clock's for those pins,   |          | session sets it too                | hold +1.9 ps at FF.                    |
 |       | so every path into an SRAM had no      |          | (flow/vt_swap.tcl), for databases  |                                        |
 |       | setup uncertainty in the flow: run     |          | built before the fix. Built.       |                                        |
 |       | 016's swap session read +19.9 ps on a  |          |                                    |                                        |

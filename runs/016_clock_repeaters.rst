@@ -235,8 +235,22 @@ With the SRAM paths timed in full, 24 endpoints failed before the swaps
 (TNS -273.2 ps, against 18 and -166.2 ps without). Seven setup passes
 swapped 442 cells, and three were put back for the one FF hold miss; with
 the 158 transition swaps, 556 instances changed Vt. The stage took 997 s.
-Its sign-off of slack and electrical (``--only slack,electrical``) had not
-ended at this writing. The picture runs/016_routed.png shows M3 to M7 of
+Its sign-off of slack and electrical (``signoff run ... --only
+slack,electrical``, main at 01499a0, 6 cores, 4,139 s, folder s10_so016c)
+reads:
+
+::
+
+    FAIL  slack        45 of 46 items passed, 4139 s
+            fail pending/*: nothing fails under the pending row buddleia_wld:slack: remove the row
+    figures: period_ns=0.937 setup_slack_ns=0.010221 hold_slack_ns=0.001882
+    OPEN  electrical   7 of 13 items passed, 4133 s
+            fail slew/func/SS: 36 pins over; worst _245151_/A2 0.1513 ns (at most 0.1)
+
+Setup passes at every corner in both modes (+10.2 ps at SS, +87.4 ps at
+TT), hold at every corner (+1.9 ps at FF), and the pending row of slack was
+removed. The transition pins are those of section 4. Only these two checks
+were run on this database. The picture runs/016_routed.png shows M3 to M7 of
 this stage's GDS (``flow/routed_image.py``).
 
 4  Sign-off of run 016

@@ -39,9 +39,9 @@ ps). The static drop (ir), the clock pins and port registers (clocks), macros,
 the constraint checks and the routing check pass on it too, and its verdict
 is SIGNOFF OPEN with slack and electrical open. The failing path was 28 ps short in the flow's own timing,
 where SRAM clock pins had lost their setup uncertainty (DR31); the final
-stage has run again with that fixed (+10.1 ps setup and +1.9 ps hold at FF
-in the flow's timing, 6ffdd73), and its sign-off of slack and electrical
-had not ended at this writing. The project's own clock targets are missed: register skew
+stage has run again with that fixed (6ffdd73), and on it sign-off's slack
+check passes in both modes at every corner: setup +10.2 ps at SS, hold +1.9
+ps at FF (`--only slack,electrical`). Transition stays open. The project's own clock targets are missed: register skew
 131.1 ps against 47 ps, latest sink 625.4 ps against 500 ps at SS. B0's ECO
 has been repaired on run 016's database but not yet routed, so B0 is not
 signed off, and no release has been made. Every miss is listed
@@ -64,8 +64,8 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met | run 015, 21b6249 |
-| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | `func` -8.1 ps at SS on 2 of 64,752 endpoints (SRAM to SRAM, `u_pool_bank1` to `u_pool_bank0`), +87.4 ps at TT; `shift` met (run 015: -14.6 ps on 23 endpoints) | run 016 sign-off, 562c989 (final stage fdcc0fd) |
-| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +1.9 ps FF; macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, 562c989 |
+| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS (final stage of 6ffdd73); the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 of 64,752 SRAM-to-SRAM endpoints before DR31's fix; `shift` met | run 016, `signoff run --only slack,electrical` at 6ffdd73; full sign-off 562c989 |
+| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +1.9 ps FF (same on both final stages); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016, 6ffdd73 and 562c989 |
 | Transition | 100 ps on every pin | 36 data pins over at SS in each mode (worst 151.3 ps), 3 at TT and FF, no clock pin (run 015: 78, 6 of them clock pins) | run 016 sign-off, 562c989 |
 | Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 196,208 after synthesis; size check passes at 179,353 with buffers and ties aside | run 015 sign-off, 8484e9d |
 | Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), 53.04% at the floorplan | run 015, 21b6249 |
@@ -88,7 +88,7 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 6ffdd73 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | not passed on run 016: SIGNOFF OPEN: slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores) | run 016 sign-off, 562c989 (final stage fdcc0fd) |
+| Full sign-off in both modes | SIGNOFF PASS | not passed. Full run on the final stage of fdcc0fd: SIGNOFF OPEN, slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores). On the final stage of 6ffdd73 slack passes and electrical stays open (36 pins); the other checks were not run again | run 016, 562c989 and 6ffdd73 |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014 (LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes); not built from runs 015 or 016; B0 views not built | run 014 database, c30c92e |
 | B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | repair on run 016's final database (`make eco-repair`, fdcc0fd): 83 hold buffers, 2,851 transition buffers, 260 resized (3,194 cells, 1.4% of A0), hold met at SS and FF in both modes, 26 data pins over 75 ps, setup -40.1 ps at SS before routing; route not completed (out-of-memory handler beside A0's sign-off, twice); not signed off | run 016, fdcc0fd |
 | CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
@@ -121,19 +121,14 @@ Closed, with the figures from the runs and commits in the table above:
   static drop, the clock pins and port registers, macros, the constraint
   checks and routing: sign-off's verdict is SIGNOFF OPEN, with only slack
   and electrical open.
+- Setup and hold in both modes at every corner on run 016's final stage of
+  6ffdd73, by sign-off's slack check: +10.2 ps of setup at SS and +1.9 ps
+  of hold at FF, after DR31 (SRAM clock pins without setup uncertainty in
+  the flow) was fixed.
 - CI stops the flow at global placement, under 60 minutes (section 4).
 
 Open (each stands in signoff/pending or below):
 
-- Setup at SS in `func`: -8.1 ps on 2 of 64,752 endpoints on run 016, an
-  SRAM-to-SRAM path in the prefix decoder (bank 1's `rd_out[20]` to bank
-  0's `addr_in[10]`). The final stage's swap session read +10.1 ps on the
-  close stage's extraction and did not see this path under its 10 ps
-  margin, because flow.sdc's hold-only uncertainty on the SRAM clock pins
-  replaced the clock's setup uncertainty there (DR31, fixed in flow.sdc and
-  in the swap session). A full reroute in the
-  closing stage had cost 39 ps (+10.0 to -29.2 ps), which the swaps took
-  back.
 - Transition: 36 data pins over 100 ps at SS on run 016, no clock pin.
   Their drivers are LVT flip-flops or cells that are SLVT already, and
   three pins (151 and 130 ps) sit on long wires; each needs a larger driver
@@ -147,9 +142,10 @@ Open (each stands in signoff/pending or below):
   outside make, but 116.1 ps and 608.1 ps through `make cts`, with lane 1's
   and replay's gated trees late (runs/017, section 6). The cause is not
   traced and run 017 is not routed.
-- Run 016's final stage with DR31's fix (6ffdd73): `--only slack,electrical`
-  started, not ended at this writing. The full sign-off figures above are
-  those of the final stage of fdcc0fd.
+- The full sign-off (SIGNOFF OPEN) ran on the final stage of fdcc0fd. The
+  final stage of 6ffdd73, whose slack passes, has had only its slack and
+  electrical checks run; the rest of a full sign-off on it, with
+  `--record`, has not run.
 - B0: B0's repair on run 016's final database (`make eco-repair`, files
   of fdcc0fd, 2,057 s): 64 and 19 hold buffers in shift and func, 2,851
   transition buffers on 1,989 nets and 260 cells resized (3,194 cells, 1.4%
