@@ -16,12 +16,18 @@ its budgets in the Buddleia-WLD specification.
 
 Every figure names the run that made it. The outline, pins, M7 bands and
 supply pins are those of run 015, whose synthesis, floorplan and scan stages
-were built from the RTL and flow scripts of commit 48c9743. Run 015 is not yet
-routed, so the insertion delays, power, sign-off drop and hand-off views given
-here are those of run 014 (RTL of 1da7a63, route stage of 313c68f), the latest
-routed run. They will be replaced by run 015's figures once it is routed and
-signed off. The block is not yet signed off, and every open check is listed in
-``signoff/pending``.
+were built from the RTL and flow scripts of commit 48c9743; run 016 keeps
+run 015's placement, and so its outline, pins, bands and supply pins. The
+insertion delays and views tabled below are still those of run 014 (RTL of
+1da7a63, route stage of 313c68f) and have not been read again from run 016.
+``make handoff`` has written A0's views from run 016's final database (final
+stage of 6ffdd73): LEF, SPEF, netlist, GDS, the SDC of each mode and one
+Liberty view each for SS, TT and FF, each corner in a session of its own;
+its abstract check passes (M7 open over the five bands, 11 M9 straps for
+each of VDD and VSS). Run 016's sign-off figures are in the README: setup
+and hold pass at every corner on that database, and 36 data pins over 100
+ps of transition keep it from sign-off. B0 views have not been built from
+run 016. Every open check is listed in ``signoff/pending``.
 
 
 1  Outline

@@ -89,7 +89,7 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 6ffdd73 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
 | Full sign-off in both modes | SIGNOFF PASS | not passed. Full run on the final stage of fdcc0fd: SIGNOFF OPEN, slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores). On the final stage of 6ffdd73 slack passes and electrical stays open (36 pins); the other checks were not run again | run 016, 562c989 and 6ffdd73 |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 written from run 014 (LEF open over the M7 bands only, Liberty without driving cells, SDC for both modes); not built from runs 015 or 016; B0 views not built | run 014 database, c30c92e |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 built from run 016's final database (`make handoff`, about 24 min): LEF open over the five M7 bands (abstract check passes), SPEF, netlist, GDS, SDC of both modes, Liberty at SS, TT and FF, one session each; B0 views not built | run 016, final stage of 6ffdd73 |
 | B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | repair on run 016's final database (`make eco-repair`, fdcc0fd): 83 hold buffers, 2,851 transition buffers, 260 resized (3,194 cells, 1.4% of A0), hold met at SS and FF in both modes, 26 data pins over 75 ps, setup -40.1 ps at SS before routing; route not completed (out-of-memory handler beside A0's sign-off, twice); not signed off | run 016, fdcc0fd |
 | CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
 
@@ -156,7 +156,8 @@ Open (each stands in signoff/pending or below):
   by the out-of-memory handler beside A0's sign-off: once in its first
   attempt, and once in the route from guides that followed a DRT-1231 stop
   at `u_color_cache.pending_value[450]`'s SE pin in the second. No B0 route, sign-off or views, and no release.
-- Hand-off views of run 016 were not built.
+- B0's hand-off views were not built; A0's were built from run 016 but
+  doc/integration.rst still tables run 014's insertion delays.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
