@@ -84,10 +84,13 @@ close: route
 	        env STEP=route \$${ROUTE_LOCK:+flock \$$ROUTE_LOCK} $(OPENROAD_ROUTE) flow/close.tcl"
 
 # Vt swaps for setup and transition on the close stage's extraction, which
-# change no wire, then fill, views and GDS.
+# change no wire; then the last data pins over the transition limit (faster
+# flip-flops, buffers for far loads, and a detailed route of the changed
+# nets); then fill, views and GDS.
 final: close
-	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/vt_swap.tcl flow/swap.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/close/key -- \
-	    bash -c "$(OPENROAD) flow/swap.tcl && $(OPENROAD) flow/final.tcl"
+	@$(STAGE) $(FLOW_BUILD)/final flow/settings.tcl flow/settings_backend.tcl flow/vt_swap.tcl flow/swap.tcl flow/slew.tcl flow/final.tcl flow/stream.py flow/timing.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/close/key -- \
+	    bash -c "$(OPENROAD) flow/swap.tcl && env STEP=repair $(OPENROAD) flow/slew.tcl && \
+	        env STEP=route $(OPENROAD_ROUTE) flow/slew.tcl && $(OPENROAD) flow/final.tcl"
 
 
 # ----------------------------------------------------------------------------

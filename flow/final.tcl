@@ -9,8 +9,9 @@ set out $build/final
 file mkdir $out
 
 # flow/swap.tcl has given setup and transition paths faster Vt on the close
-# stage's database, in the session before this one.
-read_db $out/${design}_swapped.odb
+# stage's database, and flow/slew.tcl has mended the last data pins over the
+# transition limit and routed them, in the sessions before this one.
+read_db $out/${design}_slew.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
