@@ -436,6 +436,15 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | nets of the cells it swapped (69 nets  |          |                                    |                                        |
 |       | after 26 swaps).                       |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR33  | Transition after the swaps. The swap   | medium   | The final stage's transition       | Run 016 (91d1699): 22 flip-flops one   |
+|       | session keeps flip-flops on their Vt,  |          | session swaps the flip-flops that  | Vt faster, 10 buffers, 20 nets routed  |
+|       | and of run 016's 36 data pins over 100 |          | drive a pin over 95 ps (a scan     | again with no violation; data pins     |
+|       | ps, 30 lay on the nets of six LVT scan |          | flip-flop's Vt twin has the same   | over 100 ps 36 -> 0 on the flow's      |
+|       | flip-flops; the other six were long    |          | footprint and pins) and buffers    | extraction, setup +10.1 ps, hold +0.6  |
+|       | wires of SLVT drivers (up to 151 ps)   |          | the far loads of nets still over   | ps at FF.                              |
+|       | and one input port's net, which no     |          | 97 ps, then routes them            |                                        |
+|       | swap can speed.                        |          | (flow/slew.tcl). Built.            |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
@@ -443,4 +452,5 @@ and DR25 from the specification's list of unchecked records. DR26 to DR28
 were found in run 015's sign-off and run 016's global route, and DR29 in a
 trace of run 016's clock tree, register by register. DR30 was found in
 run 016's closing stage, DR31 in run 016's sign-off, by reading its one
-failing path in the flow's timing, and DR32 in run 016's final stage.
+failing path in the flow's timing, DR32 in run 016's final stage, and DR33
+in the transition report of run 016's sign-off.

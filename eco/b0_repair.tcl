@@ -190,16 +190,25 @@ if {$step eq "func"} {
     }
     global_route -start_incremental
     set statuses {}
+    set moving {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $a0_placement $name] || [lindex [dict get $a0_placement $name] 0] ne [[$inst getMaster] getName]} {
             $inst setLocation {*}[$inst getLocation]
+            lappend moving $name
             continue
         }
         set status [$inst getPlacementStatus]
         if {$status ne "PLACED"} continue
         dict set statuses $name $status
         $inst setPlacementStatus LOCKED
+    }
+    # A site of padding each side keeps a new or resized cell off the pins
+    # of its A0 neighbours: the routes of run 016 stopped with DRT-1231 on
+    # pins whose access a new neighbour took, and the final stage's 10
+    # padded buffers routed without it (flow/slew.tcl).
+    if {[llength $moving]} {
+        set_placement_padding -instances [get_cells $moving] -left 1 -right 1
     }
     detailed_placement
     dict for {name status} $statuses {

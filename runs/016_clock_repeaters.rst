@@ -253,6 +253,44 @@ removed. The transition pins are those of section 4. Only these two checks
 were run on this database. The picture runs/016_routed.png shows M3 to M7 of
 this stage's GDS (``flow/routed_image.py``).
 
+3c  Transition repair and the third final stage
+==============================================================================
+
+Of the 36 data pins over 100 ps that sign-off read on the second final
+stage (section 4), 30 lay on the nets of six LVT scan flip-flops (their QN
+pins and the scan and logic inputs that they drive, up to 109.4 ps), which
+the swap session leaves on their Vt (DR33). The other six were the two
+loads of a 155 um net of a ``BUFx12f`` (151 ps), three 67 to 74 um nets of
+SLVT drivers, and the buffer behind input ``m_axi_rdata[60]``. The final
+stage now runs a session between the swaps and fill (``flow/slew.tcl``):
+each flip-flop that drives a data pin over 95 ps goes one Vt faster (same
+footprint and pins), and each net still over 97 ps gets a
+``BUFx6f_ASAP7_75t_SL`` half way to its loads beyond 15 um of the driver
+(beside the port for an input). Only the new cells are legalized, inside
+an incremental global route opened after the swaps (DR32), with a site of
+padding each side, and only the changed nets are routed again. A second
+session routes them, extracts the routed database and reads its figures.
+The stage ran the files of 91d1699 (run 016's branch; a752adb on main),
+swaps included, in 4,626 s:
+
+====================  ========  ========  ========  ===========  ==========  ==========
+Moment                Setup     Failing   Hold SS   Hold FF      Data pins   Data pins
+                                                                 over 100    over 95
+====================  ========  ========  ========  ===========  ==========  ==========
+after the swaps       +10.1     0         +5.9      +1.9         36          123
+flip-flop swaps       +10.1     0         +5.9      +0.6         6           32
+buffers (estimated)   +10.1     0         +5.9      +0.6         0           4
+routed, extracted     +10.1     0         +5.9      +0.6         0           4
+====================  ========  ========  ========  ===========  ==========  ==========
+
+Twenty-two flip-flops went from LVT to SLVT, none was put back for hold,
+and 10 buffers went in (``final/slew_changes.txt`` lists each). The
+incremental global route took no wire off any other net: 20 nets were
+routed, by four passes of the detailed router on 12 threads (31 minutes,
+223 violations after the first pass, 4 after the third, 0 after the
+fourth), with no antenna; 1,755,439 um of wire and 2,514,049 vias. The
+flip-flop swaps cost 1.3 ps of FF hold; +0.6 ps is the margin left.
+
 4  Sign-off of run 016
 ==============================================================================
 
