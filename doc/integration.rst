@@ -18,16 +18,15 @@ Every figure names the run that made it. The outline, pins, M7 bands and
 supply pins are those of run 015, whose synthesis, floorplan and scan stages
 were built from the RTL and flow scripts of commit 48c9743; run 016 keeps
 run 015's placement, and so its outline, pins, bands and supply pins. The
-insertion delays and views tabled below are still those of run 014 (RTL of
-1da7a63, route stage of 313c68f) and have not been read again from run 016.
-``make handoff`` has written A0's views from run 016's final database (final
-stage of 6ffdd73): LEF, SPEF, netlist, GDS, the SDC of each mode and one
-Liberty view each for SS, TT and FF, each corner in a session of its own;
-its abstract check passes (M7 open over the five bands, 11 M9 straps for
-each of VDD and VSS). Run 016's sign-off figures are in the README: setup
-and hold pass at every corner on that database, and 36 data pins over 100
-ps of transition keep it from sign-off. B0 views have not been built from
-run 016. Every open check is listed in ``signoff/pending``.
+insertion delays of section 7 are read from the Liberty views of run 016's
+final database (final stage of 91d1699, with the transition repair of
+flow/slew.tcl); other figures that name run 014 have not been read again.
+``make handoff`` has written A0's views from that database: LEF, SPEF,
+netlist, GDS, the SDC of each mode and one Liberty view each for SS, TT and
+FF, each corner in a session of its own; its abstract check passes (M7 open
+over the five bands, 11 M9 straps for each of VDD and VSS). Run 016's
+sign-off figures are in the README. B0 views have not been built from run
+016. Every open check is listed in ``signoff/pending``.
 
 
 1  Outline
@@ -259,20 +258,27 @@ level, and ``hclk`` has its own small tree in the south. The SRAM clock pins
 are clocked a little ahead of the registers beside them, which is set inside
 the block and asks nothing of the top.
 
-The Liberty views that ``make handoff`` writes from run 014's final database
-give the clock-tree paths below, in ps, for a rising edge at the pin. Run
-015's views will replace them.
+The Liberty views that ``make handoff`` writes from run 016's final database
+(final stage of 91d1699) give the clock-tree paths below, in ps, for a
+rising edge at the pin.
 
 ========  ======  ===================  ===================
 Clock     Corner  Earliest sink (ps)   Latest sink (ps)
 ========  ======  ===================  ===================
-``clk``   SS      366.0                543.0
-``clk``   TT      275.2                433.6
-``clk``   FF      221.9                370.2
-``hclk``  SS      465.6                484.4
-``hclk``  TT      350.2                365.3
-``hclk``  FF      284.9                297.7
+``clk``   SS      425.2                586.0
+``clk``   TT      320.0                445.1
+``clk``   FF      259.6                364.2
+``hclk``  SS      449.7                473.3
+``hclk``  TT      338.0                357.0
+``hclk``  FF      274.9                292.0
 ========  ======  ===================  ===================
+
+Run 014's views read 366.0 to 543.0 ps for ``clk`` at SS: run 016's tree
+has two repeaters on the root net and later leaves behind its long-wire
+repeaters (runs/016). On run 016's final layout the project's layout check
+reads the ``clk`` registers between 455.9 and 586.9 ps at SS (131.1 ps of
+skew) and the latest sink at 625.4 ps against its targets of 47 ps and
+500 ps; at FF 82.5 ps and 382.4 ps.
 
 These paths start from an ideal edge at the pin and carry no derate
 (section 8). The views first written for run 014 counted a
@@ -286,7 +292,9 @@ Registers on port paths are meant to lie within 5% of the period of the mean
 clock arrival (47 ps for ``clk``, 125 ps for ``hclk``), so that one insertion
 delay per clock stands for every port. In run 014 the ``clk`` port registers
 spread 106.2 ps at SS, 88.4 ps at TT and 77.7 ps at FF (91 of 1,253 over the
-bound at SS), so the sign-off's clocks check is open. The Liberty views time
+bound at SS), and the sign-off's clocks check failed; on run 015 they lay
+within 34.9 ps at SS, and the clocks check passed on runs 015 and 016
+(sign-off of run 016 at 562c989). The Liberty views time
 each port against the clock arrival at its own register, so the spread shows
 in their arcs. Only the budgets of section 6 assume the narrower spread.
 
