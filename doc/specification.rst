@@ -1759,6 +1759,30 @@ Two buffers on every net over the limit and one on every hold endpoint give
 at most 3,975 instances, 1.7% of A0. The 26 clock pins lie behind the long
 clock wires that run 016's tree removes, since B0 may not change the tree.
 
+Run 016's final layout (final stage of 91d1699) is the A0 that B0 starts
+from. It holds 228,116 cells, so 4% allows 9,124 touched instances. The
+table below gives its misses at the B0 margins (``eco/survey.tcl`` on the
+SS parasitics of its sign-off).
+
+=======================================  ==============  ==============
+Miss at the B0 margins, run 016          ``func``        ``shift``
+=======================================  ==============  ==============
+Data pins over 75 ps                     7,441           7,441
+Data nets over 75 ps                     1,985           1,985
+Their drivers: logic, flip-flop, port    1,504, 472, 9   1,504, 472, 9
+Worst data transition                    96.4 ps         96.4 ps
+Clock pins over 75 ps                    0               0
+Hold endpoints short at SS               0               0
+Hold endpoints short at FF               65              65
+Worst hold at FF                         -4.4 ps         -4.4 ps
+=======================================  ==============  ==============
+
+Of the 65 hold endpoints at FF, 58 are scan inputs and 7 data inputs of
+flip-flops. Two buffers on every net over the limit and one on every hold
+endpoint in each mode give at most 2 x 1,985 + 2 x 65 = 4,100 instances,
+1.8% of A0, so the fix fits in the share. Run 016's tree has no clock pin
+over 75 ps, so the frozen tree meets B0's limit as it stands.
+
 15.4  Sign-off
 ------------------------------------------------------------------------------
 
