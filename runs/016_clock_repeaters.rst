@@ -358,6 +358,45 @@ read 151 ps and ``place92713/A`` 130 ps at every corner, which points to
 long wires rather than weak drivers. Each needs a larger driver or a
 buffer, and so a route.
 
+4b  Sign-off of the third final stage
+==============================================================================
+
+``signoff run signoff/buddleia_wld.toml -D flow=build/flow_016 --record``
+(signoff 1.6d, 14 cores, folder s11_so016) ran from main at 3b27a38, which
+removed the pending row of electrical, on the final stage of 91d1699.
+Results as they came, 7,472 s in:
+
+============  ========  ==================================================
+Check         Result    Figures
+============  ========  ==================================================
+size          pass      179,353 of 380,000 cells
+bench         pass      16 of 16
+structure     pass
+design        pass      14 of 14
+coverage      pass
+equiv         pass      final netlist equal to the synthesized one
+placement     pass
+mutants       pass      survivor 24, as before
+gatesim       pass      24 of 24
+lvs           pass
+drc           pass      96,850 markers in 17 rules that stock blocks break
+grid          pass
+rtl           pass      7 of 7
+power         pass
+crossings     pass      11 of 11
+ir            pass
+electrical    pass      13 of 13; worst data pin 96.4 ps at SS
+                        (``place89124/A``), 90.1 ps at TT, 91.6 ps at FF
+parasitics    pass
+slack         pass      45 of 45; ``func`` setup +10.2 ps SS, +107.2 TT,
+                        +149.1 FF; hold +5.9 SS, +6.5 TT, +0.6 FF; the
+                        same hold in ``shift``, setup +1,089.0 ps at SS
+corners       pass
+============  ========  ==================================================
+
+Routing, clocks, macros, sdc, exceptions, constrained and goals were still
+running at that point (the routing check reads the die tile by tile).
+
 4a  B0 on run 016
 ==============================================================================
 
@@ -381,11 +420,31 @@ pass, took every signal wire off as the script now does, and was ended by
 the handler again during pin access of the route from guides. The detailed
 router and sign-off's routing check cannot share this machine.
 
+On the third final stage (91d1699), ``make eco-repair`` (1,691 s, beside
+A0's sign-off) padded each new or resized cell by a site each side and
+added 64 hold buffers in shift, 2,822 transition buffers on 1,977 nets and
+19 hold buffers in func, and resized 259 cells (3,164 cells, 1.4% of
+228,116):
+
+::
+
+    b0_repair: shift  extracted   hold_slow    0.0 ps     0  hold_fast   -4.4 ps    65  setup_slow    0.0 ps     0  transition_pins   7441
+    b0_repair: func   transition  hold_slow  -13.3 ps     2  hold_fast  -19.9 ps    19  setup_slow  -40.1 ps    11  transition_pins     22
+    b0_repair: func   legalized   hold_slow    0.0 ps     0  hold_fast    0.0 ps     1  setup_slow  -40.1 ps    11  transition_pins     22
+
+Its route (``make eco``, from the incremental route this time) was at 30%
+of the router's first pass with 6,407 violations when the out-of-memory
+handler ended it, as the routing check's tile sessions started beside it.
+
 5  Not run or open
 ==============================================================================
 
 - ``make check-layout`` on the final layout (files of fdcc0fd): SLVT 0.5%
   (1,182 of 228,106 cells), hold buffers 1.28%, M7 bands pass; register
   skew 131.1 ps at SS and 82.5 ps at FF against 47 ps, latest sink 625.4
-  ps at SS against 500 ps (382.4 ps at FF passes).
+  ps at SS against 500 ps (382.4 ps at FF passes). On the third final
+  stage (91d1699): SLVT 0.5% (1,239 of 228,116), hold buffers 1.28%, M7
+  bands pass, and the same clock figures; scan shift passes through all 17
+  chains.
+- B0 is not routed, signed off or written out as views.
 - The register skew of run 016's tree and its latest sink, as above.

@@ -36,6 +36,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 016   a03c24e   tree, GR       226,583  -0.009    -0.055    -0.002     0         \-   \-             016
 016c  6648e70   close          228,106  -0.029    -0.166    +0.002     0         0    \-             016
 016f  fdcc0fd   final, GDS     228,106  -0.008    -0.013    +0.002     0         0    32,082         016
+016s  91d1699   final, GDS     228,116  +0.010    0.000     +0.001     0         0    32,083         016
 017   731bbbf   tree           227,307  -0.009    -0.051    -0.003     \-        \-   \-             017
 017m  13b1dc2   tree           227,670  +0.000    0.000     -0.003     \-        \-   \-             017
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
@@ -85,6 +86,9 @@ Row 016c is its closing stage, routed from guides, with the stage's own
 figures on its extraction (hold at FF).
 Row 016f is its final stage with the Vt swaps, as signed off at 562c989
 (setup at SS, hold the worst corner, DRC beyond a stock block's).
+Row 016s is its third final stage, with the transition repair of
+flow/slew.tcl, as read by the sign-off of 3b27a38 (setup at SS, hold the
+worst corner, DRC beyond a stock block's; runs/016, section 4b).
 Run 017 rebuilds run 016's clock tree on its placement with far leaf
 buffers moved and the leaves balanced after the repeaters. Its slack is that
 of the clock stage trial outside make, and it was not routed (runs/017).

@@ -29,24 +29,21 @@ utilization, aspect 1.5). Run 016 is the latest full layout: run 015's
 placement with a clock tree that has repeaters on long clock wires, routed
 with no violation, closed on extracted wires, routed again from its guides,
 and finished by a final stage that swaps Vt for setup and transition
-without touching a wire. Its sign-off (562c989, final stage of fdcc0fd)
-passes DRC, LVS, hold in both modes at every corner, shift setup,
-equivalence, the rtl match, gate-level simulation, crossings, the grid and
-power, and leaves two checks open: `func` setup misses by 8.1 ps at SS on 2
-of 64,752 endpoints (an SRAM-to-SRAM path in the prefix decoder), and 36
-data pins lie over 100 ps of transition at SS (3 at TT and FF, worst 151.3
-ps). The static drop (ir), the clock pins and port registers (clocks), macros,
-the constraint checks and the routing check pass on it too, and its verdict
-is SIGNOFF OPEN with slack and electrical open. The failing path was 28 ps short in the flow's own timing,
-where SRAM clock pins had lost their setup uncertainty (DR31); the final
-stage has run again with that fixed (6ffdd73), and on it sign-off's slack
-check passes in both modes at every corner: setup +10.2 ps at SS, hold +1.9
-ps at FF (`--only slack,electrical`). Transition stays open. The project's own clock targets are missed: register skew
-131.1 ps against 47 ps, latest sink 625.4 ps against 500 ps at SS. B0's ECO
-has been repaired on run 016's database but not yet routed, so B0 is not
-signed off, and no release has been made. Every miss is listed
-below and in signoff/pending. Each figure names the run and commit that
-made it.
+without touching a wire and then mends the last data pins over 100 ps
+(22 flip-flops one Vt faster, 10 buffers, 20 nets routed again with no
+violation). The full sign-off of that final stage (files of 91d1699,
+`--record` from main at 3b27a38, 14 cores) had passed 23 checks when this
+was written, slack and electrical among them: setup +10.2 ps at SS and
+hold +0.6 ps at FF in both modes, no pin over 100 ps of transition (worst
+96.4 ps), DRC, LVS, the static drop, power, equivalence, the rtl match and
+gate-level simulation. Its routing, clocks, macros and constraint checks
+were still running, so it has no verdict yet (section 2). The project's own
+clock targets are missed: register skew 131.1 ps against 47 ps, latest
+sink 625.4 ps against 500 ps at SS. B0's ECO has been repaired on this
+final database but not yet routed: its route was ended by the
+out-of-memory handler beside the sign-off, so B0 is not signed off, and no
+release has been made. Every miss is listed below and in signoff/pending.
+Each figure names the run and commit that made it.
 
 ## 1. Targets and measured results
 
@@ -59,19 +56,22 @@ macros and constraint checks run again at de15c8a. Run 016 takes run 015's
 placement through the clock stage of e499778, the route stage of a03c24e
 and the closing stage of a6bb490 (its route session of 6648e70), and
 its final stage with Vt swaps ran the files of fdcc0fd, signed off at
-562c989 (signoff 1.6d, 7 cores), and again those of 6ffdd73 (DR31).
+562c989 (signoff 1.6d, 7 cores), again those of 6ffdd73 (DR31), and a
+third time those of 91d1699 (run 016's branch; a752adb on main), with the
+transition repair of flow/slew.tcl (DR33), whose full sign-off ran from
+main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met | run 015, 21b6249 |
-| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS (final stage of 6ffdd73); the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 of 64,752 SRAM-to-SRAM endpoints before DR31's fix; `shift` met | run 016, `signoff run --only slack,electrical` at 6ffdd73; full sign-off 562c989 |
-| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +1.9 ps FF (same on both final stages); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016, 6ffdd73 and 562c989 |
-| Transition | 100 ps on every pin | 36 data pins over at SS in each mode (worst 151.3 ps), 3 at TT and FF, no clock pin (run 015: 78, 6 of them clock pins) | run 016 sign-off, 562c989 |
+| Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
+| Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
+| Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 196,208 after synthesis; size check passes at 179,353 with buffers and ties aside | run 015 sign-off, 8484e9d |
 | Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), 53.04% at the floorplan | run 015, 21b6249 |
-| SLVT share | at most 28% of cells | 0.5% (1,182 of 228,106) | run 016 final, `make check-layout`, fdcc0fd |
-| Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, fdcc0fd |
-| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, fdcc0fd |
+| SLVT share | at most 28% of cells | 0.5% (1,239 of 228,116) | run 016 final, `make check-layout`, 91d1699 |
+| Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
+| Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, 91d1699 |
 | Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 57.0 ps at TT, port registers within 34.9 ps at SS (0 of 1,253 over 46.85 ps) | run 015 sign-off clocks, de15c8a |
 | Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016) | runs 015 (f17f8e1), 016 (a03c24e) |
 | Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna: run 015 1,760,034 um; run 016 (closing route from guides) 1,755,543 um, 2,513,958 vias | runs 015, 016 (6648e70) |
@@ -86,11 +86,11 @@ its final stage with Vt swaps ran the files of fdcc0fd, signed off at
 | Coverage | 90% of lines and branches | 99.6% and 98.9% | sign-off, 8484e9d |
 | Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 8484e9d |
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
-| Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 6ffdd73 |
+| Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 91d1699 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | not passed. Full run on the final stage of fdcc0fd: SIGNOFF OPEN, slack (-8.1 ps, 2 endpoints) and electrical (36 pins) open, every other check passes, routing, ir, clocks, DRC and LVS among them (4 h 8 min on 7 cores). On the final stage of 6ffdd73 slack passes and electrical stays open (36 pins); the other checks were not run again | run 016, 562c989 and 6ffdd73 |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 built from run 016's final database (`make handoff`, about 24 min): LEF open over the five M7 bands (abstract check passes), SPEF, netlist, GDS, SDC of both modes, Liberty at SS, TT and FF, one session each; B0 views not built | run 016, final stage of 6ffdd73 |
-| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | repair on run 016's final database (`make eco-repair`, fdcc0fd): 83 hold buffers, 2,851 transition buffers, 260 resized (3,194 cells, 1.4% of A0), hold met at SS and FF in both modes, 26 data pins over 75 ps, setup -40.1 ps at SS before routing; route not completed (out-of-memory handler beside A0's sign-off, twice); not signed off | run 016, fdcc0fd |
+| Full sign-off in both modes | SIGNOFF PASS | no verdict yet: on the final stage of 91d1699, 23 checks had passed (slack, electrical, ir, drc, lvs, power, equiv, rtl, gatesim among them) and routing, clocks, macros, sdc, exceptions, constrained and goals were still running. Earlier: SIGNOFF OPEN on the final stage of fdcc0fd (slack -8.1 ps, 36 pins) | run 016, 3b27a38; 562c989 |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 built from run 016's final database (`make handoff`, about 20 min): LEF open over the five M7 bands (abstract check passes), SPEF, netlist, GDS, SDC of both modes, Liberty at SS, TT and FF, one session each; B0 views not built | run 016, final stage of 91d1699 |
+| B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | A0 at the B0 margins: 1,985 data nets over 75 ps, no clock pin, 65 hold endpoints short at FF (specification 15.3). Repair on run 016's final database (`make eco-repair`, 91d1699): 83 hold buffers, 2,822 transition buffers on 1,977 nets, 259 resized (3,164 cells, 1.4% of A0), 22 data pins over 75 ps, setup -40.1 ps at SS on 11 endpoints before routing; route ended by the out-of-memory handler beside A0's sign-off (third time); not signed off | run 016, 91d1699 |
 | CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
 
 ## 2. What is closed and what is open
@@ -119,20 +119,20 @@ Closed, with the figures from the runs and commits in the table above:
   hold in both modes at every corner, shift setup, equivalence, the rtl
   match, structure, crossings, corners, parasitics, the grid, power, the
   static drop, the clock pins and port registers, macros, the constraint
-  checks and routing: sign-off's verdict is SIGNOFF OPEN, with only slack
-  and electrical open.
-- Setup and hold in both modes at every corner on run 016's final stage of
-  6ffdd73, by sign-off's slack check: +10.2 ps of setup at SS and +1.9 ps
-  of hold at FF, after DR31 (SRAM clock pins without setup uncertainty in
-  the flow) was fixed.
+  checks and routing on the final stage of fdcc0fd (562c989): sign-off's
+  verdict there was SIGNOFF OPEN, with only slack and electrical open.
+- Setup, hold and transition in both modes at every corner on run 016's
+  final stage of 91d1699, by sign-off's slack and electrical checks: +10.2
+  ps of setup at SS, +0.6 ps of hold at FF, no pin over 100 ps (worst 96.4
+  ps), after DR31 (SRAM clock pins without setup uncertainty in the flow)
+  and DR33 (flip-flops left on their Vt, long wires) were fixed. DRC, LVS,
+  the static drop, power, equivalence, the rtl match and gate-level
+  simulation pass on the same run of the sign-off.
+- A0's hand-off views from that final database, with the abstract check.
 - CI stops the flow at global placement, under 60 minutes (section 4).
 
 Open (each stands in signoff/pending or below):
 
-- Transition: 36 data pins over 100 ps at SS on run 016, no clock pin.
-  Their drivers are LVT flip-flops or cells that are SLVT already, and
-  three pins (151 and 130 ps) sit on long wires; each needs a larger driver
-  or a buffer, and so a route.
 - Clock skew and insertion against the project's 47 and 500 ps: 131.1 and
   625.4 ps at SS on run 016 (82.5 and 382.4 ps at FF). Run 015's tree read
   59.7 and 537.5 ps but left 6 clock pins over 100 ps; run 016's repeaters
@@ -142,22 +142,24 @@ Open (each stands in signoff/pending or below):
   outside make, but 116.1 ps and 608.1 ps through `make cts`, with lane 1's
   and replay's gated trees late (runs/017, section 6). The cause is not
   traced and run 017 is not routed.
-- The full sign-off (SIGNOFF OPEN) ran on the final stage of fdcc0fd. The
-  final stage of 6ffdd73, whose slack passes, has had only its slack and
-  electrical checks run; the rest of a full sign-off on it, with
-  `--record`, has not run.
-- B0: B0's repair on run 016's final database (`make eco-repair`, files
-  of fdcc0fd, 2,057 s): 64 and 19 hold buffers in shift and func, 2,851
-  transition buffers on 1,989 nets and 260 cells resized (3,194 cells, 1.4%
-  of A0's 228,106), hold met at SS and FF in both modes and 26 data pins
+- The full sign-off of the final stage of 91d1699 (`--record`, from main at
+  3b27a38) was still in its routing check when this was written; routing,
+  clocks, macros, sdc, exceptions, constrained and goals have no result
+  yet, and so the run has no verdict. The last verdict on record is
+  SIGNOFF OPEN on the final stage of fdcc0fd (runs/signoff.csv, 562c989).
+- B0: repaired on run 016's final database of 91d1699 (`make eco-repair`,
+  1,691 s): 64 and 19 hold buffers in shift and func, 2,822 transition
+  buffers on 1,977 nets and 259 cells resized (3,164 cells, 1.4% of A0's
+  228,116), each new or resized cell padded by a site each side; hold met
+  at SS and FF in both modes but one FF endpoint at -0.0 ps, 22 data pins
   left over 75 ps, on placement estimates for the changed nets; setup -40.1
-  ps at SS on 15 endpoints before its route, which the swap session after
-  the route is meant to take back. Its route (`make eco`) was ended twice
-  by the out-of-memory handler beside A0's sign-off: once in its first
-  attempt, and once in the route from guides that followed a DRT-1231 stop
-  at `u_color_cache.pending_value[450]`'s SE pin in the second. No B0 route, sign-off or views, and no release.
-- B0's hand-off views were not built; A0's were built from run 016 but
-  doc/integration.rst still tables run 014's insertion delays.
+  ps at SS on 11 endpoints before its route, which the swap session after
+  the route is meant to take back. Its route (`make eco`) was ended by the
+  out-of-memory handler beside A0's sign-off, as twice before: the
+  detailed router (23 GB) and sign-off's routing check (15 GB for the
+  sign-off itself and up to 11.5 GB a tile) do not fit together in 47 GB.
+  No B0 route, sign-off or views, and no release.
+- B0's hand-off views were not built.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
@@ -228,7 +230,7 @@ The make targets are listed below.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make route`, `make close`, `make final` | flow stages into build/flow/, each redone when the content of its inputs changes; `make close` is the closing ECO on the routed database; `make final` swaps Vt on its extraction for setup and transition (no wire changes), fills and streams it |
+| `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`, `make cts`, `make route`, `make close`, `make final` | flow stages into build/flow/, each redone when the content of its inputs changes; `make close` is the closing ECO on the routed database; `make final` swaps Vt on its extraction for setup and transition (no wire changes), mends the last data pins over the transition limit (faster flip-flops, buffers, a route of the changed nets), fills and streams it |
 | `make handoff` | A0's hand-off views into build/flow/handoff/: LEF, SPEF, SDC of each mode, one Liberty view for each of SS, TT and FF, with the database, netlist and GDS; B0's as well once `make eco` has run |
 | `make handoff-b0` | B0's hand-off views and touched-instance record into build/flow/handoff_b0/ |
 | `make global-place` | global placement alone, wirelength-driven, into build/flow/global_place/ (the end of the flow in CI) |
