@@ -364,7 +364,7 @@ buffer, and so a route.
 ``signoff run signoff/buddleia_wld.toml -D flow=build/flow_016 --record``
 (signoff 1.6d, 14 cores, folder s11_so016) ran from main at 3b27a38, which
 removed the pending row of electrical, on the final stage of 91d1699.
-Results as they came, 7,472 s in:
+Results as they came:
 
 ============  ========  ==================================================
 Check         Result    Figures
@@ -392,10 +392,31 @@ slack         pass      45 of 45; ``func`` setup +10.2 ps SS, +107.2 TT,
                         +149.1 FF; hold +5.9 SS, +6.5 TT, +0.6 FF; the
                         same hold in ``shift``, setup +1,089.0 ps at SS
 corners       pass
+macros        pass      23 of 23
+exceptions    pass
+constrained   pass      19 of 19
+clocks        pass      16 of 16
+sdc           pass      23 of 23
+routing       pass      6 of 6, after 13,451 s
+goals         pass      7 of 7
+verdict       pass      SIGNOFF PASS; 17 figures written to
+                        runs/signoff.csv
 ============  ========  ==================================================
 
-Routing, clocks, macros, sdc, exceptions, constrained and goals were still
-running at that point (the routing check reads the die tile by tile).
+::
+
+    PASS  routing      6 of 6 items passed, 13451 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS buddleia_wld: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures of record: setup +0.010221 ns, hold +0.000646 ns, 141.574 mW
+(69.3 mW of it the macros' stated power), 1,755,440 um of wire, 32,083.2
+um2 of cells. The B0 route was started beside this run with the
+out-of-memory handler's preference set on it, and was ended at 30% of its
+first pass when the routing check's tile sessions began (section 4a).
 
 4a  B0 on run 016
 ==============================================================================

@@ -19,31 +19,30 @@ carries configuration and status. The block is one flat ASAP7 level,
 
 ![Routed block, run 016: M3 to M7](runs/016_routed.png)
 
-The design is **not signed off**. The RTL was frozen at 1da7a63 and changed
-after the freeze in three places that run 014's sign-off called for (the
-per-bank copies of `u_window.hold_split`, the removal of registers that
-synthesis merged or folded, and the PALETTE count check of error 7). It
-synthesizes to 196,222 cells and 49,334.9 um2 with the macros, on a die of
-388.800 x 259.200 um and a core of 384.480 x 254.880 um (53.04%
-utilization, aspect 1.5). Run 016 is the latest full layout: run 015's
+Revision A0 is **signed off**: `signoff run signoff/buddleia_wld.toml`
+gave SIGNOFF PASS (28 checks passed, six not applicable) on run 016's final
+database, built from the files of 91d1699 and judged from main at 3b27a38
+with `--record` (signoff 1.6d, 14 cores, 13,451 s; runs/016, section 4b).
+Revision B0 is not signed off, and no release has been made. The RTL was
+frozen at 1da7a63 and changed after the freeze in three places that run
+014's sign-off called for (the per-bank copies of `u_window.hold_split`,
+the removal of registers that synthesis merged or folded, and the PALETTE
+count check of error 7). It synthesizes to 196,222 cells and 49,334.9 um2
+with the macros, on a die of 388.800 x 259.200 um and a core of 384.480 x
+254.880 um (53.04% utilization, aspect 1.5). Run 016 is run 015's
 placement with a clock tree that has repeaters on long clock wires, routed
-with no violation, closed on extracted wires, routed again from its guides,
-and finished by a final stage that swaps Vt for setup and transition
-without touching a wire and then mends the last data pins over 100 ps
-(22 flip-flops one Vt faster, 10 buffers, 20 nets routed again with no
-violation). The full sign-off of that final stage (files of 91d1699,
-`--record` from main at 3b27a38, 14 cores) had passed 23 checks when this
-was written, slack and electrical among them: setup +10.2 ps at SS and
-hold +0.6 ps at FF in both modes, no pin over 100 ps of transition (worst
-96.4 ps), DRC, LVS, the static drop, power, equivalence, the rtl match and
-gate-level simulation. Its routing, clocks, macros and constraint checks
-were still running, so it has no verdict yet (section 2). The project's own
-clock targets are missed: register skew 131.1 ps against 47 ps, latest
-sink 625.4 ps against 500 ps at SS. B0's ECO has been repaired on this
-final database but not yet routed: its route was ended by the
-out-of-memory handler beside the sign-off, so B0 is not signed off, and no
-release has been made. Every miss is listed below and in signoff/pending.
-Each figure names the run and commit that made it.
+with no violation, closed on extracted wires, routed again from its
+guides, and finished by a final stage that swaps Vt for setup and
+transition without touching a wire and then mends the last data pins over
+100 ps (22 flip-flops one Vt faster, 10 buffers, 20 nets routed again with
+no violation). On it setup passes by 10.2 ps at SS and hold by 0.6 ps at
+FF in both modes, no pin lies over 100 ps of transition (worst 96.4 ps),
+and DRC, LVS, the static drop, routing, the clock checks and the rest pass.
+The project's own clock targets are missed: register skew 131.1 ps against
+47 ps, latest sink 625.4 ps against 500 ps at SS. B0's ECO has been
+repaired on this final database but not yet routed. Every miss is listed
+below and in signoff/pending. Each figure names the run and commit that
+made it.
 
 ## 1. Targets and measured results
 
@@ -88,7 +87,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 91d1699 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
-| Full sign-off in both modes | SIGNOFF PASS | no verdict yet: on the final stage of 91d1699, 23 checks had passed (slack, electrical, ir, drc, lvs, power, equiv, rtl, gatesim among them) and routing, clocks, macros, sdc, exceptions, constrained and goals were still running. Earlier: SIGNOFF OPEN on the final stage of fdcc0fd (slack -8.1 ps, 36 pins) | run 016, 3b27a38; 562c989 |
+| Full sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS on A0: 28 checks passed, six not applicable, 13,451 s on 14 cores; runs/signoff.csv renewed by `--record` (setup +0.010221 ns, hold +0.000646 ns, 141.574 mW, 1,755,440 um). B0 not run | run 016, final stage of 91d1699, from main at 3b27a38 |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 built from run 016's final database (`make handoff`, about 20 min): LEF open over the five M7 bands (abstract check passes), SPEF, netlist, GDS, SDC of both modes, Liberty at SS, TT and FF, one session each; B0 views not built | run 016, final stage of 91d1699 |
 | B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | A0 at the B0 margins: 1,985 data nets over 75 ps, no clock pin, 65 hold endpoints short at FF (specification 15.3). Repair on run 016's final database (`make eco-repair`, 91d1699): 83 hold buffers, 2,822 transition buffers on 1,977 nets, 259 resized (3,164 cells, 1.4% of A0), 22 data pins over 75 ps, setup -40.1 ps at SS on 11 endpoints before routing; route ended by the out-of-memory handler beside A0's sign-off (third time); not signed off | run 016, 91d1699 |
 | CI | under 60 minutes (aim 20) | 2,021 s on 833a38b; 3,454 s on de15c8a; flow stopped at global placement | `.ci/run` |
@@ -121,13 +120,13 @@ Closed, with the figures from the runs and commits in the table above:
   static drop, the clock pins and port registers, macros, the constraint
   checks and routing on the final stage of fdcc0fd (562c989): sign-off's
   verdict there was SIGNOFF OPEN, with only slack and electrical open.
-- Setup, hold and transition in both modes at every corner on run 016's
-  final stage of 91d1699, by sign-off's slack and electrical checks: +10.2
-  ps of setup at SS, +0.6 ps of hold at FF, no pin over 100 ps (worst 96.4
-  ps), after DR31 (SRAM clock pins without setup uncertainty in the flow)
-  and DR33 (flip-flops left on their Vt, long wires) were fixed. DRC, LVS,
-  the static drop, power, equivalence, the rtl match and gate-level
-  simulation pass on the same run of the sign-off.
+- A0 sign-off: SIGNOFF PASS on run 016's final stage of 91d1699 (from
+  main at 3b27a38, `--record`): +10.2 ps of setup at SS, +0.6 ps of hold at
+  FF in both modes, no pin over 100 ps (worst 96.4 ps), after DR31 (SRAM
+  clock pins without setup uncertainty in the flow) and DR33 (flip-flops
+  left on their Vt, long wires) were fixed; DRC, LVS, routing, the static
+  drop, clocks, macros, power, equivalence, the rtl match, gate-level
+  simulation and every other check pass.
 - A0's hand-off views from that final database, with the abstract check.
 - CI stops the flow at global placement, under 60 minutes (section 4).
 
@@ -142,11 +141,11 @@ Open (each stands in signoff/pending or below):
   outside make, but 116.1 ps and 608.1 ps through `make cts`, with lane 1's
   and replay's gated trees late (runs/017, section 6). The cause is not
   traced and run 017 is not routed.
-- The full sign-off of the final stage of 91d1699 (`--record`, from main at
-  3b27a38) was still in its routing check when this was written; routing,
-  clocks, macros, sdc, exceptions, constrained and goals have no result
-  yet, and so the run has no verdict. The last verdict on record is
-  SIGNOFF OPEN on the final stage of fdcc0fd (runs/signoff.csv, 562c989).
+- One `make signoff` from a clean checkout has not been run: from
+  synthesis through both sign-offs it takes longer than one working
+  session here (A0's sign-off alone took 3 h 44 min), so A0's sign-off
+  rests on the staged build of run 016, each stage keyed by the content of
+  its inputs.
 - B0: repaired on run 016's final database of 91d1699 (`make eco-repair`,
   1,691 s): 64 and 19 hold buffers in shift and func, 2,822 transition
   buffers on 1,977 nets and 259 cells resized (3,164 cells, 1.4% of A0's
