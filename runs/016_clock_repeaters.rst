@@ -414,9 +414,10 @@ verdict       pass      SIGNOFF PASS; 17 figures written to
 
 The figures of record: setup +0.010221 ns, hold +0.000646 ns, 141.574 mW
 (69.3 mW of it the macros' stated power), 1,755,440 um of wire, 32,083.2
-um2 of cells. The B0 route was started beside this run with the
-out-of-memory handler's preference set on it, and was ended at 30% of its
-first pass when the routing check's tile sessions began (section 4a).
+um2 of cells. The B0 route was started beside this run at an
+out-of-memory score of 1000, so that the handler would end it first, and
+was ended at 30% of its first pass when the routing check's tile sessions
+began (section 4a).
 
 4a  B0 on run 016
 ==============================================================================
