@@ -157,7 +157,9 @@ Open (each stands in signoff/pending or below):
   out-of-memory handler beside A0's sign-off, as twice before: the
   detailed router (23 GB) and sign-off's routing check (15 GB for the
   sign-off itself and up to 11.5 GB a tile) do not fit together in 47 GB.
-  No B0 route, sign-off or views, and no release.
+  It was started again alone once A0's sign-off had ended, and had not
+  finished when this was written. No B0 route, sign-off or views, and no
+  release.
 - B0's hand-off views were not built.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
