@@ -413,7 +413,8 @@ Netlist, SPEF, Liberty, GDS        Own                              Own
 Hand-off views                     ``handoff``                      ``handoff_b0``
 Frozen from A0                     \-                               Outline, pins, pin order, ports,
                                                                     logic and clock tree
-State                              Run 014 routed                   Not yet run to a routed database
+State                              Run 016, SIGNOFF PASS (final     Repaired on run 016's A0 (1.4% of
+                                   stage of 91d1699, 3b27a38)       instances), not yet routed
 =================================  ===============================  =================================
 
 Each B0 mode file sources the A0 file of its mode and then
@@ -425,10 +426,10 @@ flip-flops as they are. ``make eco`` writes B0's database, DEF, netlist and
 GDS and the record of the instances it touched (``touched.txt``), and
 ``make handoff-b0`` writes B0's views of section 8 from them. As B0 has not
 been routed yet, ``make handoff-b0`` has only been run with run 014's A0
-database standing in for B0's, to try its mode files and links. The B0
-configuration cannot tighten the locked limits, so its sign-off holds B0 to
-the A0 bars, and the 10 ps and 75 ps values are held by
-``eco/b0_margins.sdc`` alone (specification, section 15.3).
+database standing in for B0's, to try its mode files and links. B0's
+sign-off reads its own limits file (``signoff/buddleia_wld_b0.limits.toml``),
+which is A0's with 75 ps of data transition and 10 ps of hold uncertainty
+on every clock in both modes (specification, section 15.4).
 
 
 10  Estimates
@@ -441,11 +442,12 @@ they are listed below.
 
 - The SRAM clock-to-output of 240 ps (218 ps plus 10%), setup of 55 ps and
   input hold of 55 ps (specification, sections 12 and 13).
-- Every slack of a path that starts or ends at a macro, among them run 014's
-  worst setup path (-40.6 ps at SS, ``u_window.hold_split`` to residual bank
-  3's macro pins).
-- The macros' 69.4 mW of run 014's 134.0 mW, of which 28 mW is assumed
-  outright, and the static drop of section 4, which that current feeds.
+- Every slack of a path that starts or ends at a macro, among them run
+  016's worst setup path at sign-off (+10.2 ps at SS, from pool bank 1's
+  read data to pool bank 0's address in the prefix decoder).
+- The macros' 69.3 mW of run 016's 141.6 mW at sign-off (run 014: 69.4 of
+  134.0 mW, of which 28 mW was assumed outright), and the static drop of
+  section 4, which that current feeds.
 
 The port arcs of the block's Liberty views do not pass through a macro,
 because every port is registered, so they do not rest on the SRAM views.
