@@ -155,8 +155,7 @@ the supply on each rail, 21 mV at the typical 0.7 V, and the grid is sized for
 18.9 mV (specification, section 12). The drop in the top's grid up to the taps
 belongs to the top's share.
 
-The measured drop is listed below. Run 015's sign-off on its routed layout will
-replace both rows.
+The measured drop is listed below.
 
 ====  ==============================  ===============  ===============  =========================
 Run   Grid                            VDD              VSS              Source
@@ -165,17 +164,21 @@ Run   Grid                            VDD              VSS              Source
       taps                            (15.071%)        (9.302%)
 015   11 straps and 77 taps of each   13.5 mV          14.4 mV          Project's own analysis
       net, over run 013's placement   (1.93%)          (2.06%)          on the placed layout
+016   The same grid                   13.8 mV          15.6 mV          Sign-off, routed layout
+                                      (1.97%)          (2.23%)          (final stage of 91d1699)
 ====  ==============================  ===============  ===============  =========================
 
 The second row is not a sign-off figure. It leaves out the clock tree, which
-run 013's placement lacks, so the routed layout may read more (run record
-"Run 015: power grid", section 5).
+run 013's placement lacks (run record "Run 015: power grid", section 5). The
+third is sign-off's static drop on run 016's routed layout, worst beside
+the color cache's bank 0 (VDD) and the previous-row memory (VSS).
 
-Run 014's sign-off gives 134.0 mW at TT (0.7 V) in ``func``, with the activity
-of the testbench's ``workload`` run, or 191 mA on each rail. The macros take
-69.4 mW of it. That includes 28 mW added on top of their Liberty power, 3 mW for
-each 256x256 or 2048x39 macro and 1 mW for each smaller one. The clock network
-takes 21.2 mW and leakage 1.9 mW. Run 015's figure will replace these.
+Run 016's sign-off gives 141.6 mW at TT (0.7 V) in ``func``, with the
+activity of the testbench's ``workload`` run, or about 202 mA on each rail.
+The macros take 69.3 mW of it. That includes 28 mW added on top of their
+Liberty power, 3 mW for each 256x256 or 2048x39 macro and 1 mW for each
+smaller one. The clock network takes 28.8 mW and leakage 2.0 mW (run 014:
+134.0, 69.4, 21.2 and 1.9 mW).
 
 
 5  Clocks and resets
