@@ -71,20 +71,20 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | SLVT share | at most 28% of cells | 0.5% (1,239 of 228,116) | run 016 final, `make check-layout`, 91d1699 |
 | Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, 91d1699 |
-| Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 57.0 ps at TT, port registers within 34.9 ps at SS (0 of 1,253 over 46.85 ps) | run 015 sign-off clocks, de15c8a |
+| Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 55.9 ps at TT (0 of 31,492 clock pins over), `clk` port registers within 30.3 ps of the mean at SS, 23.6 at TT, 21.0 at FF (0 of 1,253 over 46.85 ps) | run 016 sign-off clocks, 3b27a38 |
 | Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016) | runs 015 (f17f8e1), 016 (a03c24e) |
-| Detailed route | no router violation | 0 after the route stage and after the closing stage, no antenna: run 015 1,760,034 um; run 016 (closing route from guides) 1,755,543 um, 2,513,958 vias | runs 015, 016 (6648e70) |
-| DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,878 markers in 17 rules that stock blocks break too) | run 015 sign-off, 8484e9d |
-| LVS | every pin and port on its net | passes | run 015 sign-off, 8484e9d |
-| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 2.02% on VDD and 2.24% on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 015 sign-off ir, de15c8a |
-| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
-| `lane_pixel_cycles` | at most 2.00 | 2.00 | sign-off bench, 8484e9d |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 8484e9d |
-| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 38.1 s of simulation (`rtl_simulation_s`) on a loaded machine | sign-off bench, 8484e9d |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 015) | run 015 sign-off, 8484e9d |
-| Coverage | 90% of lines and branches | 99.6% and 98.9% | sign-off, 8484e9d |
-| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 8484e9d |
-| Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 015 sign-off, 8484e9d |
+| Detailed route | no router violation | 0 after the route stage, the closing stage and the final stage's route of 20 changed nets, no antenna; run 016 final: 1,755,439 um, 2,514,049 vias; sign-off's routing check: 0 opens of 230,146 nets, 0 shorts, 0 violations (run 015: 1,760,034 um) | run 016, 91d1699; sign-off 3b27a38 |
+| DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,850 markers in 17 rules that stock blocks break too) | run 016 sign-off, 3b27a38 |
+| LVS | every pin and port on its net | passes | run 016 sign-off, 3b27a38 |
+| Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 1.97% (13.8 mV) on VDD and 2.23% (15.6 mV) on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 016 sign-off ir, 3b27a38 |
+| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 3b27a38 |
+| `lane_pixel_cycles` | at most 2.00 | 2.00 | sign-off bench, 3b27a38 |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 3b27a38 |
+| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 45.0 s of simulation (`rtl_simulation_s`) on a loaded machine, over the 40 s aim (the check passes and notes it); 38.1 s at 8484e9d | sign-off bench, 3b27a38 |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 016) | run 016 sign-off, 3b27a38 |
+| Coverage | 90% of lines and branches | 99.6% and 98.9% | sign-off, 3b27a38 |
+| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 3b27a38 |
+| Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 016 sign-off, 3b27a38 |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 91d1699 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, RTL of run 015 (21b6249) |
 | Full sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS on A0: 28 checks passed, six not applicable, 13,451 s on 14 cores; runs/signoff.csv renewed by `--record` (setup +0.010221 ns, hold +0.000646 ns, 141.574 mW, 1,755,440 um). B0 not run | run 016, final stage of 91d1699, from main at 3b27a38 |
