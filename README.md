@@ -101,7 +101,7 @@ Closed, with the figures from the runs and commits in the table above:
   model (model/), checked pixel for pixel against Pillow's decoder on every
   case in tests/cases/ (`python3 tests/test_model.py`).
 - The self-checking testbench: every run passes on the RTL and on both
-  netlists of run 015, the three throughput figures meet their limits, and
+  netlists of run 016, the three throughput figures meet their limits, and
   coverage and both mutant bars pass. A PALETTE record whose count differs
   from the palette size is error 7, with three bench cases.
 - The size check (ceiling 380,000 at `LANES` = 4, specification sections 1
