@@ -445,6 +445,15 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | and one input port's net, which no     |          | 97 ps, then routes them            |                                        |
 |       | swap can speed.                        |          | (flow/slew.tcl). Built.            |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR34  | DRT-1231 without a new neighbour. The  | medium   | B0 legalization pads new and       | Open: the route from guides costs      |
+|       | B0 route of run 016 (final stage of    |          | resized cells by a site each side; | about 90 minutes and takes back setup  |
+|       | 91d1699) stopped in its third pass at  |          | the route falls back to the guides | margin, which eco/b0_setup.tcl must    |
+|       | ``u_color_cache.pending_value[450]``'s |          | after the first stop               | recover. The cause inside the router   |
+|       | SE pin, as on the database of 6ffdd73, |          | (eco/b0_route.tcl).                | is not traced.                         |
+|       | with no new or resized cell within 3   |          |                                    |                                        |
+|       | um of it: every such stop so far was a |          |                                    |                                        |
+|       | scan pin of an unchanged flip-flop.    |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
@@ -452,5 +461,6 @@ and DR25 from the specification's list of unchecked records. DR26 to DR28
 were found in run 015's sign-off and run 016's global route, and DR29 in a
 trace of run 016's clock tree, register by register. DR30 was found in
 run 016's closing stage, DR31 in run 016's sign-off, by reading its one
-failing path in the flow's timing, DR32 in run 016's final stage, and DR33
-in the transition report of run 016's sign-off.
+failing path in the flow's timing, DR32 in run 016's final stage, DR33
+in the transition report of run 016's sign-off, and DR34 in B0's route on
+run 016.

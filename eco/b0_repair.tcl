@@ -204,9 +204,11 @@ if {$step eq "func"} {
         $inst setPlacementStatus LOCKED
     }
     # A site of padding each side keeps a new or resized cell off the pins
-    # of its A0 neighbours: the routes of run 016 stopped with DRT-1231 on
-    # pins whose access a new neighbour took, and the final stage's 10
-    # padded buffers routed without it (flow/slew.tcl).
+    # of its A0 neighbours, as in flow/slew.tcl, whose 10 padded buffers
+    # routed without a stop. It does not prevent every DRT-1231 stop: run
+    # 016's B0 route still stopped at a scan flip-flop's SE pin with no new
+    # or resized cell within 3 um (DR34), and eco/b0_route.tcl then routes
+    # from the guides.
     if {[llength $moving]} {
         set_placement_padding -instances [get_cells $moving] -left 1 -right 1
     }

@@ -16,7 +16,8 @@ read_db $out/${design}_repaired.odb
 # Only the nets that the repair left without wires are routed anew, and the
 # router keeps the A0 wires of the others unless it finds a violation there.
 # On a routed database it can stop with DRT-1231 at a pin of a net that the
-# repair did not touch, whose access a new neighbour took. Taking the wires
+# repair did not touch: in run 016 always a scan pin (SE or SI) of an
+# unchanged flip-flop, once with no new cell within 3 um of it (DR34). Taking the wires
 # off that net alone and starting again met a new such pin each time in run
 # 016's closing stage (three attempts, 25 to 40 minutes each). After the
 # first stop every signal net therefore loses its wires and the block is

@@ -157,7 +157,10 @@ Open (each stands in signoff/pending or below):
   out-of-memory handler beside A0's sign-off, as twice before: the
   detailed router (23 GB) and sign-off's routing check (15 GB for the
   sign-off itself and up to 11.5 GB a tile) do not fit together in 47 GB.
-  It was started again alone once A0's sign-off had ended, and had not
+  Started again alone once A0's sign-off had ended, it stopped in the
+  router's third pass with DRT-1231 at the SE pin of
+  `u_color_cache.pending_value[450]`, as in the previous session, with no
+  new cell near that flip-flop (DR34), and its route from guides had not
   finished when this was written. No B0 route, sign-off or views, and no
   release.
 - B0's hand-off views were not built.
