@@ -460,12 +460,12 @@ handler ended it, as the routing check's tile sessions started beside it.
 Started again alone once the sign-off had ended (8 threads), the router
 read 18,070 violations after its first pass and 1,371 after its second,
 and stopped in its third with DRT-1231 at
-``u_color_cache.pending_value\[450\]$_DFFE_PP_/SE``, the pin of session
-10's stop on the database of 6ffdd73. No new or resized cell lies within 3
+``u_color_cache.pending_value\[450\]$_DFFE_PP_/SE``, the pin of the
+earlier stop on the database of 6ffdd73. No new or resized cell lies within 3
 um of that flip-flop, and its nets kept their wires, so the padding of the
 new cells does not reach this cause (DR34). The script then took every
-signal wire off and began the route from guides, which the end of the
-working session cut short.
+signal wire off and began the route from guides, which was stopped
+before it finished.
 
 5  Not run or open
 ==============================================================================

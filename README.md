@@ -142,8 +142,8 @@ Open (each stands in signoff/pending or below):
   and replay's gated trees late (runs/017, section 6). The cause is not
   traced and run 017 is not routed.
 - One `make signoff` from a clean checkout has not been run: from
-  synthesis through both sign-offs it takes longer than one working
-  session here (A0's sign-off alone took 3 h 44 min), so A0's sign-off
+  synthesis through both sign-offs it takes longer than one uninterrupted
+  run on this machine allows (A0's sign-off alone took 3 h 44 min), so A0's sign-off
   rests on the staged build of run 016, each stage keyed by the content of
   its inputs.
 - B0: repaired on run 016's final database of 91d1699 (`make eco-repair`,
@@ -159,7 +159,7 @@ Open (each stands in signoff/pending or below):
   sign-off itself and up to 11.5 GB a tile) do not fit together in 47 GB.
   Started again alone once A0's sign-off had ended, it stopped in the
   router's third pass with DRT-1231 at the SE pin of
-  `u_color_cache.pending_value[450]`, as in the previous session, with no
+  `u_color_cache.pending_value[450]`, as on the database of 6ffdd73, with no
   new cell near that flip-flop (DR34), and its route from guides had not
   finished when this was written. No B0 route, sign-off or views, and no
   release.
