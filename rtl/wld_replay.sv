@@ -132,6 +132,13 @@ module wld_replay
   } entry_t;
 
   typedef struct packed {
+    logic       skips;
+    logic       distant_copy;
+    logic [1:0] bank;
+    logic [7:0] word;
+  } ahead_t;
+
+  typedef struct packed {
     logic        valid;
     entry_kind_t kind;
     logic [11:0] length_minus_one;
@@ -784,6 +791,8 @@ module wld_replay
   entry_t                   queue_entry;
   entry_t                   queue_head;
   entry_t                   queue_after;
+  entry_t                   queue_third;
+  entry_t                   queue_fourth;
   logic                     queue_head_single;
   logic                     queue_pop_second;
 
@@ -826,22 +835,41 @@ module wld_replay
     end
   end
 
-  // The entry at the read pointer is kept in a register of its own, so the
-  // issue stage sees no select on the pointer.
-  assign queue_after       = queue_data[queue_read + 4'd1];
+  // The entry at the read pointer and the one behind it are kept in
+  // registers of their own, so the issue stage and the read-ahead see no
+  // select on the pointer. Each loads the pushed entry when the queue holds
+  // too few entries to supply it.
+  assign queue_third       = queue_data[queue_read + 4'd2];
+  assign queue_fourth      = queue_data[queue_read + 4'd3];
   assign queue_head_single = (queue_head.length_minus_one == '0);
 
   always_ff @(posedge unit_clock) begin
     if (queue_pop_second && queue_count >= 5'd3) begin
-      queue_head <= queue_data[queue_read + 4'd2];
+      queue_head <= queue_third;
     end else if (queue_pop_second) begin
       queue_head <= queue_entry;
     end else if (queue_pop && queue_count >= 5'd2) begin
-      queue_head <= queue_data[queue_read + 4'd1];
+      queue_head <= queue_after;
     end else if (queue_pop || queue_count == '0) begin
       queue_head <= queue_entry;
     end
   end
+
+  always_ff @(posedge unit_clock) begin
+    if (queue_pop_second && queue_count >= 5'd4) begin
+      queue_after <= queue_fourth;
+    end else if (queue_pop_second) begin
+      queue_after <= queue_entry;
+    end else if (queue_pop && queue_count >= 5'd3) begin
+      queue_after <= queue_third;
+    end else if (queue_pop || queue_count <= 5'd1) begin
+      queue_after <= queue_entry;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   queue_count >= 5'd2 |-> queue_after == queue_data[queue_read + 4'd1])
+    else $error("queue_after differs from the entry behind the head");
 
   // ==========================================================================
   // Current image
@@ -1331,8 +1359,8 @@ module wld_replay
   // the read and at most two of the head's remain, so a distance of 22 or
   // more puts the last pixel of the source word at least 6 cycles before the
   // read.
-  entry_t          ahead_entry;
-  logic            ahead_skips;
+  ahead_t          ahead;
+  ahead_t          ahead_reference;
   logic            ahead_reg_hit;
   logic            ahead_spare_hit;
   logic            ahead_possible;
@@ -1349,14 +1377,52 @@ module wld_replay
     end
   end
 
-  assign ahead_skips     = queue_head_single && (queue_head.kind == ENTRY_LITERAL || queue_head.kind == ENTRY_CACHE);
-  assign ahead_entry     = ahead_skips ? queue_after : queue_head;
-  assign ahead_bank      = ahead_entry.source.bank;
-  assign ahead_word      = ahead_entry.source.word;
+  // A one-pixel literal or cache entry at the head is skipped, and a copy
+  // is a candidate when its distance is 22 or more.
+  function automatic ahead_t ahead_of(input entry_t first, input entry_t second);
+    ahead_t result;
+    entry_t chosen;
+    result.skips        = first.length_minus_one == '0 && (first.kind == ENTRY_LITERAL || first.kind == ENTRY_CACHE);
+    chosen              = result.skips ? second : first;
+    result.distant_copy = chosen.kind == ENTRY_WINDOW
+                       && (chosen.payload[19:5] != '0 || chosen.payload[4:0] >= 5'd22);
+    result.bank         = chosen.source.bank;
+    result.word         = chosen.source.word;
+    return result;
+  endfunction
+
+  // The candidate copy is chosen from the next head and the entry behind
+  // it, so that the compares start at a register. The cases follow the
+  // loads of queue_head and queue_after.
+  always_ff @(posedge unit_clock) begin
+    if (queue_pop_second && queue_count >= 5'd4) begin
+      ahead <= ahead_of(queue_third, queue_fourth);
+    end else if (queue_pop_second && queue_count == 5'd3) begin
+      ahead <= ahead_of(queue_third, queue_entry);
+    end else if (queue_pop_second) begin
+      ahead <= ahead_of(queue_entry, queue_entry);
+    end else if (queue_pop && queue_count >= 5'd3) begin
+      ahead <= ahead_of(queue_after, queue_third);
+    end else if (queue_pop && queue_count == 5'd2) begin
+      ahead <= ahead_of(queue_after, queue_entry);
+    end else if (queue_pop || queue_count == '0) begin
+      ahead <= ahead_of(queue_entry, queue_entry);
+    end else if (queue_count == 5'd1) begin
+      ahead <= ahead_of(queue_head, queue_entry);
+    end
+  end
+
+  assign ahead_reference = ahead_of(queue_head, queue_data[queue_read + 4'd1]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   queue_count > 5'(ahead_reference.skips) |-> ahead == ahead_reference)
+    else $error("registered read-ahead candidate differs from the queue");
+
+  assign ahead_bank      = ahead.bank;
+  assign ahead_word      = ahead.word;
   assign ahead_reg_hit   = reg_valid[ahead_bank] && (reg_word[ahead_bank] == ahead_word);
   assign ahead_spare_hit = spare_valid[ahead_bank] && (spare_word[ahead_bank] == ahead_word);
-  assign ahead_possible  = queue_count > 5'(ahead_skips) && ahead_entry.kind == ENTRY_WINDOW
-                        && (ahead_entry.payload[19:5] != '0 || ahead_entry.payload[4:0] >= 5'd22)
+  assign ahead_possible  = queue_count > 5'(ahead.skips) && ahead.distant_copy
                         && !ahead_reg_hit && !ahead_spare_hit && !read_blocked[ahead_bank];
 
   always_comb begin
