@@ -784,6 +784,8 @@ module wld_replay
 
   entry_t [QUEUE_DEPTH-1:0] queue_data;
   logic [3:0]               queue_read;
+  logic [3:0]               third_index;
+  logic [3:0]               fourth_index;
   logic [3:0]               queue_write;
   logic [4:0]               queue_count;
   logic                     queue_push;
@@ -814,15 +816,19 @@ module wld_replay
 
   always_ff @(posedge unit_clock) begin
     if (!rst_n || flush) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
+      queue_read   <= '0;
+      third_index  <= 4'd2;
+      fourth_index <= 4'd3;
+      queue_write  <= '0;
+      queue_count  <= '0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 4'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 4'd1 + 4'(queue_pop_second);
+        queue_read   <= queue_read + 4'd1 + 4'(queue_pop_second);
+        third_index  <= third_index + 4'd1 + 4'(queue_pop_second);
+        fourth_index <= fourth_index + 4'd1 + 4'(queue_pop_second);
       end
       queue_count <= 5'(fast_sub(32'(5'(queue_count + 5'(queue_push))),
                                  32'(2'(queue_pop) + 2'(queue_pop_second))));
@@ -838,9 +844,10 @@ module wld_replay
   // The entry at the read pointer and the one behind it are kept in
   // registers of their own, so the issue stage and the read-ahead see no
   // select on the pointer. Each loads the pushed entry when the queue holds
-  // too few entries to supply it.
-  assign queue_third       = queue_data[queue_read + 4'd2];
-  assign queue_fourth      = queue_data[queue_read + 4'd3];
+  // too few entries to supply it. The two read ports have index registers of
+  // their own to split the fanout of the read pointer.
+  assign queue_third       = queue_data[third_index];
+  assign queue_fourth      = queue_data[fourth_index];
   assign queue_head_single = (queue_head.length_minus_one == '0);
 
   always_ff @(posedge unit_clock) begin
@@ -870,6 +877,10 @@ module wld_replay
   assert property (@(posedge clk) disable iff (!rst_n)
                    queue_count >= 5'd2 |-> queue_after == queue_data[queue_read + 4'd1])
     else $error("queue_after differs from the entry behind the head");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   third_index == queue_read + 4'd2 && fourth_index == queue_read + 4'd3)
+    else $error("queue read indices out of step");
 
   // ==========================================================================
   // Current image
@@ -1361,6 +1372,8 @@ module wld_replay
   // read.
   ahead_t          ahead;
   ahead_t          ahead_reference;
+  logic [3:0]      reg_hit_by_bank;
+  logic [3:0]      spare_hit_by_bank;
   logic            ahead_reg_hit;
   logic            ahead_spare_hit;
   logic            ahead_possible;
@@ -1420,8 +1433,17 @@ module wld_replay
 
   assign ahead_bank      = ahead.bank;
   assign ahead_word      = ahead.word;
-  assign ahead_reg_hit   = reg_valid[ahead_bank] && (reg_word[ahead_bank] == ahead_word);
-  assign ahead_spare_hit = spare_valid[ahead_bank] && (spare_word[ahead_bank] == ahead_word);
+
+  // compare every bank, then select
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reg_hit_by_bank[b]   = reg_valid[b] && (reg_word[b] == ahead_word);
+      spare_hit_by_bank[b] = spare_valid[b] && (spare_word[b] == ahead_word);
+    end
+  end
+
+  assign ahead_reg_hit   = reg_hit_by_bank[ahead_bank];
+  assign ahead_spare_hit = spare_hit_by_bank[ahead_bank];
   assign ahead_possible  = queue_count > 5'(ahead.skips) && ahead.distant_copy
                         && !ahead_reg_hit && !ahead_spare_hit && !read_blocked[ahead_bank];
 
