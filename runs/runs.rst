@@ -40,6 +40,8 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 017   731bbbf   tree           227,307  -0.009    -0.051    -0.003     \-        \-   \-             017
 017m  13b1dc2   tree           227,670  +0.000    0.000     -0.003     \-        \-   \-             017
 018   b248ab6   place          252,659  -0.070    -11.682   +0.016     \-        \-   \-             018
+018c  b248ab6   tree, GR       262,042  -0.040    -1.450    -0.002     31        \-   \-             019
+019   0a82416   place          255,095  -0.078    -22.232   +0.017     51        \-   \-             019
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -96,8 +98,14 @@ of the clock stage trial outside make, and it was not routed (runs/017).
 Its clock stage through make (row 017m) read +0.4 ps, but 116.1 ps of
 register skew against the trial's 56.3 ps.
 Run 018 lays out the RTL of b248ab6, which mends DR35 to DR38, from
-synthesis, on the outline of RTL freeze (runs/018). Its clock stage was
-running when this table was written.
+synthesis, on the outline of RTL freeze (runs/018). Row 018c is its clock
+stage (slack of the stage, SS, placement parasitics), with the overflow of
+a global route of its tree database by the route stage of 0a82416 run
+outside make, which read -543.4 ps on the global routes and was stopped in
+its repair (runs/019, section 2).
+Run 019 lays out the RTL of 0a82416, with replay's read-ahead choice in
+registers. Its overflow is that of a global route of its placed database by
+a judging script (runs/019, section 4).
 Run 014c repairs run 014's routed database in the closing stage. Its slack is
 that of the func session after repair, on extracted parasitics, with the
 changed nets estimated from placement (setup +0.2 ps, hold +5.0 ps at FF),
