@@ -120,7 +120,16 @@ handoff-b0: eco
 	$(call handoff_views,B0,handoff_b0,eco,constraints/func.sdc constraints/shift.sdc eco/b0_func.sdc eco/b0_shift.sdc eco/b0_margins.sdc)
 
 image: place
-	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(DESIGN).def $(FLOW_BUILD)/place/$(DESIGN).png
+	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(DESIGN).def $(FLOW_BUILD)/place/$(DESIGN).png \
+	    $(wildcard $(FLOW_BUILD)/judge/congestion.rpt)
+
+# Global route of the placed database, outside the stages, to judge a
+# placement; JUDGE_ARGS adds global_route options
+.PHONY: judge-route
+judge-route: place
+	mkdir -p $(FLOW_BUILD)/judge
+	set -o pipefail; env JUDGE_ODB=$(FLOW_BUILD)/place/$(DESIGN).odb JUDGE_OUT=$(FLOW_BUILD)/judge \
+	    $(OPENROAD) scripts/route_judge.tcl | tee $(FLOW_BUILD)/judge/judge.log
 
 # ----------------------------------------------------------------------------
 # Revision B0

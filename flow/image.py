@@ -5,12 +5,14 @@
 
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+congestion_file = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -36,6 +38,7 @@ layers = {
     "tap": (picture.layer(3, 0), "#c8c8c8"),
     "macro": (picture.layer(4, 0), "#d08a2a"),
     "band": (picture.layer(5, 0), "#c03030"),
+    "overflow": (picture.layer(6, 0), "#000000"),
 }
 # KLayout reads the fakeram abstracts as empty cells, so their outlines come
 # from the SIZE statements of their LEFs.
@@ -59,6 +62,18 @@ for index in source.layer_indexes():
     if str(source.get_info(index)).startswith("M7.BLK"):
         for shape in top.shapes(index).each():
             canvas.shapes(layers["band"][0]).insert(shape.bbox())
+
+# Global-route overflows, drawn 4 um wide so that one gcell shows
+if congestion_file:
+    marker = round(2.0 / picture.dbu)
+    with open(congestion_file) as handle:
+        for line in handle:
+            if "bbox" not in line:
+                continue
+            numbers = re.findall(r"[0-9]+\.[0-9]+", line)
+            x1, y1, x2, y2 = (round(float(value) / picture.dbu) for value in numbers[:4])
+            box = db.Box(x1, y1, x2, y2).enlarged(marker, marker)
+            canvas.shapes(layers["overflow"][0]).insert(box)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

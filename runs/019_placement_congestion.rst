@@ -133,9 +133,14 @@ Setup on global routes (SS)            -532.2 ps, TNS -737.5 ns,
                                        5,853 endpoints
 =====================================  ===================
 
-The overflows now lie in the channel between the two lower window banks
-(x 200 to 240 um, y 80 to 100 um), in the vertical direction, where run
-018's lay beside the token-buffer macro. The worst path runs from the shared
+The overflows now lie at the upper mouth of the channel between the two
+lower window banks (x 200 to 240 um, y 80 to 100 um), on the vertical layers
+M3, M5 and M7, where run 018's lay beside the token-buffer macro. The two
+banks are mirrored so that both face the 25 um channel with their pin
+edges (about 520 pins each), and the nets of both banks leave the
+channel through that mouth or over the banks. The cells in the channel are not the cause:
+they fill 38% of its area, against 52% in the logic beside it (replay's
+area and the band between the window banks). The worst path runs from the shared
 buffer's tag registers through a BUFx3 that drives 57.1 fF with 434.6 ps of
 wire delay, and a second BUFx3 drives 64.4 fF for 391.8 ps: nets that
 placement buffered for its own estimate come out several times longer on
@@ -152,3 +157,23 @@ and 0.03%), because the timing-driven rounds had raised the target density
 to 0.6645, the utilization itself, which leaves 82.5 um2 of filler to trade
 for inflation. The rounds therefore changed next to nothing, and the
 placement they gave is not taken.
+
+The placement is drawn below (``make image`` with the judging route's
+congestion report): macros in orange, standard-cell rows in blue, the M7
+bands hatched, the global-route overflows as black squares.
+
+.. image:: 019_placement.png
+
+5  Open
+==============================================================================
+
+Neither run 018 nor run 019 is routed, so the mended RTL has no routed
+layout. The congestion is the first thing to clear: the next placement or
+floorplan must bring the global route to no overflow without detours before
+setup can be judged on it. Two global-route settings, layer assignment by
+resistance and priority for the most critical nets, were started on run
+019's placed database and had not ended when this was written. The
+committed judging script (``make judge-route``, scripts/route_judge.tcl)
+repeats the steps of the script used above and was started on run 019's
+placement. The channel between the window banks, whose pins face each other,
+is the place to look at first in the floorplan.
