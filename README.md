@@ -146,8 +146,12 @@ Open (each stands in signoff/pending or below):
   global route does not fit the die's tracks without detours (31 overflows
   over and beside the token-buffer macro at the top left, wire length +25%
   for 16% more cells) and reads -543.4 ps; its repair on the global routes
-  left -294.1 ps on 1,656 endpoints. A placement with the routability rounds
-  of the placer was started on run 019's netlist and is not yet judged.
+  left -294.1 ps on 1,656 endpoints. On run 019's placement the overflows lie
+  at the mouth of the channel between the lower window banks, whose pin
+  edges face each other (runs/019, section 4). The placer's routability
+  rounds changed nothing (the target density equals the utilization, so
+  there is no filler to trade), and two global-route settings are being
+  judged.
   No route, closing or final stage, hand-off view or full sign-off has run
   on the mended RTL, so no check that needs a netlist or a layout
   (equivalence, the rtl match, gate-level simulation, structure,
@@ -253,6 +257,7 @@ The make targets are listed below.
 | `make handoff-b0` | B0's hand-off views and touched-instance record into build/flow/handoff_b0/ |
 | `make global-place` | global placement alone, wirelength-driven, into build/flow/global_place/ (the end of the flow in CI) |
 | `make check` | floorplan and scan check of the placed database, or of the global placement with `PLACED=global-place` |
+| `make judge-route` | global route of the placed database outside the stages (scripts/route_judge.tcl), into build/flow/judge/: congestion report, slack on the global routes; `make image` then marks the overflows |
 | `make check-layout`, `make check-layout-faults` | layout check of the final database, and its planted faults |
 | `make early` | `signoff run --early` on the placed database, or on the global placement with `PLACED=global-place` |
 | `make signoff` | the whole sign-off of A0 and B0 and the project's own checks on both layouts; fails on any miss |
