@@ -490,6 +490,18 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       |                                        |          | word ahead (sections 3.4, 3.5).    |                                        |
 |       |                                        |          | Built.                             |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR39  | Congestion of the mended netlist. With | high     | Open. The placer's routability     | Global route of run 019's placement:   |
+|       | 16% more cells in the same die, the    |          | rounds found nothing to change     | 51 overflows, -532.2 ps. The layout of |
+|       | global route of run 018 needed all 30  |          | (target density equal to the       | the mended RTL is not routed           |
+|       | congestion iterations, detoured wires  |          | utilization); two global-route     | (runs/019).                            |
+|       | to 2.69 m (run 016: 2.15 m) and read   |          | settings are being judged with     |                                        |
+|       | -543.4 ps of setup on its global       |          | make judge-route.                  |                                        |
+|       | routes (-39.5 ps after the tree). On   |          |                                    |                                        |
+|       | run 019's placement the overflows lie  |          |                                    |                                        |
+|       | at the mouth of the port channel       |          |                                    |                                        |
+|       | between the lower residual banks,      |          |                                    |                                        |
+|       | whose pin edges face each other.       |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
@@ -499,4 +511,5 @@ trace of run 016's clock tree, register by register. DR30 was found in
 run 016's closing stage, DR31 in run 016's sign-off, by reading its one
 failing path in the flow's timing, DR32 in run 016's final stage, DR33
 in the transition report of run 016's sign-off, and DR34 in B0's route on
-run 016. DR35 to DR38 were found in simulation of the RTL of 9fce622.
+run 016. DR35 to DR38 were found in simulation of the RTL of 9fce622, and
+DR39 in the global route of run 018.
