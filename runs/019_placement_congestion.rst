@@ -158,6 +158,12 @@ to 0.6645, the utilization itself, which leaves 82.5 um2 of filler to trade
 for inflation. The rounds therefore changed next to nothing, and the
 placement they gave is not taken.
 
+Giving the 10% most critical nets priority in the global router
+(``-critical_nets_percentage 10``) changed nothing on run 019's placement:
+the same 51 overflows, 2,651,068 um and -532.2 ps. Layer assignment by
+resistance (``-resistance_aware``, alone and with the critical nets) was
+started on the same database and had not ended when this was written.
+
 The placement is drawn below (``make image`` with the judging route's
 congestion report): macros in orange, standard-cell rows in blue, the M7
 bands hatched, the global-route overflows as black squares.
@@ -170,10 +176,8 @@ bands hatched, the global-route overflows as black squares.
 Neither run 018 nor run 019 is routed, so the mended RTL has no routed
 layout. The congestion is the first thing to clear: the next placement or
 floorplan must bring the global route to no overflow without detours before
-setup can be judged on it. Two global-route settings, layer assignment by
-resistance and priority for the most critical nets, were started on run
-019's placed database and had not ended when this was written. The
-committed judging script (``make judge-route``, scripts/route_judge.tcl)
-repeats the steps of the script used above and was started on run 019's
-placement. The channel between the window banks, whose pins face each other,
-is the place to look at first in the floorplan.
+setup can be judged on it. The port channel between the residual banks,
+whose pin edges face each other, is the first place to look at in the
+floorplan. The committed judging script (``make judge-route``,
+scripts/route_judge.tcl) repeats the steps of the script used above, and
+was started on run 019's placement to check that it does.
