@@ -177,7 +177,13 @@ Neither run 018 nor run 019 is routed, so the mended RTL has no routed
 layout. The congestion is the first thing to clear: the next placement or
 floorplan must bring the global route to no overflow without detours before
 setup can be judged on it. The port channel between the residual banks,
-whose pin edges face each other, is the first place to look at in the
-floorplan. The committed judging script (``make judge-route``,
+whose pin edges face each other, is the first place to look at. On run
+019's placement all 1,024 of the window's capture registers
+(``replay_word``) and all 1,024 of DR38's spare-word registers
+(``replay_spare``) lie in the band between the north and south banks, none
+in the channels at the pins, so the full 256-bit read words of both south
+banks, with their write words and addresses, about 1,050 nets, cross the
+channel's 25 um mouth. Section 11 of the specification puts that port logic
+at the pins, so that only the selected pixels leave the channel. The committed judging script (``make judge-route``,
 scripts/route_judge.tcl) repeats the steps of the script used above, and
 was started on run 019's placement to check that it does.
