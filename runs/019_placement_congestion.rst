@@ -155,8 +155,10 @@ The rounds read a weighted congestion of 1.12 and then 1.11, under the
 placer's target of 1.25, and inflated 30.7 and 15.0 um2 of cells (0.07%
 and 0.03%), because the timing-driven rounds had raised the target density
 to 0.6645, the utilization itself, which leaves 82.5 um2 of filler to trade
-for inflation. The rounds therefore changed next to nothing, and the
-placement they gave is not taken.
+for inflation. The rounds therefore changed little: the placement took
+9,047 s and read the same -77.5 ps, with TNS -15,712.5 ps on 704 endpoints
+(run 019: -22,232.0 ps on 861), hold +16.5 ps and 254,635 cells. Its global
+route was started with the judging script.
 
 Giving the 10% most critical nets priority in the global router
 (``-critical_nets_percentage 10``) changed nothing on run 019's placement:
