@@ -490,17 +490,18 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       |                                        |          | word ahead (sections 3.4, 3.5).    |                                        |
 |       |                                        |          | Built.                             |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
-| DR39  | Congestion of the mended netlist. With | high     | Open. The placer's routability     | Global route of run 019's placement:   |
-|       | 16% more cells in the same die, the    |          | rounds found nothing to change     | 51 overflows, -532.2 ps. The layout of |
-|       | global route of run 018 needed all 30  |          | (target density equal to the       | the mended RTL is not routed           |
-|       | congestion iterations, detoured wires  |          | utilization); two global-route     | (runs/019).                            |
-|       | to 2.69 m (run 016: 2.15 m) and read   |          | settings are being judged with     |                                        |
-|       | -543.4 ps of setup on its global       |          | make judge-route.                  |                                        |
+| DR39  | Congestion of the mended netlist. With | high     | Open. The placer's routability     | Global route of run 019's placement    |
+|       | 16% more cells in the same die, the    |          | rounds, priority for critical nets | (make judge-route): 51 overflows,      |
+|       | global route of run 018 needed all 30  |          | and layer assignment by resistance | -532.2 ps. The layout of the mended    |
+|       | congestion iterations, detoured wires  |          | in the global router all left the  | RTL is not routed (runs/019).          |
+|       | to 2.69 m (run 016: 2.15 m) and read   |          | overflows; the port logic is to be |                                        |
+|       | -543.4 ps of setup on its global       |          | kept at the pins (section 11).     |                                        |
 |       | routes (-39.5 ps after the tree). On   |          |                                    |                                        |
 |       | run 019's placement the overflows lie  |          |                                    |                                        |
 |       | at the mouth of the port channel       |          |                                    |                                        |
-|       | between the lower residual banks,      |          |                                    |                                        |
-|       | whose pin edges face each other.       |          |                                    |                                        |
+|       | between the south residual banks, and  |          |                                    |                                        |
+|       | the window's 2,048 capture and spare   |          |                                    |                                        |
+|       | registers lie outside the channels.    |          |                                    |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop

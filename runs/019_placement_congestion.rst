@@ -163,8 +163,11 @@ route was started with the judging script.
 Giving the 10% most critical nets priority in the global router
 (``-critical_nets_percentage 10``) changed nothing on run 019's placement:
 the same 51 overflows, 2,651,068 um and -532.2 ps. Layer assignment by
-resistance (``-resistance_aware``, alone and with the critical nets) was
-started on the same database and had not ended when this was written.
+resistance (``-resistance_aware``, alone and with the critical nets) moved
+some wire up (M7 from 5.9% to 8.0% of its tracks) but left the same 51
+overflows and 2,651,176 um, and read -528.9 ps, TNS -743.3 ns on 5,846
+endpoints. No global-route setting tried here removes the detours, so the
+cause is the demand at the channel, not the router's choices.
 
 The placement is drawn below (``make image`` with the judging route's
 congestion report): macros in orange, standard-cell rows in blue, the M7

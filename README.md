@@ -149,9 +149,12 @@ Open (each stands in signoff/pending or below):
   left -294.1 ps on 1,656 endpoints. On run 019's placement the overflows lie
   at the mouth of the channel between the lower window banks, whose pin
   edges face each other (runs/019, section 4). The placer's routability
-  rounds changed nothing (the target density equals the utilization, so
-  there is no filler to trade), and two global-route settings are being
-  judged.
+  rounds changed little (the target density equals the utilization, so
+  there is no filler to trade), and neither priority for critical nets nor
+  layer assignment by resistance in the global router changed the
+  overflows or the detours. The window's 2,048 capture and spare registers
+  lie in the band between the banks, not at the pins, so the south banks'
+  full read words cross the channel's mouth.
   No route, closing or final stage, hand-off view or full sign-off has run
   on the mended RTL, so no check that needs a netlist or a layout
   (equivalence, the rtl match, gate-level simulation, structure,
