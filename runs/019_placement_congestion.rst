@@ -158,7 +158,9 @@ to 0.6645, the utilization itself, which leaves 82.5 um2 of filler to trade
 for inflation. The rounds therefore changed little: the placement took
 9,047 s and read the same -77.5 ps, with TNS -15,712.5 ps on 704 endpoints
 (run 019: -22,232.0 ps on 861), hold +16.5 ps and 254,635 cells. Its global
-route was started with the judging script.
+route (judging script, 40 min) left 60 overflows at 32.28% usage and
+2,612,949 um, and read -806.1 ps, TNS -344.2 ns on 3,099 endpoints: fewer
+failing endpoints, a worse worst path, and the congestion unchanged.
 
 Giving the 10% most critical nets priority in the global router
 (``-critical_nets_percentage 10``) changed nothing on run 019's placement:
@@ -190,5 +192,6 @@ in the channels at the pins, so the full 256-bit read words of both south
 banks, with their write words and addresses, about 1,050 nets, cross the
 channel's 25 um mouth. Section 11 of the specification puts that port logic
 at the pins, so that only the selected pixels leave the channel. The committed judging script (``make judge-route``,
-scripts/route_judge.tcl) repeats the steps of the script used above, and
-was started on run 019's placement to check that it does.
+scripts/route_judge.tcl) repeats the steps of the script used above: on
+run 019's placement it gave the same 51 overflows, 2,651,068 um, -532.2 ps
+and 5,853 failing endpoints (router time 49 min 13 s).
