@@ -191,7 +191,11 @@ whose pin edges face each other, is the first place to look at. On run
 in the channels at the pins, so the full 256-bit read words of both south
 banks, with their write words and addresses, about 1,050 nets, cross the
 channel's 25 um mouth. Section 11 of the specification puts that port logic
-at the pins, so that only the selected pixels leave the channel. The committed judging script (``make judge-route``,
+at the pins, so that only the selected pixels leave the channel. On the
+placed database 1,303 nets join a pin in the south channel (the two banks'
+pins included) to one north of the banks (a count outside the tree), against
+about 1,200 vertical tracks that M3, M5 and M7 give across the 25 um mouth
+after the adjustment of 0.25. The committed judging script (``make judge-route``,
 scripts/route_judge.tcl) repeats the steps of the script used above: on
 run 019's placement it gave the same 51 overflows, 2,651,068 um, -532.2 ps
 and 5,853 failing endpoints (router time 49 min 13 s).
