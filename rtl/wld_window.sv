@@ -311,12 +311,18 @@ module wld_window
   // Replay read registers and pixel selects
   // ==========================================================================
 
-  logic [3:0][7:0][31:0] replay_word;
-  logic [3:0][7:0][31:0] replay_spare;
-  logic [3:0][31:0]      replay_carry;
+  // Each bank's port logic registers the word at the bank's pins and selects
+  // there the pixels that each slot and the bank's lane take, so that only
+  // 64 bits leave a bank for replay and 32 for its lane. The per-bank selects
+  // are kept through synthesis, so the select across banks stays a plain OR
+  // of four 64-bit buses away from the pins.
   logic [3:0][7:0]       carry_pick;
-  logic [3:0][31:0]      carry_pixel;
   logic [1:0][31:0]      selected;
+  (* keep *) logic [3:0][1:0][31:0] port_selected;
+  (* keep *) logic [3:0][31:0]      port_lane_pixel;
+  logic [3:0][1:0]       lane_offset;
+  logic [3:0]            lane_pending;
+  logic [3:0]            lane_pending_half;
 
   // The carry keeps the pixel of the old word that a slot of the same issue
   // selects as carry, else pixel 7. Replay keeps the same choice.
@@ -328,33 +334,61 @@ module wld_window
           carry_pick[b] = 8'd1 << select_offset_stage[1][s];
         end
       end
-      carry_pixel[b] = '0;
-      for (int k = 0; k < 8; k++) begin
-        carry_pixel[b] = carry_pixel[b] | (replay_word[b][k] & {32{carry_pick[b][k]}});
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (replay_capture[b] && capture_spare[b]) begin
-        replay_spare[b] <= deferred_forward[b] ? deferred_word : bank_read_data[b];
-      end else if (replay_capture[b]) begin
-        replay_word[b]  <= deferred_forward[b] ? deferred_word : bank_read_data[b];
-        replay_carry[b] <= carry_pixel[b];
+  for (genvar b = 0; b < 4; b++) begin : gen_port
+    logic [7:0][31:0] replay_word;
+    logic [7:0][31:0] replay_spare;
+    logic [31:0]      replay_carry;
+    logic [31:0]      carry_pixel;
+    logic [3:0][31:0] lane_word_data;
+    logic [7:0][31:0] capture_word;
+
+    assign capture_word = deferred_forward[b] ? deferred_word : bank_read_data[b];
+
+    always_comb begin
+      carry_pixel = '0;
+      for (int k = 0; k < 8; k++) begin
+        carry_pixel = carry_pixel | (replay_word[k] & {32{carry_pick[b][k]}});
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (replay_capture[b] && capture_spare[b]) begin
+        replay_spare <= capture_word;
+      end else if (replay_capture[b]) begin
+        replay_word  <= capture_word;
+        replay_carry <= carry_pixel;
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        port_selected[b][s] = replay_carry & {32{pick_carry[s][b]}};
+        for (int k = 0; k < 8; k++) begin
+          port_selected[b][s] = port_selected[b][s] | (replay_word[k] & {32{pick_word[s][b][k]}})
+                                                    | (replay_spare[k] & {32{pick_spare[s][b][k]}});
+        end
+      end
+    end
+
+    // The lane register holds half a word; the lane's pixel leaves the port
+    // already selected.
+    always_ff @(posedge clk) begin
+      if (lane_pending[b]) begin
+        lane_word_data <= bank_read_data[b][128 * lane_pending_half[b] +: 128];
+      end
+    end
+
+    assign port_lane_pixel[b] = lane_word_data[lane_offset[b]];
   end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       selected[s] = '0;
       for (int b = 0; b < 4; b++) begin
-        selected[s] = selected[s] | (replay_carry[b] & {32{pick_carry[s][b]}});
-        for (int k = 0; k < 8; k++) begin
-          selected[s] = selected[s] | (replay_word[b][k] & {32{pick_word[s][b][k]}})
-                                    | (replay_spare[b][k] & {32{pick_spare[s][b][k]}});
-        end
+        selected[s] = selected[s] | port_selected[b][s];
       end
     end
   end
@@ -373,12 +407,8 @@ module wld_window
   logic [3:0][7:0]       lane_base;
   logic [3:0][7:0]       lane_word;
   logic [3:0]            lane_half;
-  logic [3:0]            lane_pending;
-  logic [3:0]            lane_pending_half;
   logic [3:0]            lane_pending_last;
   logic [3:0]            lane_loaded;
-  logic [3:0][3:0][31:0] lane_word_data;
-  logic [3:0][1:0]       lane_offset;
   logic [3:0][1:0]       lane_last_offset;
   logic [3:0]            lane_word_row_end;
   logic [3:0]            lane_available;
@@ -493,7 +523,6 @@ module wld_window
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (lane_pending[b]) begin
-        lane_word_data[b]    <= bank_read_data[b][128 * lane_pending_half[b] +: 128];
         lane_offset[b]       <= '0;
         lane_last_offset[b]  <= lane_pending_last[b] ? last_word_offset[1:0] : 2'd3;
         lane_word_row_end[b] <= lane_pending_last[b];
@@ -526,7 +555,7 @@ module wld_window
     for (int b = 0; b < 4; b++) begin
       if (fifo_push[b]) begin
         fifo_data[b][fifo_write[b][1:0]] <= {lane_word_row_end[b] && (lane_offset[b] == lane_last_offset[b]),
-                                        lane_word_data[b][lane_offset[b]]};
+                                        port_lane_pixel[b]};
       end
     end
   end
