@@ -1,0 +1,163 @@
+.. ============================================================================
+.. 021_port_channel.rst
+.. Window port logic at the banks and a wider port channel
+.. ============================================================================
+
+==============================================================================
+Runs 020 and 021: window port logic and the port channel
+==============================================================================
+
+Run 019's placement did not route in the fixed die: its global route left 51
+overflows at the mouth of the port channel between the south residual banks,
+where 1,303 nets crossed about 1,205 derated vertical tracks (runs/019,
+section 5; DR39). Two changes were made and judged separately and together,
+each by a full placement (``make place``, 8 threads, a build folder of its
+own) and a global route of the placed database (``make judge-route``).
+
+==========  ========  ========  ============================================
+Run         RTL       Channel   Folder
+==========  ========  ========  ============================================
+019         0a82416   25 um     flow_019 (runs/019)
+020c        0a82416   35 um     flow_020c
+020         178e16e   25 um     flow_020
+021         178e16e   35 um     flow_021
+==========  ========  ========  ============================================
+
+1  Port logic at each bank
+==============================================================================
+
+In the RTL of 0a82416 the capture, spare and carry registers of the four
+residual banks and the lanes' half-word registers were arrays indexed by
+bank, and the pixel select of each replay slot was one AND-OR over all four
+banks' 17 words. Synthesis and placement were free to treat the 2,048 word
+registers as one cloud, and run 019 placed all of them in the band between
+the north and south banks, none in the channels, so that each south bank's
+full 256-bit read word crossed the channel's mouth.
+
+In 178e16e each bank's port logic is a block of its own (``gen_port`` in
+``wld_window``): the capture, spare and carry registers, the capture choice
+between the bank and the deferred word, the lane's half-word register, each
+slot's select over the bank's own words and the lane's pixel select. The
+three selected pixels of a bank (two slots and its lane, ``port_selected``
+and ``port_lane_pixel``) are kept through synthesis, so the select across
+banks is an OR of four 64-bit buses and a bank sends 96 bits into the
+middle of the die instead of its word (specification section 11). The
+twelve logs of the sign-off bench are the same line for line as on 0a82416
+apart from wall time, and ``lane_pixel_cycles`` still reads 2.00. Synthesis
+(run 020): 221,465 cells and 52,334.4 um2 (0a82416: 221,241 and 52,321.2),
+the window 28,432 cells (28,563). Sign-off on dda748f (folder s14_front):
+lock, design, bench 16 of 16 (50.7 s of simulation), coverage 99.6% of
+lines and 99.0% of branches, mutants 96.7% and 100% of control mutants
+(survivor 24, as before).
+
+2  Where the placer puts the port logic
+==============================================================================
+
+Keeping the selects apart does not by itself bring the registers to the
+pins. The registers were located on the databases (instance locations,
+means over each bank's registers; the channel is the strip between the
+two columns beside the macros, the middle band lies between the north and
+south banks).
+
+==========================  ===============  ===============  ===============
+Bank port registers         Run 019          Run 021 global   Run 021
+(672 a bank in 178e16e)     placement        only (35 um)     placement
+==========================  ===============  ===============  ===============
+Bank 0 (north, pins east)   middle band      channel          channel and west
+                                                              of the macro
+Bank 1 (north, pins west)   middle band      below the mouth  below the mouth
+Bank 2 (south, pins east)   middle band      west of the      west of the
+                                             macro (x 161)    macro (x 165)
+Bank 3 (south, pins west)   middle band      channel          channel
+==========================  ===============  ===============  ===============
+
+In run 021's placement the south channel holds bank 3's 672 port registers
+and bank 2's lane register, and bank 2's capture, spare and carry registers
+lie west of bank 2, so their read word runs over the macro on M5 and M6 and
+not through the channel's mouth. The channel's cell density is 0.43 (south)
+and 0.44 (north) against 0.52 in the middle band and 0.46 west of bank 2, so
+the registers were not pushed out by density. Their other ends lie west:
+``read_pixel``, which takes the four banks' selects, stands at x 154, y 63,
+west of bank 2 and toward replay, and the pick registers at x 207, y 114;
+what holds bank 2's registers there was not traced further.
+Section 11's sentence holds for banks 0 and 3 and only partly for banks 1
+and 2.
+
+A placement group was tried to hold each channel's port logic at its pins
+(odb region and group, the two banks' gen_port registers, the logic in front
+of and behind them up to registers, and the drivers of the banks' inputs:
+9,089 cells and 1,268 um2 in the north, 9,095 and 1,269 um2 in the south),
+with global placement alone and legalization, outside the flow:
+
+- 25 um channel: the strip beside the macros (21.0 x 84.0 um) would be 99%
+  full with the placement padding, global placement raised its target
+  density to 1.0 and legalization failed (DPL-0036).
+- 35 um channel (31.0 x 84.0 um, 67% full): legalization failed on 240
+  cells outside the groups, window control registers among them, that the
+  top-level placement had put inside the strips and that could not leave
+  them within the legalizer's reach. An exclusive region gave the same 240.
+  With a reach of 120 um legalization ran but moved cells far (HPWL +13%);
+  its global route was not finished in this session.
+
+The group is not in the flow.
+
+3  Quick judging of placements
+==============================================================================
+
+A global placement without the timing-driven rounds (``make global-place``,
+about 8 minutes), then the place stage's port buffering, electrical repair
+and legalization and the judging global route, took about an hour against
+three for a placement and its judge. It was run outside the flow as a
+first look, and read:
+
+==========  ==============  ===========  ==============  ==================
+Run         Overflow        Iterations   Wire (um)       Buffers of repair
+==========  ==============  ===========  ==============  ==================
+019         1,060           30 of 30     3,164,115       \-
+020         0               9            2,742,780       41,113
+021         0               26           2,902,333       42,686
+==========  ==============  ===========  ==============  ==================
+
+It tells the failing case from the others, but its wire lengths and slack
+are far from a timing-driven placement's (repair added about 42,000
+buffers, against 40,000 in the place stage, on a placement that ignores
+timing), so it only screens ideas; the full placement and judge decide.
+
+4  Full placements and their global routes
+==============================================================================
+
+=========================  ============  ============  ============  ============
+Figure                     019           020c          021           020
+=========================  ============  ============  ============  ============
+Place stage                9,077 s       7,845 s       7,697 s       (running)
+Setup WNS (SS)             -77.5 ps      -88.5 ps      -69.7 ps
+Setup TNS                  -22,232.0 ps  -6,349.4 ps   -3,001.2 ps
+Failing endpoints          861           393           200
+Hold WNS                   +16.7 ps      +16.6 ps      +16.5 ps
+Cells                      255,095       254,511       253,539
+SLVT cells                 486           86            717
+Global route overflow      51            0             0
+Extra iterations           30 of 30      10            13
+Wire                       2,651,068 um  2,493,570 um  2,468,345 um
+Usage                      32.79%        30.76%        30.38%
+WNS on global routes       -532.2 ps     -162.5 ps     -187.9 ps
+Failing endpoints there    5,853         947           728
+=========================  ============  ============  ============  ============
+
+The wider channel alone removes the overflows and takes 157,000 um of
+detours off the wire (run 020c); with the port logic at the banks as well,
+the wire is 25,000 um shorter again and 219 fewer endpoints fail on the
+global routes (run 021). Run 016 (RTL of 9fce622, 16% fewer cells) routed
+2,154,166 um. Run 021 is taken on.
+
+The worst path on run 021's global routes (-187.9 ps) runs from the side-row
+unit's reset synchronizer through two long wires of four and six BUFx6f to
+``u_table_loader.palette_index``, about 370 ps of buffers and wire. Run
+018's placement already showed the side-row unit spread wider than in run
+015 (runs/018, section 3); neither is traced yet.
+
+5  Clock stage of run 021
+==============================================================================
+
+Started after the judge (``make cts``, 8 threads); not finished at the
+commit of this record.

@@ -25,9 +25,9 @@ buffer spilled with the SPILL_BASE and SPILL_PITCH of the next START,
 side-image reads passed the last block row at heights of 16,381 to 16,384,
 a START or ABORT sampled at the first `hclk` edges after `rst_n` fell got
 OKAY and was lost, and pass 2 fell below its rate on copy-heavy images with
-copies within the row. The RTL of 0a82416 synthesizes to 221,130 cells and
-52,321.2 um2 with the macros (196,567 without the replay and window
-buffers of DR38), on the same die of 388.800 x 259.200 um. On it the bench,
+copies within the row. The RTL of this version synthesizes to 221,465 cells
+and 52,334.4 um2 with the macros (run 021; 196,567 without the replay and
+window buffers of DR38), on the same die of 388.800 x 259.200 um. On it the bench,
 coverage, mutants, the design check and the four-state check pass (the
 protocol models on b248ab6, whose replay behaves cycle for cycle the same),
 and `lane_pixel_cycles` reads 2.00 on the extended workload case, with a
@@ -38,16 +38,16 @@ Revision A0 is **not signed off** on this RTL. Run 016 gave SIGNOFF PASS
 files of 91d1699 judged from main at 3b27a38 with `--record` (runs/016,
 section 4b), and the table's rows that name runs 015 and 016 describe that
 layout, not the present RTL. Runs 018 and 019 lay out the mended RTL from
-synthesis (runs/018 and runs/019). Replay's read-ahead choice now starts
-from registers (0a82416, cycle for cycle the same), which took the unit's
-own slack from +104.0 to +161.1 ps, but run 019's placement still reads
--77.5 ps of setup at SS on 861 endpoints, most of them replay paths set by
-wire. Run 018, taken on through its clock tree (-39.5 ps on 138
-endpoints), lost that on its global routes: the router needed all 30 of
-its congestion iterations, left 31 overflows, detoured wires to 2.69 m
-(run 016: 2.15 m) and read -543.4 ps, and its repair there stopped at
--294.1 ps. The larger netlist does not route in the fixed die with the
-present placement settings, so the layout is not closed. Revision B0 has
+synthesis (runs/018, runs/019 and runs/021). Replay's read-ahead choice
+starts from registers (0a82416), and each residual bank's port logic
+selects its pixels at the bank (178e16e), both cycle for cycle the same.
+Runs 018 and 019 did not route in the fixed die: the global route left 31
+and 51 overflows at the mouth of the port channel and detoured wires to
+2.69 and 2.65 m (run 016: 2.15 m). With the port channel widened from 25
+to 35 um (dda748f), run 021's placement reads -69.7 ps of setup at SS on
+200 endpoints, and its global route has no overflow, 2.47 m of wire and
+-187.9 ps on the global routes (runs/021). Its clock stage is the latest
+step; it is not yet routed in detail, so the layout is not closed. Revision B0 has
 not been made from it, and no release has been made. Every miss is listed
 below and in signoff/pending. Each figure names the run and commit that
 made it.
@@ -70,28 +70,28 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416 |
+| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -69.7 ps, TNS -3,001.2 ps, 200 endpoints (run 021), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 021, dda748f |
 | Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
-| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,130 after synthesis (run 019; run 018: 219,853; run 015: 196,208); the size check passes on run 018's synthesized netlist (its figure 2.1984e+05) and has not run on run 019's | run 019 synthesis, 0a82416; run 018, b248ab6; sign-off size, folder s12_size |
-| Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), fixed since RTL freeze; 56.21% at the floorplan in run 018 (53.04% in run 015) | run 018, b248ab6 and the floorplan of this version |
+| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,465 after synthesis (run 021; run 019: 221,130; run 018: 219,853; run 015: 196,208); the size check passes on run 021's synthesized netlist (its figure 2.2134e+05) | run 021 synthesis, 178e16e; sign-off size, dda748f, folder s14_size |
+| Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), fixed since RTL freeze; 56.35% at the floorplan in run 021, with a 35 um port channel (run 018: 56.21%; run 015: 53.04%) | run 021, dda748f |
 | SLVT share | at most 28% of cells | 0.5% (1,239 of 228,116) | run 016 final, `make check-layout`, 91d1699 |
 | Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, 91d1699 |
 | Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 55.9 ps at TT (0 of 31,492 clock pins over), `clk` port registers within 30.3 ps of the mean at SS, 23.6 at TT, 21.0 at FF (0 of 1,253 over 46.85 ps) | run 016 sign-off clocks, 3b27a38 |
-| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018), missed | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416 |
+| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018); 51 overflows, 2,651,068 um (run 019, placement); with the 35 um channel: 0 overflow, 30.38% usage, 2,468,345 um, -187.9 ps on the global routes (run 021, placement; `make judge-route`) | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416; runs 019 and 021, `make judge-route` |
 | Detailed route | no router violation | 0 after the route stage, the closing stage and the final stage's route of 20 changed nets, no antenna; run 016 final: 1,755,439 um, 2,514,049 vias; sign-off's routing check: 0 opens of 230,146 nets, 0 shorts, 0 violations (run 015: 1,760,034 um) | run 016, 91d1699; sign-off 3b27a38 |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,850 markers in 17 rules that stock blocks break too) | run 016 sign-off, 3b27a38 |
 | LVS | every pin and port on its net | passes | run 016 sign-off, 3b27a38 |
 | Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 1.97% (13.8 mV) on VDD and 2.23% (15.6 mV) on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 016 sign-off ir, 3b27a38 |
-| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 0a82416 |
-| `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, 0a82416 (the same span on 99bc892) |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 0a82416 |
-| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 60.3 s of simulation (`rtl_simulation_s`) on a machine shared with three flow runs (52.6 s on 99bc892), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, 0a82416, folder s13_front |
+| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, dda748f |
+| `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, dda748f (the same span on 99bc892 and 0a82416) |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, dda748f |
+| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 50.7 s of simulation (`rtl_simulation_s`) on a machine shared with three flow runs (60.3 s on 0a82416), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, dda748f, folder s14_front |
 | Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 016) | run 016 sign-off, 3b27a38 |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | sign-off, 0a82416, folder s13_front |
-| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 0a82416, folder s13_front |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | sign-off, dda748f, folder s14_front |
+| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, dda748f, folder s14_front |
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 016 sign-off, 3b27a38 |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 91d1699 |
 | Four-state reset check | no control output unknown after reset | pass | `make four-state`, b248ab6 |
@@ -121,11 +121,12 @@ Closed, with the figures from the runs and commits in the table above:
 - The supply taps of A0 and B0 come from one list,
   signoff/buddleia_wld.power.toml, which both sign-off configurations
   include; `make power-sources` compares it with the pdn stage's grid. It
-  matches run 018's grid, and fails on the list that B0's configuration
+  matches the grids of runs 018 and 021, and fails on the list that B0's configuration
   held before (287 differing lines).
-- Run 018's placement of the mended RTL passes the floorplan and scan check
-  (`make check`) and the early sign-off (`make early`: lock, placement,
-  exceptions, constrained, sdc), and the size check passes on its
+- Run 021's placement of the RTL of this version passes the floorplan and
+  scan check (`make check`, 17 of 17 chains) and the early sign-off (`make
+  early`: lock, placement, exceptions, constrained, sdc), its grid matches
+  the supply list (`make power-sources`), and the size check passes on its
   synthesized netlist.
 - On the RTL of 9fce622 (run 016 and before): the size check, the rtl check
   with no retimed registers, the trial netlist's placed target (run 015:
@@ -139,22 +140,18 @@ Closed, with the figures from the runs and commits in the table above:
 
 Open (each stands in signoff/pending or below):
 
-- A0 on the RTL of this version. Run 019's placement misses setup by
-  77.5 ps at SS on 861 endpoints (replay 679, worst -70.5 ps, on wire
-  inside the unit; lane 0 50; the prefix decoder's pool bank path 8; the
-  shared buffer's port paths, which wait for the clock tree). Run 018's
-  global route does not fit the die's tracks without detours (31 overflows
-  over and beside the token-buffer macro at the top left, wire length +25%
-  for 16% more cells) and reads -543.4 ps; its repair on the global routes
-  left -294.1 ps on 1,656 endpoints. On run 019's placement the overflows lie
-  at the mouth of the channel between the lower window banks, whose pin
-  edges face each other (runs/019, section 4). The placer's routability
-  rounds changed little (the target density equals the utilization, so
-  there is no filler to trade), and neither priority for critical nets nor
-  layer assignment by resistance in the global router changed the
-  overflows or the detours. The window's 2,048 capture and spare registers
-  lie in the band between the banks, not at the pins, so the south banks'
-  full read words cross the channel's mouth.
+- A0 on the RTL of this version. Run 021 (RTL of 178e16e, 35 um port
+  channel) is placed with -69.7 ps of setup at SS on 200 endpoints (TNS
+  -3,001.2 ps), and the global route of its placement has no overflow
+  (2,468,345 um, 30.38% usage) but reads -187.9 ps on 728 endpoints; its
+  worst path runs from the side-row unit's reset synchronizer through two
+  long buffered wires to the table loader, not yet traced. Its clock stage had not finished at this commit.
+  The placer puts the port registers of banks 0 and 3 in the channel, but
+  bank 2's west of its macro and bank 1's below the channel's mouth, so
+  section 11's port logic at the pins holds only in part; a placement group
+  for them failed legalization (runs/021, section 2). Runs 018 and 019, on
+  the 25 um channel, left 31 and 51 overflows at the channel's mouth
+  (runs/019).
   No route, closing or final stage, hand-off view or full sign-off has run
   on the mended RTL, so no check that needs a netlist or a layout
   (equivalence, the rtl match, gate-level simulation, structure,
@@ -184,7 +181,7 @@ Open (each stands in signoff/pending or below):
   of its mix, made outside the tree, read 5,121 to 5,124 cycles. The lanes
   and replay still run at exactly the same rate, so a turn or slot lost in
   a case unlike these is not made up.
-- The bench's simulation time, 60.3 s on a shared machine (52.6 s before), is over the 40 s aim.
+- The bench's simulation time, 50.7 s on a shared machine, is over the 40 s aim.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
