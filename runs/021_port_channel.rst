@@ -129,14 +129,14 @@ timing), so it only screens ideas; the full placement and judge decide.
 =========================  ============  ============  ============  ============
 Figure                     019           020c          021           020
 =========================  ============  ============  ============  ============
-Place stage                9,077 s       7,845 s       7,697 s       (running)
-Setup WNS (SS)             -77.5 ps      -88.5 ps      -69.7 ps
-Setup TNS                  -22,232.0 ps  -6,349.4 ps   -3,001.2 ps
-Failing endpoints          861           393           200
-Hold WNS                   +16.7 ps      +16.6 ps      +16.5 ps
-Cells                      255,095       254,511       253,539
-SLVT cells                 486           86            717
-Global route overflow      51            0             0
+Place stage                9,077 s       7,845 s       7,697 s       7,141 s
+Setup WNS (SS)             -77.5 ps      -88.5 ps      -69.7 ps      -48.4 ps
+Setup TNS                  -22,232.0 ps  -6,349.4 ps   -3,001.2 ps   -2,796.9 ps
+Failing endpoints          861           393           200           188
+Hold WNS                   +16.7 ps      +16.6 ps      +16.5 ps      +16.6 ps
+Cells                      255,095       254,511       253,539       252,812
+SLVT cells                 486           86            717           628
+Global route overflow      51            0             0             (running)
 Extra iterations           30 of 30      10            13
 Wire                       2,651,068 um  2,493,570 um  2,468,345 um
 Usage                      32.79%        30.76%        30.38%
@@ -148,7 +148,9 @@ The wider channel alone removes the overflows and takes 157,000 um of
 detours off the wire (run 020c); with the port logic at the banks as well,
 the wire is 25,000 um shorter again and 219 fewer endpoints fail on the
 global routes (run 021). Run 016 (RTL of 9fce622, 16% fewer cells) routed
-2,154,166 um. Run 021 is taken on.
+2,154,166 um. Run 021 is taken on. Run 020 (port logic at the banks, 25 um
+channel) finished its placement after run 021's judge, with the best slack
+of the four; its global route was still running at this record's commit.
 
 The worst path on run 021's global routes (-187.9 ps) runs from the side-row
 unit's reset synchronizer through two long wires of four and six BUFx6f to
@@ -159,5 +161,22 @@ unit's reset synchronizer through two long wires of four and six BUFx6f to
 5  Clock stage of run 021
 ==============================================================================
 
-Started after the judge (``make cts``, 8 threads); not finished at the
-commit of this record.
+``make cts`` (8 threads, 3,522 s) on run 021's placement. The tree's first
+timing read -140.3 ps of setup at SS on 1,062 endpoints (the shared-buffer
+port paths and replay among them); the stage's repair met setup.
+
+======================================  ====================================
+Figure                                  Run 021 clock stage
+======================================  ====================================
+Setup WNS, TNS (SS, placement wires)    +1.1 ps, 0.0 ps, no failing endpoint
+Hold WNS (SS)                           -6.5 ps, a scan path from
+                                        ``gen_port[3].replay_word`` to
+                                        ``replay_spare`` in bank 3's port
+Macro input hold                        -0.8 ps with 71 buffers
+Hold buffers                            319 (func), 72 (shift)
+Cells                                   260,865 (1,654 SLVT)
+======================================  ====================================
+
+Run 018's clock stage had read -39.5 ps on 138 endpoints. The route stage
+(``make route``, 12 threads) was started on this database; its result is
+not part of this record.

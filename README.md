@@ -46,8 +46,9 @@ and 51 overflows at the mouth of the port channel and detoured wires to
 2.69 and 2.65 m (run 016: 2.15 m). With the port channel widened from 25
 to 35 um (dda748f), run 021's placement reads -69.7 ps of setup at SS on
 200 endpoints, and its global route has no overflow, 2.47 m of wire and
--187.9 ps on the global routes (runs/021). Its clock stage is the latest
-step; it is not yet routed in detail, so the layout is not closed. Revision B0 has
+-187.9 ps on the global routes (runs/021). Its clock stage meets setup at
+SS (+1.1 ps, from -140.3 ps before repair) and leaves -6.5 ps of hold on a
+scan path; it is not yet routed in detail, so the layout is not closed. Revision B0 has
 not been made from it, and no release has been made. Every miss is listed
 below and in signoff/pending. Each figure names the run and commit that
 made it.
@@ -70,7 +71,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -69.7 ps, TNS -3,001.2 ps, 200 endpoints (run 021), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 021, dda748f |
+| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -69.7 ps, TNS -3,001.2 ps, 200 endpoints (run 021), -48.4 ps, TNS -2,796.9 ps, 188 endpoints (run 020, 25 um channel), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 021, dda748f; run 020, 178e16e |
 | Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
@@ -145,7 +146,9 @@ Open (each stands in signoff/pending or below):
   -3,001.2 ps), and the global route of its placement has no overflow
   (2,468,345 um, 30.38% usage) but reads -187.9 ps on 728 endpoints; its
   worst path runs from the side-row unit's reset synchronizer through two
-  long buffered wires to the table loader, not yet traced. Its clock stage had not finished at this commit.
+  long buffered wires to the table loader, not yet traced. Its clock stage (3,522 s) meets setup at SS (+1.1 ps) and
+  leaves hold at -6.5 ps on a scan path and -0.8 ps at a macro input
+  (260,865 cells); the route stage has not been recorded.
   The placer puts the port registers of banks 0 and 3 in the channel, but
   bank 2's west of its macro and bank 1's below the channel's mouth, so
   section 11's port logic at the pins holds only in part; a placement group
