@@ -154,9 +154,13 @@ of the four; its global route was still running at this record's commit.
 
 The worst path on run 021's global routes (-187.9 ps) runs from the side-row
 unit's reset synchronizer through two long wires of four and six BUFx6f to
-``u_table_loader.palette_index``, about 370 ps of buffers and wire. Run
-018's placement already showed the side-row unit spread wider than in run
-015 (runs/018, section 3); neither is traced yet.
+``u_table_loader.palette_index``, about 370 ps of buffers and wire. The side
+rows' ``palette_ready`` (their reset and queue-full flops, x 246, y 85)
+enters the table loader's palette logic, which lies at the west edge with
+the rest of the unit (mean x 56), and its result returns east to the
+``palette_index`` registers, which the placer put beside the side rows (x
+287, y 55) because their outputs feed the side rows' palette queue. The
+path crosses the die twice. No remedy was tried.
 
 5  Clock stage of run 021
 ==============================================================================

@@ -145,8 +145,10 @@ Open (each stands in signoff/pending or below):
   channel) is placed with -69.7 ps of setup at SS on 200 endpoints (TNS
   -3,001.2 ps), and the global route of its placement has no overflow
   (2,468,345 um, 30.38% usage) but reads -187.9 ps on 728 endpoints; its
-  worst path runs from the side-row unit's reset synchronizer through two
-  long buffered wires to the table loader, not yet traced. Its clock stage (3,522 s) meets setup at SS (+1.1 ps) and
+  worst path takes the side rows' `palette_ready` west into the table
+  loader's palette logic and back east to its `palette_index` registers,
+  which the placer put beside the side rows, so it crosses the die twice
+  (runs/021, section 4); no remedy was tried. Its clock stage (3,522 s) meets setup at SS (+1.1 ps) and
   leaves hold at -6.5 ps on a scan path and -0.8 ps at a macro input
   (260,865 cells); the route stage has not been recorded.
   The placer puts the port registers of banks 0 and 3 in the channel, but
@@ -155,7 +157,7 @@ Open (each stands in signoff/pending or below):
   for them failed legalization (runs/021, section 2). Runs 018 and 019, on
   the 25 um channel, left 31 and 51 overflows at the channel's mouth
   (runs/019).
-  No route, closing or final stage, hand-off view or full sign-off has run
+  No route, closing or final stage, hand-off view or full sign-off has finished
   on the mended RTL, so no check that needs a netlist or a layout
   (equivalence, the rtl match, gate-level simulation, structure,
   crossings, slack and the layout checks) has judged it. The crossing
