@@ -493,17 +493,17 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 | DR39  | Congestion of the mended netlist. With | high     | Each bank's port logic selects its | Global route of the placed database    |
 |       | 16% more cells in the same die, the    |          | pixels at the bank and only the    | (make judge-route): run 019, 51        |
 |       | global route of run 018 needed all 30  |          | selected pixels are kept through   | overflows, 2.65 m, -532.2 ps; run      |
-|       | congestion iterations, detoured wires  |          | synthesis (178e16e), and the port  | 020c (35 um channel), none, 2.49 m,    |
-|       | to 2.69 m (run 016: 2.15 m) and read   |          | channel is 35 um wide (dda748f).   | -162.5 ps; run 021 (both), none,       |
-|       | -543.4 ps of setup on its global       |          | The placer still puts bank 2's     | 2.47 m, -187.9 ps (runs/021). Run      |
-|       | routes (-39.5 ps after the tree). On   |          | port registers west of its macro   | 021 is not yet routed in detail.       |
-|       | run 019's placement the overflows lie  |          | and bank 1's below the mouth; a    | Open until a detailed route of run     |
-|       | at the mouth of the port channel       |          | placement group for them failed    | 021 has no violation.                  |
-|       | between the south residual banks, and  |          | legalization (runs/021, sec. 2).   |                                        |
-|       | the window's 2,048 capture and spare   |          | Routability rounds, priority for   |                                        |
-|       | registers lie outside the channels.    |          | critical nets and layer assignment |                                        |
-|       |                                        |          | by resistance had left the         |                                        |
-|       |                                        |          | overflows (runs/019).              |                                        |
+|       | congestion iterations, detoured wires  |          | synthesis, so a bank sends 96 bits | 020, no overflow, 2.38 m, -122.7       |
+|       | to 2.69 m (run 016: 2.15 m) and read   |          | into the die, not its word         | ps (runs/021). A 35 um channel         |
+|       | -543.4 ps of setup on its global       |          | (178e16e). The placer still puts   | also removed the overflows (runs       |
+|       | routes (-39.5 ps after the tree). On   |          | banks 0 and 2's port registers     | 020c, 021) but with more wire and      |
+|       | run 019's placement the overflows lie  |          | west of their macros and bank 1's  | worse slack than run 020, so the       |
+|       | at the mouth of the port channel       |          | below the mouth; a placement       | channel stays 25 um. Open until a      |
+|       | between the south residual banks, and  |          | group for them failed legalization | detailed route of run 020 has no       |
+|       | the window's 2,048 capture and spare   |          | (runs/021, sec. 2). Routability    | violation.                             |
+|       | registers lie outside the channels.    |          | rounds, priority for critical nets |                                        |
+|       |                                        |          | and layer assignment by resistance |                                        |
+|       |                                        |          | had left the overflows (runs/019). |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop

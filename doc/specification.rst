@@ -1392,7 +1392,7 @@ macros over the core, with taps and repair buffers left out, and the top places
 the block by it, so it stays fixed. The plan estimated about 7,000 um2 of cells
 after scan and 24,300 um2 of macros, which gives a core of 31,300 / 0.53 =
 59,060 um2, or 297.6 x 198.4 um at 1.5:1. The replay and window buffers of
-section 3.4 raise the utilization at the floorplan to 0.5635 (run 021).
+section 3.4 raise the utilization at the floorplan to 0.5635 (run 020).
 
 The regions run west to east in the order of the data flow, as listed below for
 the plan's 300 um die. The flow places the residual column from 140/300 of the
@@ -1411,7 +1411,7 @@ x (um)      Contents
             the middle, register file and crossings in the south over the ``ahb_``
             pins
 140 to 232  Residual banks 0 and 1 in the north and 2 and 3 in the south, all facing
-            a 35 um port channel between the two columns that holds the window
+            a 25 um port channel between the two columns that holds the window
             ports
 232 to 300  Lanes throughout, with the previous-row memory at the east edge in the
             north (pins west), the pixel output under the ``px_`` pins in the middle
@@ -1423,8 +1423,8 @@ core edge or at least 14 um from it, so that every row gets its taps, with a
 2 um halo. The wide read buses never leave their macro's side. Each residual
 bank's port logic registers the 256-bit word at the pins and selects pixels
 there, so only 64 bits travel to replay and 32 bits to each lane. Every bus
-between regions is registered at both ends. The port channel is 35 um wide: at
-25 um, the read and write words of the two south banks crossed the mouth of
+between regions is registered at both ends. When the 256-bit words themselves left
+the banks, the two south banks' read and write words crossed the mouth of
 their channel on more nets than it has tracks (DR39).
 
 Input streams are on the west edge, pixel output on the east, the AXI4 master on
@@ -1436,8 +1436,8 @@ the two pool banks, the two residual-bank columns and the previous-row memory,
 where the block needs M7 least. Each band is centred on its macro and is
 narrower than it by the same share, so the decoder channel, the port channel
 and a strip at each macro edge keep their stacked vias to the M8 mesh
-(section 12). On run 021's floorplan the bands lie at x 2.944 to 21.696,
-47.296 to 66.048, 182.912 to 213.568, 251.136 to 281.856 and 354.688 to
+(section 12). On run 020's floorplan the bands lie at x 2.944 to 21.696,
+47.296 to 66.048, 182.912 to 213.568, 241.088 to 271.808 and 354.688 to
 385.344 um, 0.3332 of the die width and 0.923 of the macro widths.
 
 

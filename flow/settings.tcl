@@ -76,7 +76,7 @@ set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set macro_halo        2.0
 set decoder_channel   24.0
-set port_channel      35.0
+set port_channel      25.0
 set m7_share          0.3333
 
 # ----------------------------------------------------------------------------

@@ -81,7 +81,9 @@ the registers were not pushed out by density. Their other ends lie west:
 west of bank 2 and toward replay, and the pick registers at x 207, y 114;
 what holds bank 2's registers there was not traced further.
 Section 11's sentence holds for banks 0 and 3 and only partly for banks 1
-and 2.
+and 2. In run 020's placement (25 um channel) the port registers of banks 0
+and 2 lie west of their macros (x 165 and 161), bank 1's below the north
+mouth and bank 3's in the channel; only bank 1's read word crosses a mouth.
 
 A placement group was tried to hold each channel's port logic at its pins
 (odb region and group, the two banks' gen_port registers, the logic in front
@@ -136,21 +138,29 @@ Failing endpoints          861           393           200           188
 Hold WNS                   +16.7 ps      +16.6 ps      +16.5 ps      +16.6 ps
 Cells                      255,095       254,511       253,539       252,812
 SLVT cells                 486           86            717           628
-Global route overflow      51            0             0             (running)
-Extra iterations           30 of 30      10            13
-Wire                       2,651,068 um  2,493,570 um  2,468,345 um
-Usage                      32.79%        30.76%        30.38%
-WNS on global routes       -532.2 ps     -162.5 ps     -187.9 ps
-Failing endpoints there    5,853         947           728
+Global route overflow      51            0             0             0
+Extra iterations           30 of 30      10            13            4
+Wire                       2,651,068 um  2,493,570 um  2,468,345 um  2,379,568 um
+Usage                      32.79%        30.76%        30.38%        29.17%
+WNS on global routes       -532.2 ps     -162.5 ps     -187.9 ps     -122.7 ps
+Failing endpoints there    5,853         947           728           714
 =========================  ============  ============  ============  ============
 
 The wider channel alone removes the overflows and takes 157,000 um of
 detours off the wire (run 020c); with the port logic at the banks as well,
 the wire is 25,000 um shorter again and 219 fewer endpoints fail on the
 global routes (run 021). Run 016 (RTL of 9fce622, 16% fewer cells) routed
-2,154,166 um. Run 021 is taken on. Run 020 (port logic at the banks, 25 um
-channel) finished its placement after run 021's judge, with the best slack
-of the four; its global route was still running at this record's commit.
+2,154,166 um.
+
+Run 021 was judged first and taken on through its clock stage (section 5).
+Run 020's judge, which ended later, is better on every figure: 4 extra
+iterations against 13, 88,777 um less wire and -122.7 ps against -187.9 ps
+on the global routes. Once only the selected pixels leave the banks, the
+wider channel adds nothing to routability and takes 10 um from the lanes,
+so the channel stays at the specification's 25 um and run 020 is taken on.
+Run 021's route stage was stopped a few minutes after its start. The worst
+path on run 020's global routes lies inside replay, from ``far_read`` to
+``slot_pipe`` (-122.7 ps).
 
 The worst path on run 021's global routes (-187.9 ps) runs from the side-row
 unit's reset synchronizer through two long wires of four and six BUFx6f to
@@ -181,6 +191,11 @@ Hold buffers                            319 (func), 72 (shift)
 Cells                                   260,865 (1,654 SLVT)
 ======================================  ====================================
 
-Run 018's clock stage had read -39.5 ps on 138 endpoints. The route stage
-(``make route``, 12 threads) was started on this database; its result is
-not part of this record.
+Run 018's clock stage had read -39.5 ps on 138 endpoints. Its route stage was
+stopped at its start once run 020 was chosen (section 4).
+
+6  Clock stage of run 020
+==============================================================================
+
+``make cts`` (8 threads) was started on run 020's placement; not finished
+at the commit of this record.

@@ -26,7 +26,7 @@ side-image reads passed the last block row at heights of 16,381 to 16,384,
 a START or ABORT sampled at the first `hclk` edges after `rst_n` fell got
 OKAY and was lost, and pass 2 fell below its rate on copy-heavy images with
 copies within the row. The RTL of this version synthesizes to 221,465 cells
-and 52,334.4 um2 with the macros (run 021; 196,567 without the replay and
+and 52,334.4 um2 with the macros (run 020; 196,567 without the replay and
 window buffers of DR38), on the same die of 388.800 x 259.200 um. On it the bench,
 coverage, mutants, the design check and the four-state check pass (the
 protocol models on b248ab6, whose replay behaves cycle for cycle the same),
@@ -43,12 +43,13 @@ starts from registers (0a82416), and each residual bank's port logic
 selects its pixels at the bank (178e16e), both cycle for cycle the same.
 Runs 018 and 019 did not route in the fixed die: the global route left 31
 and 51 overflows at the mouth of the port channel and detoured wires to
-2.69 and 2.65 m (run 016: 2.15 m). With the port channel widened from 25
-to 35 um (dda748f), run 021's placement reads -69.7 ps of setup at SS on
-200 endpoints, and its global route has no overflow, 2.47 m of wire and
--187.9 ps on the global routes (runs/021). Its clock stage meets setup at
-SS (+1.1 ps, from -140.3 ps before repair) and leaves -6.5 ps of hold on a
-scan path; it is not yet routed in detail, so the layout is not closed. Revision B0 has
+2.69 and 2.65 m (run 016: 2.15 m). With the port logic at the banks, run
+020's placement reads -48.4 ps of setup at SS on 188 endpoints, and the
+global route of its placement has no overflow, 2.38 m of wire and -122.7 ps
+on the global routes (runs/021). A trial with the port channel widened to
+35 um (run 021) also routed without overflow, with more wire and worse
+slack, so the channel stays at 25 um. Run 020's clock stage is the latest
+step; it is not yet routed in detail, so the layout is not closed. Revision B0 has
 not been made from it, and no release has been made. Every miss is listed
 below and in signoff/pending. Each figure names the run and commit that
 made it.
@@ -71,22 +72,22 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -69.7 ps, TNS -3,001.2 ps, 200 endpoints (run 021), -48.4 ps, TNS -2,796.9 ps, 188 endpoints (run 020, 25 um channel), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 021, dda748f; run 020, 178e16e |
+| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -48.4 ps, TNS -2,796.9 ps, 188 endpoints (run 020; run 021 with a 35 um channel: -69.7 ps, 200 endpoints), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 020, 178e16e |
 | Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
-| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,465 after synthesis (run 021; run 019: 221,130; run 018: 219,853; run 015: 196,208); the size check passes on run 021's synthesized netlist (its figure 2.2134e+05) | run 021 synthesis, 178e16e; sign-off size, dda748f, folder s14_size |
-| Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), fixed since RTL freeze; 56.35% at the floorplan in run 021, with a 35 um port channel (run 018: 56.21%; run 015: 53.04%) | run 021, dda748f |
+| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,465 after synthesis (run 020; run 019: 221,130; run 018: 219,853; run 015: 196,208); the size check passes on the synthesized netlist of 178e16e (its figure 2.2134e+05) | run 020 synthesis, 178e16e; sign-off size on the same netlist (run 021's copy), folder s14_size |
+| Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), fixed since RTL freeze; 56.35% at the floorplan in run 020 (run 018: 56.21%; run 015: 53.04%) | run 020, 178e16e |
 | SLVT share | at most 28% of cells | 0.5% (1,239 of 228,116) | run 016 final, `make check-layout`, 91d1699 |
 | Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, 91d1699 |
 | Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 55.9 ps at TT (0 of 31,492 clock pins over), `clk` port registers within 30.3 ps of the mean at SS, 23.6 at TT, 21.0 at FF (0 of 1,253 over 46.85 ps) | run 016 sign-off clocks, 3b27a38 |
-| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018); 51 overflows, 2,651,068 um (run 019, placement); with the 35 um channel: 0 overflow, 30.38% usage, 2,468,345 um, -187.9 ps on the global routes (run 021, placement; `make judge-route`) | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416; runs 019 and 021, `make judge-route` |
+| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018); 51 overflows, 2,651,068 um (run 019, placement); with the port logic at the banks: 0 overflow, 29.17% usage, 2,379,568 um, -122.7 ps on the global routes (run 020, placement; `make judge-route`) | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416; runs 019 and 020, `make judge-route` |
 | Detailed route | no router violation | 0 after the route stage, the closing stage and the final stage's route of 20 changed nets, no antenna; run 016 final: 1,755,439 um, 2,514,049 vias; sign-off's routing check: 0 opens of 230,146 nets, 0 shorts, 0 violations (run 015: 1,760,034 um) | run 016, 91d1699; sign-off 3b27a38 |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,850 markers in 17 rules that stock blocks break too) | run 016 sign-off, 3b27a38 |
 | LVS | every pin and port on its net | passes | run 016 sign-off, 3b27a38 |
 | Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 1.97% (13.8 mV) on VDD and 2.23% (15.6 mV) on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 016 sign-off ir, 3b27a38 |
-| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, dda748f |
+| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, dda748f (RTL of 178e16e) |
 | `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, dda748f (the same span on 99bc892 and 0a82416) |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, dda748f |
 | Bench | every run passes, all runs under 40 s together | 16 of 16 items; 50.7 s of simulation (`rtl_simulation_s`) on a machine shared with three flow runs (60.3 s on 0a82416), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, dda748f, folder s14_front |
@@ -122,13 +123,13 @@ Closed, with the figures from the runs and commits in the table above:
 - The supply taps of A0 and B0 come from one list,
   signoff/buddleia_wld.power.toml, which both sign-off configurations
   include; `make power-sources` compares it with the pdn stage's grid. It
-  matches the grids of runs 018 and 021, and fails on the list that B0's configuration
+  matches the grids of runs 018, 020 and 021, and fails on the list that B0's configuration
   held before (287 differing lines).
-- Run 021's placement of the RTL of this version passes the floorplan and
+- Run 020's placement of the RTL of this version passes the floorplan and
   scan check (`make check`, 17 of 17 chains) and the early sign-off (`make
   early`: lock, placement, exceptions, constrained, sdc), its grid matches
   the supply list (`make power-sources`), and the size check passes on its
-  synthesized netlist.
+  synthesized netlist (as on run 021's placement and grid).
 - On the RTL of 9fce622 (run 016 and before): the size check, the rtl check
   with no retimed registers, the trial netlist's placed target (run 015:
   -27.9 ps against -47 ps), and A0's sign-off. Run 016's final stage of
@@ -141,22 +142,20 @@ Closed, with the figures from the runs and commits in the table above:
 
 Open (each stands in signoff/pending or below):
 
-- A0 on the RTL of this version. Run 021 (RTL of 178e16e, 35 um port
-  channel) is placed with -69.7 ps of setup at SS on 200 endpoints (TNS
-  -3,001.2 ps), and the global route of its placement has no overflow
-  (2,468,345 um, 30.38% usage) but reads -187.9 ps on 728 endpoints; its
-  worst path takes the side rows' `palette_ready` west into the table
-  loader's palette logic and back east to its `palette_index` registers,
-  which the placer put beside the side rows, so it crosses the die twice
-  (runs/021, section 4); no remedy was tried. Its clock stage (3,522 s) meets setup at SS (+1.1 ps) and
-  leaves hold at -6.5 ps on a scan path and -0.8 ps at a macro input
-  (260,865 cells); the route stage has not been recorded.
-  The placer puts the port registers of banks 0 and 3 in the channel, but
-  bank 2's west of its macro and bank 1's below the channel's mouth, so
-  section 11's port logic at the pins holds only in part; a placement group
-  for them failed legalization (runs/021, section 2). Runs 018 and 019, on
-  the 25 um channel, left 31 and 51 overflows at the channel's mouth
-  (runs/019).
+- A0 on the RTL of this version. Run 020 (RTL of 178e16e) is placed with
+  -48.4 ps of setup at SS on 188 endpoints (TNS -2,796.9 ps), and the global
+  route of its placement has no overflow (2,379,568 um, 29.17% usage) but
+  reads -122.7 ps on 714 endpoints, worst inside replay (`far_read` to
+  `slot_pipe`). Its clock stage had not finished at this commit. The trial
+  with a 35 um channel (run 021) met setup after its clock stage (+1.1 ps,
+  hold -6.5 ps on a scan path) but read -187.9 ps on its global routes,
+  worst on a path that takes the side rows' `palette_ready` into the table
+  loader and back to its `palette_index` registers beside the side rows,
+  across the die twice (runs/021, section 4). The placer puts the port
+  registers of banks 0 and 2 west of their macros and bank 1's below the
+  channel's mouth, so section 11's port logic at the pins holds only for
+  bank 3; a placement group for them failed legalization (runs/021,
+  section 2).
   No route, closing or final stage, hand-off view or full sign-off has finished
   on the mended RTL, so no check that needs a netlist or a layout
   (equivalence, the rtl match, gate-level simulation, structure,
