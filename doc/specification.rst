@@ -1420,12 +1420,14 @@ x (um)      Contents
 
 Each macro faces its pins toward the logic that uses it and stands flush with a
 core edge or at least 14 um from it, so that every row gets its taps, with a
-2 um halo. The wide read buses never leave their macro's side. Each residual
-bank's port logic registers the 256-bit word at the pins and selects pixels
-there, so only 64 bits travel to replay and 32 bits to each lane. Every bus
-between regions is registered at both ends. When the 256-bit words themselves left
-the banks, the two south banks' read and write words crossed the mouth of
-their channel on more nets than it has tracks (DR39).
+2 um halo. Each residual bank's port logic registers the 256-bit word and
+selects pixels in a block of its own, so only 64 bits travel to replay and
+32 bits to each lane. The placer puts bank 3's block in the port channel
+and bank 1's just below its mouth, but those of banks 0 and 2 west of their
+macros, so their read words run over the macros on M5 and M6 (run 020).
+When the words themselves left the banks, the two south banks' read and
+write words crossed the mouth of their channel on more nets than it has
+tracks (DR39). Every bus between regions is registered at both ends.
 
 Input streams are on the west edge, pixel output on the east, the AXI4 master on
 the north and AHB-Lite, clocks, resets and scan on the south. Pins are on M5 on
