@@ -160,7 +160,8 @@ wider channel adds nothing to routability and takes 10 um from the lanes,
 so the channel stays at the specification's 25 um and run 020 is taken on.
 Run 021's route stage was stopped a few minutes after its start. The worst
 path on run 020's global routes lies inside replay, from ``far_read`` to
-``slot_pipe`` (-122.7 ps).
+``slot_pipe`` (-122.7 ps). Run 020's placement picture is runs/020_placement.png, run
+021's runs/021_placement.png.
 
 The worst path on run 021's global routes (-187.9 ps) runs from the side-row
 unit's reset synchronizer through two long wires of four and six BUFx6f to
