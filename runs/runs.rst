@@ -45,6 +45,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 020   178e16e   place          252,812  -0.048    -2.797    +0.017     0         \-   \-             021
 020c  0a82416*  place          254,511  -0.089    -6.349    +0.017     0         \-   \-             021
 021   dda748f   place          253,539  -0.070    -3.001    +0.017     0         \-   \-             021
+020t  178e16e   tree           260,175  -0.020    -0.823    -0.004     \-        \-   \-             021
 021c  dda748f   tree           260,865  +0.001    0.000     -0.007     \-        \-   \-             021
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
@@ -116,7 +117,8 @@ whose residual banks select their pixels at the bank, with the same
 channel. Their overflow is that of ``make judge-route`` on the placed
 database (runs/021, section 4). Run 020 places the RTL of 178e16e with the
 25 um channel, judged the same way, and is the one taken on. Row 021c is
-run 021's clock stage (slack of the stage, SS, placement parasitics).
+run 021's clock stage and row 020t run 020's (slack of the stage, SS,
+placement parasitics).
 Run 014c repairs run 014's routed database in the closing stage. Its slack is
 that of the func session after repair, on extracted parasitics, with the
 changed nets estimated from placement (setup +0.2 ps, hold +5.0 ps at FF),

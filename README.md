@@ -48,8 +48,9 @@ and 51 overflows at the mouth of the port channel and detoured wires to
 global route of its placement has no overflow, 2.38 m of wire and -122.7 ps
 on the global routes (runs/021). A trial with the port channel widened to
 35 um (run 021) also routed without overflow, with more wire and worse
-slack, so the channel stays at 25 um. Run 020's clock stage is the latest
-step; it is not yet routed in detail, so the layout is not closed. Revision B0 has
+slack, so the channel stays at 25 um. Run 020's clock stage reads -19.5 ps
+of setup at SS on 132 endpoints (run 021's: +1.1 ps) and -4.3 ps of hold at
+a macro input; it is not yet routed in detail, so the layout is not closed. Revision B0 has
 not been made from it, and no release has been made. Every miss is listed
 below and in signoff/pending. Each figure names the run and commit that
 made it.
@@ -146,7 +147,10 @@ Open (each stands in signoff/pending or below):
   -48.4 ps of setup at SS on 188 endpoints (TNS -2,796.9 ps), and the global
   route of its placement has no overflow (2,379,568 um, 29.17% usage) but
   reads -122.7 ps on 714 endpoints, worst inside replay (`far_read` to
-  `slot_pipe`). Its clock stage had not finished at this commit. The trial
+  `slot_pipe`). Its clock stage (3,390 s) reads -19.5 ps on 132 endpoints
+  (replay's `head_next_source` to `far_read`, the master's port paths) and
+  hold -4.3 ps at bank 2's write-data pins, with 4,470 hold buffers
+  (runs/021, section 6). The trial
   with a 35 um channel (run 021) met setup after its clock stage (+1.1 ps,
   hold -6.5 ps on a scan path) but read -187.9 ps on its global routes,
   worst on a path that takes the side rows' `palette_ready` into the table
