@@ -203,22 +203,20 @@ timing read -148.1 ps on 1,069 endpoints; the setup repair stopped at
 -22.9 ps on 162 (RSZ-0062), and the hold repair then inserted 4,470
 buffers (run 021's stage: 319).
 
-======================================  ====================  ====================
-Figure                                  Run 020               Run 021
-======================================  ====================  ====================
-Setup WNS (SS, placement wires)         -19.5 ps              +1.1 ps
-Setup TNS, failing endpoints            -822.5 ps, 132        0.0 ps, 0
-Worst setup paths                       replay                \-
-                                        (``head_next_source``
-                                        to ``far_read``), the
-                                        master's port paths
-                                        (-18.6 ps)
-Hold WNS (SS)                           -4.3 ps, at bank 2's  -6.5 ps, a scan path
+======================================  ==============================  ======================
+Figure                                  Run 020                         Run 021
+======================================  ==============================  ======================
+Setup WNS (SS, placement wires)         -19.5 ps                        +1.1 ps
+Setup TNS, failing endpoints            -822.5 ps, 132                  0.0 ps, 0
+Worst setup paths                       replay, ``head_next_source``    \-
+                                        to ``far_read``; the master's
+                                        port paths (-18.6 ps)
+Hold WNS (SS)                           -4.3 ps, at bank 2's            -6.5 ps, a scan path
                                         write-data pins
-Macro input hold, buffers               -4.3 ps, 68           -0.8 ps, 71
-Shift-mode hold buffers                 83                    72
-Cells (SLVT)                            260,175 (3,365)       260,865 (1,654)
-======================================  ====================  ====================
+Macro input hold, buffers               -4.3 ps, 68                     -0.8 ps, 71
+Shift-mode hold buffers                 83                              72
+Cells (SLVT)                            260,175 (3,365)                 260,865 (1,654)
+======================================  ==============================  ======================
 
 Run 020 leaves 20.6 ps more setup to the route stage than run 021, against
 65.2 ps less on the placement's global routes. Its route stage has not run.
