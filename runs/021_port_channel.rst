@@ -219,4 +219,21 @@ Cells (SLVT)                            260,175 (3,365)                 260,865 
 ======================================  ==============================  ======================
 
 Run 020 leaves 20.6 ps more setup to the route stage than run 021, against
-65.2 ps less on the placement's global routes. Its route stage has not run.
+65.2 ps less on the placement's global routes. To see which the route stage
+should take, both clock-stage databases were routed globally by the judging
+script (``scripts/route_judge.tcl``, run by hand on the ``cts`` databases,
+7 threads each; clocks ideal, so the slack leaves out the tree's skew):
+
+======================================  ========================  ========================
+Figure                                  Run 020                   Run 021
+======================================  ========================  ========================
+Overflow, extra iterations              0, 6                      0, 11
+Wire, usage                             2,415,046 um, 29.58%      2,480,826 um, 30.49%
+WNS, TNS on the global routes           -80.5 ps, -3,823.6 ps     -101.0 ps, -11,310.1 ps
+Failing endpoints                       156                       613
+======================================  ========================  ========================
+
+Run 020 stays the better on global routes after its tree. Its worst path
+there runs from the window's ``deferred_forward[2]`` to the capture
+registers of bank 2's port block, which lies west of its macro (section 2).
+Its route stage has not run.

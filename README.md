@@ -149,8 +149,10 @@ Open (each stands in signoff/pending or below):
   reads -122.7 ps on 714 endpoints, worst inside replay (`far_read` to
   `slot_pipe`). Its clock stage (3,390 s) reads -19.5 ps on 132 endpoints
   (replay's `head_next_source` to `far_read`, the master's port paths) and
-  hold -4.3 ps at bank 2's write-data pins, with 4,470 hold buffers
-  (runs/021, section 6). The trial
+  hold -4.3 ps at bank 2's write-data pins, with 4,470 hold buffers; a
+  global route of its tree database (judging script, ideal clocks) has no
+  overflow and reads -80.5 ps on 156 endpoints, against -101.0 ps on 613 for
+  run 021's (runs/021, section 6). The trial
   with a 35 um channel (run 021) met setup after its clock stage (+1.1 ps,
   hold -6.5 ps on a scan path) but read -187.9 ps on its global routes,
   worst on a path that takes the side rows' `palette_ready` into the table
