@@ -91,7 +91,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, dda748f (RTL of 178e16e) |
 | `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, dda748f (the same span on 99bc892 and 0a82416) |
 | `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, dda748f |
-| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 50.7 s of simulation (`rtl_simulation_s`) on a machine shared with three flow runs (60.3 s on 0a82416), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, dda748f, folder s14_front |
+| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 50.7 s of simulation (`rtl_simulation_s`) on a machine shared with two placements (60.3 s on 0a82416), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, dda748f, folder s14_front |
 | Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 016) | run 016 sign-off, 3b27a38 |
 | Coverage | 90% of lines and branches | 99.6% and 99.0% | sign-off, dda748f, folder s14_front |
 | Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, dda748f, folder s14_front |
