@@ -1391,14 +1391,17 @@ module wld_replay
   end
 
   // A one-pixel literal or cache entry at the head is skipped, and a copy
-  // is a candidate when its distance is 22 or more.
+  // is a candidate when its distance is 22 or more, or 23 or more behind a
+  // skipped entry: up to 2 pixels of the head and the skipped pixel issue
+  // after the read, so the bound is 20 plus the pixels left (section 3.4).
   function automatic ahead_t ahead_of(input entry_t first, input entry_t second);
     ahead_t result;
     entry_t chosen;
     result.skips        = first.length_minus_one == '0 && (first.kind == ENTRY_LITERAL || first.kind == ENTRY_CACHE);
     chosen              = result.skips ? second : first;
     result.distant_copy = chosen.kind == ENTRY_WINDOW
-                       && (chosen.payload[19:5] != '0 || chosen.payload[4:0] >= 5'd22);
+                       && (chosen.payload[19:5] != '0
+                           || chosen.payload[4:0] >= (result.skips ? 5'd23 : 5'd22));
     result.bank         = chosen.source.bank;
     result.word         = chosen.source.word;
     return result;
