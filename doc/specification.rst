@@ -314,9 +314,13 @@ two words of one bank lose no slot. The first source word of the next copy,
 which may lie behind one literal or cache entry, is read into the spare
 register once the head has at most two pixels left after the cycle, if no slot
 of that cycle reads the bank or uses its spare word, the read is not held for
-a deferred write (below) and the distance is at least 22. At most 12 pixels
-issue in the six cycles up to that read and at most two of the head remain, so
-the source word's last pixel was issued at least 6 cycles before it. A copy that starts at pixel 7 of a word, or whose
+a deferred write (below) and the distance is at least 22, or at least 23 when
+the copy lies behind a skipped entry. With up to 7 pixels of the source word
+after the source pixel, and the head's remaining pixels and the skipped pixel
+still to issue after the read, at least ``d - 10`` pixels (``d - 11`` behind a
+skipped entry) issue after the word's last pixel up to the read. At most 11
+issue in that pixel's cycle and the five after it, so at 12 or more the read
+comes at least 6 cycles after it. A copy that starts at pixel 7 of a word, or whose
 first pixel shares a cycle with a new word of the copy before, then loses no
 slot. Slot 1 of a
 distance-1 copy takes the pixel of slot 0 in the same cycle, which is the only
