@@ -1366,10 +1366,10 @@ module wld_replay
   // reads that bank or uses its spare word now. The next copy may lie behind
   // one literal or cache entry. A copy that starts at pixel 7 of its word, or
   // one whose first pixel shares a cycle with a new word of the copy before,
-  // then keeps both slots. At most 12 pixels issue in the six cycles up to
-  // the read and at most two of the head's remain, so a distance of 22 or
-  // more puts the last pixel of the source word at least 6 cycles before the
-  // read.
+  // then keeps both slots. The read comes 6 cycles after the source word's
+  // last pixel once 12 pixels have issued after that pixel, and the head's
+  // last 2 pixels and a skipped entry's pixel issue after the read, hence
+  // the bounds of 22 and 23 in ahead_of.
   ahead_t          ahead;
   ahead_t          ahead_reference;
   logic [3:0]      reg_hit_by_bank;
