@@ -677,6 +677,104 @@ def crafted_carry_between():
     return images
 
 
+def skip_stretches(width, height, plan, seed, cache_bits=0):
+    """Row 0 in literals, then one stretch a row: an aligning token, a copy
+    at distance 22, a head copy from replay's history, an optional one-pixel
+    literal or cache entry, and a copy C that starts at the planned column.
+    Each plan entry holds the column, the head length, the skipped kind (or
+    None), the distance of C and the aligning token, which is the distance
+    of an aligning copy, "cache" or None. Copies from the row above fill the
+    gaps.
+
+    Replay reads a copy's first source word ahead while the head still has
+    up to two pixels to issue. At distance 22 behind a skipped entry, with
+    the source at pixel 0 of a word, that read would reach the bank one
+    cycle before the write of the word when the skipped entry takes slot 0
+    and every cycle from the word's last pixel on issues two pixels, so
+    replay reads ahead there only from distance 23. An aligning copy
+    at distance 19 to 21 from pixel 7 of a word puts its second pixel in
+    slot 0, because slot 1 cannot load the next word of the bank whose word
+    slot 0 loads. An aligning cache entry takes slot 0 and waits for the
+    cache inserts to drain, so the insert credits stall no slot in the 15
+    pixels after it."""
+    rng = random.Random(seed)
+    pixels = []
+    tokens = []
+    cache = [0] * (1 << cache_bits) if cache_bits else None
+
+    def add(token):
+        if token[0] == "literal":
+            new = [token[1]]
+        elif token[0] == "cache":
+            new = [cache[token[1]]]
+        else:
+            new = []
+            for i in range(token[1]):
+                new.append(pixels[len(pixels) - token[2]] if i < token[2] else new[i - token[2]])
+        tokens.append(token)
+        pixels.extend(new)
+        if cache is not None:
+            for pixel in new:
+                cache[wl.cache_index(pixel, cache_bits)] = pixel
+
+    def fill(end):
+        while len(pixels) < end:
+            add(("copy", min(rng.choice((5, 7, 9, 12, 16)), end - len(pixels)), width))
+
+    for pixel in random_pixels(rng, width):
+        add(("literal", pixel))
+    for row, (column, head_length, skip, distance, aligning) in enumerate(plan, 1):
+        target = row * width + column
+        head = target - head_length - (1 if skip else 0)
+
+        # aligning token and the copy at distance 22
+        # An aligning cache entry goes 17 pixels before C, so that the 15
+        # pixels without a stall after it reach past the read.
+        if aligning == "cache":
+            start = target - 16
+            first = start - 1
+        else:
+            start = head - rng.choice((12, 14, 18))
+            first = start - 2 - (start - 9 - aligning) % 8 if aligning else start
+        if len(pixels) > first:
+            raise ValueError("stretch of row %d overlaps the one before" % row)
+        fill(first)
+        if aligning == "cache":
+            add(("cache", wl.cache_index(pixels[-1], cache_bits)))
+        elif aligning:
+            add(("copy", start - first, aligning))
+        add(("copy", head - start, 22))
+
+        # head, skipped entry and C
+        add(("copy", head_length, rng.choice((1, 2, 3, 5, 8))))
+        if skip == "literal":
+            add(("literal", rng.getrandbits(32)))
+        elif skip == "cache":
+            add(("cache", wl.cache_index(pixels[-1], cache_bits)))
+        add(("copy", min(rng.choice((8, 12, 16)), width * height - target), distance))
+    fill(width * height)
+    return we.encode(width, height, [], we.CodedSpec(width, height, tokens, cache_bits=cache_bits))
+
+
+def crafted_copy_after_skip():
+    """Copies at distance 22 from pixel 0 of a word behind a one-pixel
+    literal or cache entry, after heads of 4 to 11 pixels, in 22 stretches
+    aligned so that the skipped entry takes slot 0. Two more images hold the
+    edges of the read-ahead bound: distance 23 behind a skipped entry and
+    distance 22 behind a head copy alone."""
+    heads = range(4, 12)
+    literals = [(62 - 8 * (i % 3), heads[i % 8], "literal", 22, (21, 19)[i % 2]) for i in range(11)]
+    mixed = [(62 - 8 * (i % 3), heads[(i + 3) % 8], ("cache", "literal")[i % 2], 22, "cache") for i in range(11)]
+    edges_cached = [(63 - 8 * (i % 3), heads[i % 8], ("literal", "cache")[i % 2], 23, "cache") if i % 3 != 2
+                    else (62 - 8 * (i % 3), heads[i % 8], None, 22, "cache") for i in range(11)]
+    edges = [(63 - 8 * (i % 3), heads[(i + 2) % 8], "literal", 23, 20) if i % 3 != 2
+             else (62 - 8 * (i % 3), heads[(i + 2) % 8], None, 22, (20, 21)[i % 2]) for i in range(11)]
+    return [skip_stretches(64, 12, literals, 200),
+            skip_stretches(64, 12, mixed, 201, cache_bits=6),
+            skip_stretches(64, 12, edges_cached, 202, cache_bits=6),
+            skip_stretches(64, 12, edges, 203)]
+
+
 def crafted_lanes():
     """Copy-heavy image whose copies come as often from within the row, at
     distances up to 64, as from the three rows above through the distance
@@ -1103,6 +1201,8 @@ CASES = [
      lambda: [crafted_cache_pending()]),
     ("copy_length_9", "copies of length 9 only",
      lambda: [crafted_length_nine()]),
+    ("copy_after_skip", "copies at distance 22 behind a one-pixel entry",
+     lambda: crafted_copy_after_skip()),
     ("wl_lanes", "copy-heavy workload, 2,048 wide, copies within the row",
      lambda: [crafted_lanes()]),
     ("wl_palette", "copy-heavy palette workload with a predictor",
