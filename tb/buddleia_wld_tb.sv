@@ -2691,8 +2691,8 @@ module buddleia_wld_tb;
       "crafted": begin
         choose_cases({"all_four_transforms,predictor_width_17,predictor_green_byte,predictor_width_1,predictor_width_2,",
                       "cross_first,code_lengths_1_15,tables_at_limit,second_at_limit,aligned_words,narrow_copies,cache_run,",
-                      "cache_dither,cache_between_images,carry_between_images,width_100,width_682,copy_length_9,cache_pending_hit,",
-                      "transform_orders,far_next_image,palette_tiny,palette_late,image_starts"});
+                      "cache_dither,cache_between_images,carry_between_images,width_100,width_682,copy_length_9,copy_after_skip,",
+                      "cache_pending_hit,transform_orders,far_next_image,palette_tiny,palette_late,image_starts"});
         play_list();
         if (!$test$plusargs("cases=")) begin
           play_case_late(STARTS_CASE);
