@@ -1905,6 +1905,12 @@ Run                  Contents
                      second image first reads bank 2 at the word and offset of
                      the carry left by the first), ``cache_pending_hit``,
                      ``width_100``, ``width_682``, ``copy_length_9``,
+                     ``copy_after_skip`` (four 64 x 12 images, two with a
+                     color cache, in which 22 copies at distance 22 from
+                     pixel 0 of a word follow a one-pixel literal or cache
+                     entry in slot 0 at two pixels a cycle, and 22 copies lie
+                     on the edges of the read-ahead bound, at distance 23
+                     behind such an entry and at 22 behind a copy),
                      ``transform_orders`` (three images whose transform orders
                      use all 12 hand-offs between the lanes' units),
                      ``far_next_image``, ``palette_tiny`` (eight color-indexing
@@ -2003,6 +2009,11 @@ in ``BENCH FAIL`` with 6 errors: ``error_palette_short`` kept the engine busy
 until the bench gave up after 60,896 cycles, ``error_palette_long`` and
 ``error_palette_unused`` ended with DONE instead of ERROR, and the
 ``palette_tiny`` after ``error_palette_unused`` finished none of its 8 images.
+With ``copy_after_skip`` added, the sign-off bench passed 16 of 16 items on the
+RTL of e47e420, with 33.6 s of simulation together. On the RTL of 14a5add,
+which read ahead from distance 22 behind a skipped entry, ``crafted`` ended in
+``BENCH FAIL`` with 174 wrong beats, all in the first two images of
+``copy_after_skip``, and the case's two edge images passed there too.
 No other seed was run. Coverage reaches 99.6% of lines and 99.0% of
 branches (sign-off at 99bc892). Every run passed on run 016's synthesized and
 final netlists, of the RTL of 9fce622, from three random starts and from all
