@@ -505,6 +505,17 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       |                                        |          | and layer assignment by resistance |                                        |
 |       |                                        |          | had left the overflows (runs/019). |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
+| DR40  | Read-ahead behind a skipped entry.     | high     | A copy behind a skipped entry is   | ``copy_after_skip`` in                 |
+|       | Replay read a copy's first source      |          | read ahead from distance 23, one   | ``test=crafted``: 22 copies behind     |
+|       | word ahead from distance 22 also       |          | more than without (section 3.4).   | a skipped entry and 22 at the          |
+|       | when the copy followed a skipped       |          | Built (e47e420).                   | bound's edges. On 14a5add 174          |
+|       | one-pixel literal or cache entry,      |          |                                    | wrong beats, passes now, and           |
+|       | whose pixel the bound did not          |          |                                    | ``lane_pixel_cycles`` stays 2.00       |
+|       | count. At two pixels a cycle the       |          |                                    | (span 5,123 cycles).                   |
+|       | read then came 5 cycles after the      |          |                                    |                                        |
+|       | issue of the word's last pixel and     |          |                                    |                                        |
+|       | returned the word's old contents.      |          |                                    |                                        |
++-------+----------------------------------------+----------+------------------------------------+----------------------------------------+
 
 DR22 to DR25 were found after run 014's sign-off: DR22 by tracing its drop
 by layer, DR23 in the hand-off views, DR24 in the closing and B0 ECO routes,
@@ -514,5 +525,6 @@ trace of run 016's clock tree, register by register. DR30 was found in
 run 016's closing stage, DR31 in run 016's sign-off, by reading its one
 failing path in the flow's timing, DR32 in run 016's final stage, DR33
 in the transition report of run 016's sign-off, and DR34 in B0's route on
-run 016. DR35 to DR38 were found in simulation of the RTL of 9fce622, and
-DR39 in the global route of run 018.
+run 016. DR35 to DR38 were found in simulation of the RTL of 9fce622,
+DR39 in the global route of run 018, and DR40 in simulation of the RTL of
+14a5add.
