@@ -59,11 +59,11 @@ scan: pdn
 # Global placement alone, without the timing-driven rounds, into its own
 # folder. CI ends the flow here.
 global-place: scan
-	@$(STAGE) $(FLOW_BUILD)/global_place flow/settings.tcl flow/place.tcl flow/timing.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/scan/key -- \
+	@$(STAGE) $(FLOW_BUILD)/global_place flow/settings.tcl flow/place.tcl flow/place_seed.txt flow/timing.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/scan/key -- \
 	    env PLACE_STOP=global $(OPENROAD) flow/place.tcl
 
 place: scan
-	@$(STAGE) $(FLOW_BUILD)/place flow/settings.tcl flow/place.tcl flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/scan/key -- \
+	@$(STAGE) $(FLOW_BUILD)/place flow/settings.tcl flow/place.tcl flow/place_seed.txt flow/timing.tcl flow/summary.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/scan/key -- \
 	    $(OPENROAD) flow/place.tcl
 
 cts: place

@@ -41,10 +41,41 @@ report_worst_slack -max -digits 1
 # The stop at global placement leaves the rounds out. They took most of run
 # 013's 100 minutes up to here, and CI judges constraints, taps and the
 # floorplan there, not slack.
-if {$global_only} {
-    global_placement -density $place_density -pad_left 1 -pad_right 1
+#
+# Registers start from the positions of a reference placement
+# (place_seed), held while the other cells get their initial places around
+# them, and the placement then runs incrementally from there. Two placements
+# of nearly the same netlist differed by a factor of two in slack and
+# placed replay's spill registers 100 um apart (runs/022), so the seed keeps
+# the structure of the better one.
+set timing_option [expr {$global_only ? {} : {-timing_driven}}]
+if {$place_seed ne ""} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set seeded {}
+    set missing 0
+    set handle [open $place_seed]
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] eq "#"} continue
+        lassign [split $line " "] name x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr missing
+            continue
+        }
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        lappend seeded $inst
+    }
+    close $handle
+    puts "place: [llength $seeded] registers seeded, $missing seed names not in the netlist"
+    global_placement -skip_nesterov_place -density $place_density -pad_left 1 -pad_right 1
+    foreach inst $seeded {
+        $inst setPlacementStatus PLACED
+    }
+    global_placement -incremental {*}$timing_option -density $place_density -pad_left 1 -pad_right 1
 } else {
-    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+    global_placement {*}$timing_option -density $place_density -pad_left 1 -pad_right 1
 }
 write_db $out/${design}_global.odb
 if {$global_only} {

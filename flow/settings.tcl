@@ -119,6 +119,7 @@ set hclk_chains       1
 # ----------------------------------------------------------------------------
 
 set place_density     0.60
+set place_seed        flow/place_seed.txt
 set presize_margin_ps 200
 set presize_passes    5
 
