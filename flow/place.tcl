@@ -44,7 +44,7 @@ report_worst_slack -max -digits 1
 #
 # Registers start from the positions of a reference placement
 # (place_seed), held while the other cells get their initial places around
-# them, and the placement then runs incrementally from there. Two placements
+# them, and the placement then spreads them from there. Two placements
 # of nearly the same netlist differed by a factor of two in slack and
 # placed replay's spill registers 100 um apart (runs/022), so the seed keeps
 # the structure of the better one.
@@ -73,7 +73,7 @@ if {$place_seed ne ""} {
     foreach inst $seeded {
         $inst setPlacementStatus PLACED
     }
-    global_placement -incremental {*}$timing_option -density $place_density -pad_left 1 -pad_right 1
+    global_placement -skip_initial_place {*}$timing_option -density $place_density -pad_left 1 -pad_right 1
 } else {
     global_placement {*}$timing_option -density $place_density -pad_left 1 -pad_right 1
 }
