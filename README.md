@@ -25,13 +25,16 @@ buffer spilled with the SPILL_BASE and SPILL_PITCH of the next START,
 side-image reads passed the last block row at heights of 16,381 to 16,384,
 a START or ABORT sampled at the first `hclk` edges after `rst_n` fell got
 OKAY and was lost, and pass 2 fell below its rate on copy-heavy images with
-copies within the row. The RTL of this version synthesizes to 221,465 cells
-and 52,334.4 um2 with the macros (run 020; 196,567 without the replay and
-window buffers of DR38), on the same die of 388.800 x 259.200 um. On it the bench,
-coverage, mutants, the design check and the four-state check pass (the
-protocol models on b248ab6, whose replay behaves cycle for cycle the same),
-and `lane_pixel_cycles` reads 2.00 on the extended workload case, with a
-span of 5,123 cycles against at most 5,132 (2.04 on 9fce622).
+copies within the row. It also mends a fifth defect, found in the RTL of
+14a5add (DR40): replay read a copy's first source word ahead too early when
+the copy followed a one-pixel literal or cache entry, and the copy took the
+word's old contents. The RTL of this version synthesizes to 221,649 cells
+and 52,382.3 um2 with the macros (run 022), on the same die of 388.800 x
+259.200 um. On it the design check, bench, coverage, mutants and the
+four-state check pass (3cec2ec; the protocol models on b248ab6, whose
+replay behaves cycle for cycle the same), and `lane_pixel_cycles` reads
+2.00 on the extended workload case, with a span of 5,123 cycles against at
+most 5,132 (2.04 on 9fce622).
 
 Revision A0 is **not signed off** on this RTL. Run 016 gave SIGNOFF PASS
 (28 checks passed, six not applicable) on the RTL of 9fce622, from the
@@ -77,7 +80,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
-| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,465 after synthesis (run 020; run 019: 221,130; run 018: 219,853; run 015: 196,208); the size check passes on the synthesized netlist of 178e16e (its figure 2.2134e+05) | run 020 synthesis, 178e16e; sign-off size on the same netlist (run 021's copy), folder s14_size |
+| Cells | about 190,000 planned at `LANES` = 4, at most 380,000 | 221,649 after synthesis (run 022; run 020: 221,465; run 018: 219,853; run 015: 196,208); the size check passes on the synthesized netlist (its figure 2.2152e+05) | run 022 synthesis, e47e420 (the same netlist from 7d78979); sign-off size, folder s15_size |
 | Outline | die area 100,273 to 101,281 um2, aspect 1.49 to 1.51 | 388.800 x 259.200 um (100,777 um2, 1.500), fixed since RTL freeze; 56.35% at the floorplan in run 020 (run 018: 56.21%; run 015: 53.04%) | run 020, 178e16e |
 | SLVT share | at most 28% of cells | 0.5% (1,239 of 228,116) | run 016 final, `make check-layout`, 91d1699 |
 | Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
@@ -88,16 +91,16 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,850 markers in 17 rules that stock blocks break too) | run 016 sign-off, 3b27a38 |
 | LVS | every pin and port on its net | passes | run 016 sign-off, 3b27a38 |
 | Static drop | at most 3% per rail, fed at points 40 um apart on M9 | 1.97% (13.8 mV) on VDD and 2.23% (15.6 mV) on VSS, passes (run 014's old grid: 15.071% and 9.302%) | run 016 sign-off ir, 3b27a38 |
-| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, dda748f (RTL of 178e16e) |
-| `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, dda748f (the same span on 99bc892 and 0a82416) |
-| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, dda748f |
-| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 50.7 s of simulation (`rtl_simulation_s`) on a machine shared with two placements (60.3 s on 0a82416), over the 40 s aim (the check passes and notes it); the tall images of `test=software` add about 7 s | sign-off bench, dda748f, folder s14_front |
+| `symbol_cycles` | at most 2.00 | 2.00 | sign-off bench, 3cec2ec, folder s15_front |
+| `lane_pixel_cycles` | at most 2.00 | 2.00, span 5,123 cycles on `wl_lanes` with copies within the row (at most 5,132 gives 2.00; the RTL of 9fce622 reads 2.04) | sign-off bench, 3cec2ec (the same span on 99bc892, 0a82416 and dda748f) |
+| `palette_pixel_cycles` | at most 1.00 | 0.87 | sign-off bench, 3cec2ec |
+| Bench | every run passes, all runs under 40 s together | 16 of 16 items; 35.0 s of simulation (`rtl_simulation_s`) beside one placement and one clock stage (50.7 s on dda748f beside two placements); `copy_after_skip` fails on 14a5add with 174 wrong beats | sign-off bench, 3cec2ec, folder s15_front |
 | Gate-level bench | every run passes on both netlists | 24 of 24 items (synthesized and final netlists of run 016) | run 016 sign-off, 3b27a38 |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | sign-off, dda748f, folder s14_front |
-| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, dda748f, folder s14_front |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | sign-off, 3cec2ec, folder s15_front |
+| Mutants | 85% of all and 70% of control mutants caught | 96.7% and 100%, survivor 24 | sign-off, 3cec2ec, folder s15_front |
 | Equivalence, rtl match | final netlist equal to the synthesized one and to the RTL | both pass; 80 of 97,587 compare points rest on 20,000 random cycles | run 016 sign-off, 3b27a38 |
 | Scan shift | a pattern through every chain | 17 of 17 chains on run 016's final layout (run 015: 17 of 17) | `make scan-shift SCAN_STAGE=final`, final stage of 91d1699 |
-| Four-state reset check | no control output unknown after reset | pass | `make four-state`, b248ab6 |
+| Four-state reset check | no control output unknown after reset | pass | `make four-state`, 3cec2ec |
 | Full sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS on A0: 28 checks passed, six not applicable, 13,451 s on 14 cores; runs/signoff.csv renewed by `--record` (setup +0.010221 ns, hold +0.000646 ns, 141.574 mW, 1,755,440 um). B0 not run | run 016, final stage of 91d1699, from main at 3b27a38 |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode, for A0 and B0 | A0 built from run 016's final database (`make handoff`, about 20 min): LEF open over the five M7 bands (abstract check passes), SPEF, netlist, GDS, SDC of both modes, Liberty at SS, TT and FF, one session each; B0 views not built | run 016, final stage of 91d1699 |
 | B0 ECO | 10 ps hold, 75 ps transition, setup met, at most 4% of instances | A0 at the B0 margins: 1,985 data nets over 75 ps, no clock pin, 65 hold endpoints short at FF (specification 15.3). Repair on run 016's final database (`make eco-repair`, 91d1699): 83 hold buffers, 2,822 transition buffers on 1,977 nets, 259 resized (3,164 cells, 1.4% of A0), 22 data pins over 75 ps, setup -40.1 ps at SS on 11 endpoints before routing; route ended by the out-of-memory handler beside A0's sign-off (third time); not signed off | run 016, 91d1699 |
@@ -191,7 +194,9 @@ Open (each stands in signoff/pending or below):
   of its mix, made outside the tree, read 5,121 to 5,124 cycles. The lanes
   and replay still run at exactly the same rate, so a turn or slot lost in
   a case unlike these is not made up.
-- The bench's simulation time, 50.7 s on a shared machine, is over the 40 s aim.
+- The bench's simulation time depends on the machine's load: 35.0 s on
+  3cec2ec beside one placement, 50.7 s on dda748f beside two, against the
+  40 s aim.
 - Mutant survivor 24: lane 3's reset synchronizer first stage left unreset
   (argued equivalent, section 7.2 of the specification allows the lanes to
   leave reset one edge apart). The two hand-made changes of DR20 pass every
