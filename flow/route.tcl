@@ -86,6 +86,12 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+
+# The electrical repair runs again behind the setup repair, whose moves
+# (209 buffers removed) made m_axi_wdata[112] the worst endpoint of run
+# 022's stage: its port buffer was left at the end of a 216 fF net with a
+# 205 ps slew (-518.4 ps).
+repair_design
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 # Hold is repaired here without margin. With 20 ps, 10,696 endpoints were
 # short and the repair had not ended its first pass after 45 minutes; what
