@@ -498,10 +498,10 @@ fault of the placed block. The bench found DR21. All three are fixed as listed.
 |       | -543.4 ps of setup on its global       |          | (178e16e). The placer still puts   | also removed the overflows (runs       |
 |       | routes (-39.5 ps after the tree). On   |          | banks 0 and 2's port registers     | 020c, 021) but with more wire and      |
 |       | run 019's placement the overflows lie  |          | west of their macros and bank 1's  | worse slack than run 020, so the       |
-|       | at the mouth of the port channel       |          | below the mouth; a placement       | channel stays 25 um. Open until a      |
-|       | between the south residual banks, and  |          | group for them failed legalization | detailed route of run 020 has no       |
-|       | the window's 2,048 capture and spare   |          | (runs/021, sec. 2). Routability    | violation.                             |
-|       | registers lie outside the channels.    |          | rounds, priority for critical nets |                                        |
+|       | at the mouth of the port channel       |          | below the mouth; a placement       | channel stays 25 um. Run 023 (RTL of   |
+|       | between the south residual banks, and  |          | group for them failed legalization | DR40): no overflow, 2.52 m. Open       |
+|       | the window's 2,048 capture and spare   |          | (runs/021, sec. 2). Routability    | until a detailed route has no          |
+|       | registers lie outside the channels.    |          | rounds, priority for critical nets | violation.                             |
 |       |                                        |          | and layer assignment by resistance |                                        |
 |       |                                        |          | had left the overflows (runs/019). |                                        |
 +-------+----------------------------------------+----------+------------------------------------+----------------------------------------+

@@ -47,6 +47,10 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 021   dda748f   place          253,539  -0.070    -3.001    +0.017     0         \-   \-             021
 020t  178e16e   tree           260,175  -0.020    -0.823    -0.004     \-        \-   \-             021
 021c  dda748f   tree           260,865  +0.001    0.000     -0.007     \-        \-   \-             021
+022   e47e420   place          254,573  -0.104    -24.308   +0.016     0         \-   \-             022
+022t  e47e420   tree           262,111  -0.054    -10.178   -0.006     \-        \-   \-             022
+023   7165b2e   place          254,217  -0.066    -5.967    +0.017     0         \-   \-             022
+023t  7165b2e   tree           258,857  -0.070    -1.108    -0.003     \-        \-   \-             022
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
@@ -119,6 +123,11 @@ database (runs/021, section 4). Run 020 places the RTL of 178e16e with the
 25 um channel, judged the same way, and is the one taken on. Row 021c is
 run 021's clock stage and row 020t run 020's (slack of the stage, SS,
 placement parasitics).
+Runs 022 and 023 lay out the RTL of e47e420, which mends DR40 (its comment
+successor 7d78979 gives the same netlist). Run 022 uses run 020's files;
+run 023 starts every register from its place in run 020's placement. Their
+overflow is that of the judging route on the placed database, and rows
+022t and 023t are their clock stages (runs/022).
 Run 014c repairs run 014's routed database in the closing stage. Its slack is
 that of the func session after repair, on extracted parasitics, with the
 changed nets estimated from placement (setup +0.2 ps, hold +5.0 ps at FF),

@@ -40,23 +40,22 @@ Revision A0 is **not signed off** on this RTL. Run 016 gave SIGNOFF PASS
 (28 checks passed, six not applicable) on the RTL of 9fce622, from the
 files of 91d1699 judged from main at 3b27a38 with `--record` (runs/016,
 section 4b), and the table's rows that name runs 015 and 016 describe that
-layout, not the present RTL. Runs 018 and 019 lay out the mended RTL from
-synthesis (runs/018, runs/019 and runs/021). Replay's read-ahead choice
-starts from registers (0a82416), and each residual bank's port logic
-selects its pixels at the bank (178e16e), both cycle for cycle the same.
-Runs 018 and 019 did not route in the fixed die: the global route left 31
-and 51 overflows at the mouth of the port channel and detoured wires to
-2.69 and 2.65 m (run 016: 2.15 m). With the port logic at the banks, run
-020's placement reads -48.4 ps of setup at SS on 188 endpoints, and the
-global route of its placement has no overflow, 2.38 m of wire and -122.7 ps
-on the global routes (runs/021). A trial with the port channel widened to
-35 um (run 021) also routed without overflow, with more wire and worse
-slack, so the channel stays at 25 um. Run 020's clock stage reads -19.5 ps
-of setup at SS on 132 endpoints (run 021's: +1.1 ps) and -4.3 ps of hold at
-a macro input; it is not yet routed in detail, so the layout is not closed. Revision B0 has
-not been made from it, and no release has been made. Every miss is listed
-below and in signoff/pending. Each figure names the run and commit that
-made it.
+layout, not the present RTL. Runs 018 to 021 laid out the RTL before DR40
+(runs/018, runs/019 and runs/021). With each residual bank's port logic at
+the bank (178e16e), run 020's placement read -48.4 ps of setup at SS and
+its global route had no overflow, where runs 018 and 019 had left 31 and 51
+overflows at the mouth of the port channel. The RTL of DR40's mend is laid
+out by runs 022 and 023 (runs/022). Run 022, with run 020's files, placed
+at -103.6 ps on 1,004 endpoints and -350.2 ps on its global routes, and
+was stopped in its route stage. Run 023 starts every register from its
+place in run 020's placement: -65.5 ps on 309 endpoints after placement,
+no overflow and -129.7 ps on the global routes, and -69.6 ps on 19
+endpoints after its clock stage, all at the master's `w_select` registers
+behind `m_axi_wready`. It is not yet routed in detail, so the layout is not
+closed. Revision B0 has not been made from it, and no release has been
+made. Every miss is listed below and in signoff/pending. Each figure names
+the run and commit that made it; the figures of runs 022 and 023 come from
+the build folders flow_022 and flow_023 of commits e47e420 and 7165b2e.
 
 ## 1. Targets and measured results
 
@@ -76,7 +75,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -48.4 ps, TNS -2,796.9 ps, 188 endpoints (run 020; run 021 with a 35 um channel: -69.7 ps, 200 endpoints), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 020, 178e16e |
+| Placed WNS for the trial netlist | no worse than -47 ps (SS, `func`, scan, clock gates, OCV and uncertainty in) | -27.9 ps, TNS -52.6 ps, 10 failing endpoints, met (run 015); the mended RTL: -69.5 ps, TNS -11,681.8 ps, 555 endpoints (run 018), -77.5 ps, TNS -22,232.0 ps, 861 endpoints (run 019), -48.4 ps, TNS -2,796.9 ps, 188 endpoints (run 020; run 021 with a 35 um channel: -69.7 ps, 200 endpoints); the RTL of DR40's mend: -103.6 ps, TNS -24,307.5 ps, 1,004 endpoints (run 022), -65.5 ps, TNS -5,967.0 ps, 309 endpoints with the registers seeded from run 020 (run 023), missed | run 015, 21b6249; run 018, b248ab6; run 019, 0a82416; run 020, 178e16e; runs 022 (e47e420) and 023 (7165b2e) |
 | Core clock after routing | 1.067 GHz (0.937 ns), setup met at SS in both modes | met: `func` +10.2 ps at SS, +107.2 ps at TT, +149.1 ps at FF; `shift` +1,089.0 ps at SS (the full sign-off on the final stage of fdcc0fd read -8.1 ps on 2 SRAM-to-SRAM endpoints before DR31's fix) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Hold, 5 ps uncertainty (10 ps at macro inputs) | met at SS, TT and FF in both modes | met: +5.9 ps SS, +6.5 ps TT, +0.6 ps FF in both modes (+1.9 ps at FF before the flip-flop swaps of flow/slew.tcl); macro inputs +2.2 ps with 92 hold buffers (flow) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
 | Transition | 100 ps on every pin | met: no pin over at any corner, worst data pin 96.4 ps at SS (second final stage: 36 data pins over, worst 151.3 ps; run 015: 78) | run 016 sign-off, final stage of 91d1699, 3b27a38 |
@@ -86,7 +85,7 @@ main at 3b27a38 (signoff 1.6d, 14 cores, folder s11_so016).
 | Hold buffers | under 10% of cell area | 1.28% (4,062 buffers) | run 016 final, `make check-layout`, 91d1699 |
 | Clock skew, insertion | 47 ps over the registers, 500 ps (project's targets) | 131.1 ps and 625.4 ps at SS, 82.5 and 382.4 ps at FF (run 015: 59.7 and 537.5 ps at SS) | run 016 final, `make check-layout`, 91d1699 |
 | Clock pins and port registers | 60 ps of clock-pin slew at TT, port registers within 5% of the period of the mean arrival | passes: 55.9 ps at TT (0 of 31,492 clock pins over), `clk` port registers within 30.3 ps of the mean at SS, 23.6 at TT, 21.0 at FF (0 of 1,253 over 46.85 ps) | run 016 sign-off clocks, 3b27a38 |
-| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018); 51 overflows, 2,651,068 um (run 019, placement); with the port logic at the banks: 0 overflow, 29.17% usage, 2,379,568 um, -122.7 ps on the global routes (run 020, placement; `make judge-route`) | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416; runs 019 and 020, `make judge-route` |
+| Global route | no overflow | 0 overflow, 26.32% usage, 2,162,675 um (run 015); 26.20%, 2,154,166 um (run 016); the mended RTL: 31 overflows after all 30 congestion iterations, 33.36%, 2,691,230 um, setup -543.4 ps on the global routes (run 018); 51 overflows, 2,651,068 um (run 019, placement); with the port logic at the banks: 0 overflow, 29.17% usage, 2,379,568 um, -122.7 ps on the global routes (run 020, placement; `make judge-route`); the RTL of DR40's mend: 0 overflow after 16 extra iterations, 2,526,246 um, -350.2 ps (run 022), 0 overflow after 7, 31.10%, 2,515,006 um, -129.7 ps (run 023) | runs 015 (f17f8e1), 016 (a03c24e); run 018, route stage of 0a82416; runs 019 and 020, `make judge-route`; runs 022 and 023, the judging script on 4 threads |
 | Detailed route | no router violation | 0 after the route stage, the closing stage and the final stage's route of 20 changed nets, no antenna; run 016 final: 1,755,439 um, 2,514,049 vias; sign-off's routing check: 0 opens of 230,146 nets, 0 shorts, 0 violations (run 015: 1,760,034 um) | run 016, 91d1699; sign-off 3b27a38 |
 | DRC | no class of error beyond a stock block's | passes (203 of 1,014 windows; 96,850 markers in 17 rules that stock blocks break too) | run 016 sign-off, 3b27a38 |
 | LVS | every pin and port on its net | passes | run 016 sign-off, 3b27a38 |
@@ -127,13 +126,13 @@ Closed, with the figures from the runs and commits in the table above:
 - The supply taps of A0 and B0 come from one list,
   signoff/buddleia_wld.power.toml, which both sign-off configurations
   include; `make power-sources` compares it with the pdn stage's grid. It
-  matches the grids of runs 018, 020 and 021, and fails on the list that B0's configuration
+  matches the grids of runs 018, 020, 021 and 023, and fails on the list that B0's configuration
   held before (287 differing lines).
-- Run 020's placement of the RTL of this version passes the floorplan and
-  scan check (`make check`, 17 of 17 chains) and the early sign-off (`make
-  early`: lock, placement, exceptions, constrained, sdc), its grid matches
-  the supply list (`make power-sources`), and the size check passes on its
-  synthesized netlist (as on run 021's placement and grid).
+- Run 023's placement of the RTL of this version passes the floorplan and
+  scan check (`make check`, 17 of 17 chains) and the early sign-off (lock,
+  placement, exceptions, constrained, sdc; folder s15_early023), its grid
+  matches the supply list (`make power-sources`), and the size check passes
+  on its synthesized netlist (as on runs 020 and 021 of 178e16e).
 - On the RTL of 9fce622 (run 016 and before): the size check, the rtl check
   with no retimed registers, the trial netlist's placed target (run 015:
   -27.9 ps against -47 ps), and A0's sign-off. Run 016's final stage of
@@ -146,24 +145,22 @@ Closed, with the figures from the runs and commits in the table above:
 
 Open (each stands in signoff/pending or below):
 
-- A0 on the RTL of this version. Run 020 (RTL of 178e16e) is placed with
-  -48.4 ps of setup at SS on 188 endpoints (TNS -2,796.9 ps), and the global
-  route of its placement has no overflow (2,379,568 um, 29.17% usage) but
-  reads -122.7 ps on 714 endpoints, worst inside replay (`far_read` to
-  `slot_pipe`). Its clock stage (3,390 s) reads -19.5 ps on 132 endpoints
-  (replay's `head_next_source` to `far_read`, the master's port paths) and
-  hold -4.3 ps at bank 2's write-data pins, with 4,470 hold buffers; a
-  global route of its tree database (judging script, ideal clocks) has no
-  overflow and reads -80.5 ps on 156 endpoints, against -101.0 ps on 613 for
-  run 021's (runs/021, section 6). The trial
-  with a 35 um channel (run 021) met setup after its clock stage (+1.1 ps,
-  hold -6.5 ps on a scan path) but read -187.9 ps on its global routes,
-  worst on a path that takes the side rows' `palette_ready` into the table
-  loader and back to its `palette_index` registers beside the side rows,
-  across the die twice (runs/021, section 4). The placer puts the port
-  registers of banks 0 and 2 west of their macros and bank 1's below the
-  channel's mouth, so section 11's port logic at the pins holds only for
-  bank 3; a placement group for them failed legalization (runs/021,
+- A0 on the RTL of this version. Run 023 (RTL of e47e420, registers
+  seeded from run 020's placement) is placed at -65.5 ps of setup at SS on
+  309 endpoints (TNS -5,967.0 ps), its global route has no overflow but
+  reads -129.7 ps on 995 endpoints (worst `far_read` to `slot_pipe`, as in
+  run 020), and its clock stage leaves -69.6 ps on 19 endpoints, the
+  master's `w_select` registers behind `m_axi_wready`, which clock 78 ps
+  before the register that the port delays count from (runs/022, section
+  4). Its route, closing and final stages have not run. Run 022, the same
+  RTL placed without the seed, was 2.2 times worse in slack after
+  placement, and its route stage's setup repair left `m_axi_wdata[112]` at
+  -518.4 ps behind a 216 fF net, which flow/route.tcl now repairs
+  electrically (runs/022, section 5). The seed is a file written from one
+  placement; it keeps run 020's structure and does not remove the run to
+  run spread of the placer. The placer puts the port registers of banks 0
+  and 2 west of their macros and bank 1's below the channel's mouth, so
+  section 11's port logic at the pins holds only for bank 3 (runs/021,
   section 2).
   No route, closing or final stage, hand-off view or full sign-off has finished
   on the mended RTL, so no check that needs a netlist or a layout
