@@ -229,8 +229,9 @@ flow, which ends at global placement (`make global-place`). The early sign-off
 fails when any of these fails.
 
 CI runs less of the flow than `make signoff` does, to stay within its time.
-Its global placement is wirelength-driven, without the two timing-driven
-rounds that took most of the 100 minutes from the start of placement to the
+Its global placement starts, as the full flow's does, from the register
+positions of flow/place_seed.txt, and is wirelength-driven, without the two
+timing-driven rounds that took most of the 100 minutes from the start of placement to the
 global placement database in run 013, and the flow stops there, before electrical repair, legalization and setup repair. What CI judges
 at that point (constraints, taps, outline, keep-outs, pin sides, macro
 orientation, M7 bands, supply layers and scan chains) depends neither on slack
