@@ -211,7 +211,9 @@ electrical repair followed. The next worst were replay's ``look`` to
 hold repair added 504 buffers. flow/route.tcl now repairs slew and
 capacitance again after the setup repair (44e9eab). The detailed route
 ended its first pass with 81,549 violations (run 016's: 69,725) and was
-stopped in its second; run 022's placement is not taken further.
+stopped in its second, at 34 GB of memory (run 016's route peaked at 25.7
+GB), so a route stage must run with nothing large beside it. Run 022's
+placement is not taken further.
 
 6  Not done
 ==============================================================================
