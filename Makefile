@@ -21,7 +21,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAGE       := scripts/run_stage.sh
 
-.PHONY: all lib synth floorplan pdn scan global-place place cts route close final handoff image check check-layout check-layout-faults early signoff ci model clean
+.PHONY: all lib synth floorplan pdn scan global-place place cts groute route close final handoff image check check-layout check-layout-faults early signoff ci model clean
 
 all: place
 
@@ -70,8 +70,14 @@ cts: place
 	@$(STAGE) $(FLOW_BUILD)/cts flow/settings.tcl flow/settings_backend.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_enable.tcl flow/hold_shift.tcl flow/timing.tcl flow/summary.tcl flow/macro_hold.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc $(FLOW_BUILD)/place/key -- \
 	    bash -c "$(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/hold_shift.tcl"
 
-route: cts
-	@$(STAGE) $(FLOW_BUILD)/route flow/settings.tcl flow/settings_backend.tcl flow/route.tcl flow/timing.tcl flow/summary.tcl flow/macro_hold.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/key -- \
+# Global routing and the repair on global routes, then the detailed route
+# as a stage of its own, which starts again from the repaired database.
+groute: cts
+	@$(STAGE) $(FLOW_BUILD)/groute flow/settings.tcl flow/settings_backend.tcl flow/groute.tcl flow/timing.tcl flow/summary.tcl flow/macro_hold.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/key -- \
+	    $(OPENROAD_ROUTE) flow/groute.tcl
+
+route: groute
+	@$(STAGE) $(FLOW_BUILD)/route flow/settings.tcl flow/settings_backend.tcl flow/route.tcl flow/timing.tcl flow/summary.tcl flow/macro_hold.tcl constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/groute/key -- \
 	    $(OPENROAD_ROUTE) flow/route.tcl
 
 # Closing ECO on the routed database at extracted parasitics: hold in shift,

@@ -210,6 +210,74 @@ while {[mean_clock_arrival hclk slow] < $core_arrival - $hclk_delay_step / 2.0} 
 puts [format "cts: %d hclk delay buffers, mean arrival %.1f against clk %.1f ps" \
     $delay_buffers [mean_clock_arrival hclk slow] $core_arrival]
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port delays count from the register nearest the mean clk arrival, so a
+# register on a port path that clocks early loses the difference on its
+# input paths, and sign-off's clock check allows it 5% of the period. The
+# leaf step balances leaves to a quantile of the leaf means, not to the
+# register mean, so port registers are checked against the mean here. Each
+# clock net's early port registers get a delay buffer of their own, in
+# front of their clock pins only, one more each round while they stay early
+# by over half a buffer delay. On run 024's tree the 1,254 port registers
+# lay from -10.7 to +14.7 ps of the mean (510.0 ps) and none was delayed.
+set port_clock_rounds 6
+set port_clock_step   $clock_leaf_step_ps
+set port_patterns {bs_t* pt_t* px_t* m_axi_* scan_in* scan_out*}
+set port_pins [get_ports $port_patterns]
+set port_registers {}
+foreach pin [concat [get_fanout -from $port_pins -flat -endpoints_only] \
+                 [get_fanin -to $port_pins -flat -startpoints_only]] {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "" || $inst eq "NULL"} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set port_registers [$inst getName] 1
+}
+set port_report [open $out/port_registers.txt w]
+set port_delay_index 0
+for {set round 0} {$round <= $port_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latencies [clock_sink_latencies clk]
+    set register_mean [mean [dict values $latencies]]
+    set early {}
+    set offsets {}
+    dict for {name unused} $port_registers {
+        if {![dict exists $latencies $name]} continue
+        set offset [expr {[dict get $latencies $name] - $register_mean}]
+        lappend offsets $offset
+        if {$offset < -$port_clock_step / 2.0} {
+            set pin [[$block findInst $name] findITerm CLK]
+            dict lappend early [$pin getNet] [list $pin $offset]
+        }
+    }
+    puts $port_report [format "round %d: register mean %.1f ps, %d port registers from %+.1f to %+.1f ps, %d clock nets with early ones" \
+        $round $register_mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
+        [tcl::mathfunc::max {*}$offsets] [dict size $early]]
+    if {$round == $port_clock_rounds || ![dict size $early]} break
+    dict for {net entries} $early {
+        set names {}
+        set xs {}
+        set ys {}
+        foreach entry $entries {
+            set iterm [lindex $entry 0]
+            lappend names "[[$iterm getInst] getName]/CLK"
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set name port_clock_delay_$port_delay_index
+        incr port_delay_index
+        insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $names \
+            -location [list [expr {[mean $xs] / 1000.0}] [expr {[mean $ys] / 1000.0}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts $port_report [format "  %-40s %3d registers, mean %+6.1f ps, %s" [$net getName] \
+            [llength $entries] [mean [lmap entry $entries { lindex $entry 1 }]] $name]
+    }
+}
+close $port_report
+puts "cts: $port_delay_index port register delay buffers"
+
 detailed_placement
 write_db $out/${design}_tree.odb
 
