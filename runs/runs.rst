@@ -51,6 +51,7 @@ Run   Commit    Stage reached  Cells    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 022t  e47e420   tree           262,111  -0.054    -10.178   -0.006     \-        \-   \-             022
 023   7165b2e   place          254,217  -0.066    -5.967    +0.017     0         \-   \-             022
 023t  7165b2e   tree           258,857  -0.070    -1.108    -0.003     \-        \-   \-             022
+024   7165b2e   place, tree    258,857  -0.070    -1.108    -0.003     \-        \-   \-             024
 ====  ========  =============  =======  ========  ========  =========  ========  ===  =============  ======
 
 Run 002 was made on the uncommitted RTL from which commit 4219eda was taken,
